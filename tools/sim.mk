@@ -42,3 +42,10 @@ sim4_xcheck = $(SIM4) sim $(SIM4_XCHECK_FLAGS) --top $(1) $(2) $(4) > $(3) 2>&1
 
 # $(call sim4_cells,folder) writes the kit's cell models under the netlist's names
 sim4_cells = tools/cell_models.sh $(PLATFORM_DIR)/verilog/stdcell $(1)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# $(call sim4_scan,top,files) is completed by the scan shift check, which
+# adds the netlists and its plusargs and keeps the log.
+sim4_scan = $(SIM4) sim $(SIM4_XCHECK_FLAGS) --top $(1) $(2)
