@@ -124,7 +124,7 @@ own-bad:
 OWN_CHECKS := own_hold_buffers_lane own_hold_buffers_top own_slvt_lane own_slvt_top \
 	own_utilization_lane own_utilization_top own_clock_tree_slow own_clock_tree_fast \
 	own_skew_offsets_slow own_skew_offsets_fast own_skew_schedule own_flat_timing_slow own_flat_timing_fast \
-	own_xcheck_rtl own_xcheck_netlist
+	own_xcheck_rtl own_xcheck_netlist own_scan_shift
 
 .PHONY: check-own
 check-own:
@@ -133,6 +133,7 @@ check-own:
 	@$(MAKE) --no-print-directory own-flat
 	@$(MAKE) --no-print-directory own-skew-schedule
 	@$(MAKE) --no-print-directory own-xcheck
+	@$(MAKE) --no-print-directory own-scan-shift
 	@if $(MAKE) --no-print-directory own-bad > $(OWN_DIR)/bad.log 2>&1; \
 		then echo "own_bad_inputs PASS  every bad input failed with its expected message" > $(OWN_DIR)/own_bad_inputs.line; \
 		else echo "own_bad_inputs FAIL  $$(grep -m 1 'without the expected' $(OWN_DIR)/bad.log)" > $(OWN_DIR)/own_bad_inputs.line; fi
@@ -177,3 +178,30 @@ own-xcheck-bad:
 	$(call own_bad,xcheck,$(call own_xcheck,own_xcheck_bad,$(BENCH_RTL),$(shell cat $(OWN_CASES)/xcheck_bad.args)),$(shell cat $(OWN_CASES)/xcheck_bad.expect))
 
 own-bad: own-xcheck-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Every chain of the routed top shifts a known pattern, and its length is read
+# from scan_out. The partitions run on the lane's routed netlist, and the bad
+# cases damage a run-time copy of it.
+OWN_SCAN_CELLS := $(OWN_DIR)/scan_cells
+OWN_SCAN_BENCH := $(OWN_SCAN_CELLS)/*.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	tb/models/ICGx1_ASAP7_75t_L.sv tb/snap_scan_tb.sv
+
+# $(call own_scan,folder,lane netlist,options)
+own_scan = ( $(call sim4_cells,$(OWN_SCAN_CELLS)) && python3 flow/scripts/own_scan_shift.py --name own_scan_shift \
+	--lane-netlist $(2) --top-netlist $(TOP_EXPORT)/snap_top.v \
+	--lane-chains $(LANE_EXPORT)/scan_chains.txt --top-chains $(TOP_EXPORT)/scan_chains.txt \
+	--work $(1) --simulate '$(call sim4_scan,snap_scan_tb,$(OWN_SCAN_BENCH))' $(3) )
+
+.PHONY: own-scan-shift own-scan-shift-bad
+own-scan-shift:
+	$(call own_step,own_scan_shift,$(call own_scan,$(OWN_DIR)/scan_shift,$(LANE_EXPORT)/snap_lane.v))
+
+own-scan-shift-bad:
+	$(call own_bad,scan_broken,$(call own_scan,$(OWN_DIR)/bad/scan_broken,$(LANE_EXPORT)/snap_lane.v,$(shell cat $(OWN_CASES)/scan_broken.args)),$(shell cat $(OWN_CASES)/scan_broken.expect))
+	$(call own_bad,scan_short,$(call own_scan,$(OWN_DIR)/bad/scan_short,$(LANE_EXPORT)/snap_lane.v,$(shell cat $(OWN_CASES)/scan_short.args)),$(shell cat $(OWN_CASES)/scan_short.expect))
+	$(call own_bad,scan_missing,$(call own_scan,$(OWN_DIR)/bad/scan_missing,$(OWN_DIR)/bad/no_such_lane.v),cannot run: cannot read lane netlist)
+
+own-bad: own-scan-shift-bad
