@@ -180,6 +180,121 @@ proc hang_bank_clocks {pattern offset corner branch_cell branch_delay} {
 }
 
 # ----------------------------------------------------------------------------
+# Bank clock tuning at both corners
+# ----------------------------------------------------------------------------
+
+# Offset of a bank clock pin before the registers' mean at one corner
+proc bank_offset {pin corner means} {
+  return [expr {[dict get $means $corner] - [clock_arrival $pin $corner]}]
+}
+
+# Distance of an offset pair from the plan, the larger error of the two
+proc bank_error {pin means plan} {
+  set worst 0.0
+  dict for {corner planned} $plan {
+    set worst [expr {max($worst, abs([bank_offset $pin $corner $means] - $planned))}]
+  }
+  return $worst
+}
+
+# The fast corner's offset runs about 38 ps below the slow one's on these
+# branches, whatever the tap, so a tap chosen for the slow corner alone can
+# put the fast offset outside its bound. Each branch is tried here on the
+# tree nets whose arrival comes nearest, in each branch cell, and kept where
+# the larger error of the two corners is least.
+proc tune_bank_clocks {pattern plan cells radius tries} {
+  set block   [ord::get_db_block]
+  set db      [ord::get_db]
+  set corners [dict keys $plan]
+  set means   {}
+  foreach corner $corners {
+    lassign [statistics [lmap pin [top_register_pins] {clock_arrival $pin $corner}]] low mean high
+    dict set means $corner $mean
+  }
+
+  # tree nets that may feed a branch, with their slow arrival
+  set first [lindex $corners 0]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL" || ![ungated_tree_net $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]] &&
+          ![string match bank_clock_branch* [[$iterm getInst] getName]]} {
+        dict set nets [$net getName] [list $net $iterm [clock_arrival [get_pins [$iterm getName]] $first]]
+        break
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [macro_clock_pins_of $inst] {
+      set branch [[driver_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]] getInst]
+      set input  [$branch findITerm A]
+      set here   [[$input getNet] getName]
+      set slow_in [clock_arrival [get_pins [$input getName]] $first]
+      set branch_delay [expr {[clock_arrival $pin $first] - $slow_in}]
+      set wanted [expr {[dict get $means $first] - [dict get $plan $first] - $branch_delay}]
+
+      # nearest arrivals within reach of the branch
+      set ranked {}
+      dict for {name entry} $nets {
+        lassign $entry net tap arrival
+        if {[distance $input $tap] <= $radius} {
+          lappend ranked [list $name [expr {abs($arrival - $wanted)}]]
+        }
+      }
+      set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]]
+      if {[lsearch -index 0 $ranked $here] < 0} {
+        lappend ranked [list $here 0]
+      }
+
+      set best ""
+      foreach entry $ranked {
+        if {[lindex $entry 0] eq $here} {
+          set net [$block findNet $here]
+        } else {
+          set net [lindex [dict get $nets [lindex $entry 0]] 0]
+        }
+        foreach cell $cells {
+          $input disconnect
+          $input connect $net
+          $branch swapMaster [$db findMaster $cell]
+          estimate_parasitics -placement
+          set error [bank_error $pin $means $plan]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $cell]
+          }
+        }
+      }
+      lassign $best error net cell
+      $input disconnect
+      $input connect $net
+      $branch swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      puts [format "Bank clock %-28s on %-34s through %-20s %s" [get_full_name $pin] [$net getName] $cell \
+        [join [lmap corner $corners {format "%s %.1f ps" $corner [bank_offset $pin $corner $means]}] ", "]]
+    }
+  }
+}
+
+# Clock pins of one bank macro
+proc macro_clock_pins_of {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------------
 

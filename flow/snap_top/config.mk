@@ -127,6 +127,14 @@ export BANK_CLOCK_OFFSET      = 80
 export BANK_BRANCH_CELL       = BUFx12_ASAP7_75t_L
 export BANK_BRANCH_DELAY      = 40
 
+# Each branch is then moved to the tree net and branch cell that bring both
+# corners nearest the plan (50 ps at the fast corner), among the five nets
+# nearest in arrival within 60 um.
+export BANK_CLOCK_OFFSET_FAST = 50
+export BANK_BRANCH_CELLS      = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export BANK_BRANCH_REACH      = 60
+export BANK_BRANCH_TRIES      = 5
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree stands and the bank clocks hang on it, and timing is
 # repaired after that.
