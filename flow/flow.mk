@@ -235,10 +235,10 @@ $(LANE_FLOW)/route.done: $(LANE_FLOW)/grt.done $(LANE_FLOW)/route.md5
 # The repair on the routed database writes the stock flow's 5_route.odb, from
 # which the final steps go on.
 $(LANE_FLOW)/eco.md5: FORCE
-	$(call content_stamp,flow/scripts/lane_eco.tcl,$(call settings_of,$(LANE_CONFIG),Repair after routing))
+	$(call content_stamp,flow/scripts/eco_hold.tcl,$(call settings_of,$(LANE_CONFIG),Repair after routing))
 
 $(LANE_FLOW)/eco.done: $(LANE_FLOW)/route.done $(LANE_FLOW)/eco.md5
-	$(call layout_steps,snap_lane,$(LANE_FLOW),$(LANE_NETLIST),$(LANE_SDC),eco,run RUN_SCRIPT=$(abspath flow/scripts/lane_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+	$(call layout_steps,snap_lane,$(LANE_FLOW),$(LANE_NETLIST),$(LANE_SDC),eco,run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco)
 	@touch $@
 
 $(LANE_FLOW)/final.md5: FORCE
@@ -333,13 +333,22 @@ $(TOP_FLOW)/route.md5: FORCE
 	$(call content_stamp,$(FLOW_HOME)/scripts/detail_route.tcl flow/scripts/top_route.tcl,$(call settings_of,$(TOP_CONFIG),Detailed route))
 
 $(TOP_FLOW)/route.done: $(TOP_FLOW)/grt.done $(TOP_FLOW)/route.md5
-	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),route,do-5_2_route do-5_3_fillcell)
+	@touch $@
+
+# The hold repair on the routed database writes the stock flow's 5_route.odb,
+# from which the final steps go on.
+$(TOP_FLOW)/eco.md5: FORCE
+	$(call content_stamp,flow/scripts/eco_hold.tcl,$(call settings_of,$(TOP_CONFIG),Repair after routing))
+
+$(TOP_FLOW)/eco.done: $(TOP_FLOW)/route.done $(TOP_FLOW)/eco.md5
+	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),eco,run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco)
 	@touch $@
 
 $(TOP_FLOW)/final.md5: FORCE
 	$(call content_stamp,$(FLOW_HOME)/scripts/final_report.tcl $(LANE_EXPORT)/final.gds,$(call settings_of,$(TOP_CONFIG),Final views))
 
-$(TOP_FLOW)/final.done: $(TOP_FLOW)/route.done $(TOP_FLOW)/final.md5
+$(TOP_FLOW)/final.done: $(TOP_FLOW)/eco.done $(TOP_FLOW)/final.md5
 	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),final,do-finish do-gds)
 	@touch $@
 

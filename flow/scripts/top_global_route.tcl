@@ -22,11 +22,11 @@ estimate_parasitics -global_routing
 # 4,000 nets into and over the partitions that broke no limit, and the
 # routes then overflowed. The check at the end lists any real violator.
 #
-# Hold buffers are bound by area at this level, so the delay cell that gives
-# the most delay per area is let back for repair, although the smallest
-# cells stay barred for their pin access.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper
+# Hold is left to the repair on extracted wires. On global routes the tree's
+# estimate put the top's latest registers about 35 ps later than extraction
+# did, and hold repair there added 1,687 buffers, 736 of them on capture
+# inputs that needed none after the tree (run 025).
+repair_timing_helper -setup
 
 global_route -start_incremental
 detailed_placement

@@ -155,14 +155,10 @@ export HOLD_DELAY_CELLS       = HB4xp67_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 
 # The stock repair after global routing is replaced by one that reads the
-# constraints again first. Hold gets a margin there for the difference to
-# extracted wires.
+# constraints again first and repairs setup alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_global_route.tcl
 export CLOCK_REPORT_ROUTED     = $(TOP_BUILD)/snap_top/clock_tree_routed.rpt
-ifeq ($(LAYOUT_STAGE),grt)
-export HOLD_SLACK_MARGIN       = 2
-endif
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -171,6 +167,16 @@ endif
 # Fill goes in before detailed routing, because decap cells placed over
 # finished wires can break M1 spacing.
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_SCRIPTS)/top_route.tcl
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+# Hold is repaired on extracted wires, where port delays count from the
+# register that sign-off finds nearest the mean arrival, with a margin for
+# the difference to sign-off's extraction.
+ifeq ($(LAYOUT_STAGE),eco)
+export HOLD_SLACK_MARGIN       = 3
+endif
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -1,10 +1,13 @@
 # ============================================================================
-# lane_eco.tcl  hold repair on the routed partition
+# eco_hold.tcl  hold repair on a routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 # ----------------------------------------------------------------------------
 # Extracted wires and constraints
@@ -58,6 +61,12 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
+# Free sites are filled before the router runs, so that it keeps its wires
+# clear of the decap cells' M1 shapes.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
 set changed 0
 dict for {name places} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $places} {
@@ -73,12 +82,9 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Routing and fill
+# Routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
