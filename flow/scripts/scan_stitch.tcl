@@ -101,6 +101,19 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Clock net of a flop behind a clock gate, or empty for a free flop
+proc gated_clock {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match $::env(SCAN_CLOCK_GATE) [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$net getName]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
@@ -121,7 +134,7 @@ foreach inst [$block getInsts] {
     dict lappend domain_flops $clock [list \
         [expr {double([$box xCenter]) / $dbu}] \
         [expr {double([$box yCenter]) / $dbu}] \
-        $inst]
+        $inst [gated_clock [$inst findITerm CLK]]]
 }
 
 set domain_chains [dict create]
@@ -157,12 +170,53 @@ proc strip_order {flops strip_height from_north} {
     return $ordered
 }
 
+#
+# The flops behind one clock gate follow each other in the chain, ordered
+# among the rest at their centroid. Gated branches are balanced only coarsely
+# by the tree, and a chain that went back and forth between the entries of a
+# FIFO, which sit side by side, crossed branches at nearly every flop and
+# needed a hold buffer there in shift mode (run 025).
 proc chain_order {flops strip_height} {
-    set by_x [lsort -real -index 0 $flops]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lrange $by_x 0 [expr {$half - 1}]]
-    set east [lrange $by_x $half end]
-    return [concat [strip_order $west $strip_height 1] [strip_order $east $strip_height 0]]
+    set units  {}
+    set groups [dict create]
+    foreach flop $flops {
+        set gate [lindex $flop 3]
+        if {$gate eq ""} {
+            lappend units [list [lindex $flop 0] [lindex $flop 1] [list $flop]]
+        } else {
+            dict lappend groups $gate $flop
+        }
+    }
+    dict for {gate members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $members {
+            set sum_x [expr {$sum_x + [lindex $flop 0]}]
+            set sum_y [expr {$sum_y + [lindex $flop 1]}]
+        }
+        set count [llength $members]
+        lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+    }
+
+    # west half by flop count, then east
+    set west {}
+    set east {}
+    set seen 0
+    foreach unit [lsort -real -index 0 $units] {
+        if {$seen < [llength $flops] / 2} {
+            lappend west $unit
+        } else {
+            lappend east $unit
+        }
+        incr seen [llength [lindex $unit 2]]
+    }
+    set order {}
+    foreach {half from_north} [list $west 1 $east 0] {
+        foreach unit [strip_order $half $strip_height $from_north] {
+            lappend order {*}[strip_order [lindex $unit 2] $strip_height $from_north]
+        }
+    }
+    return $order
 }
 
 set chains [dict create]

@@ -66,10 +66,12 @@ export SCAN_CELL_MAP         = DFFHQN SDFH
 export SCAN_EXCLUDE          = *u_reset_sync.*
 
 # Chains are stitched by location after global placement, balanced within
-# each clock, and none ends on a synchronizer's first stage. Scan enable gets
-# a leaf buffer for every 8 um bin of up to 32 flops.
+# each clock, with the flops behind each clock gate kept together, and none
+# ends on a synchronizer's first stage. Scan enable gets a leaf buffer for
+# every 8 um bin of up to 32 flops.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_FLOP             = SDFHx*
+export SCAN_CLOCK_GATE       = ICG*
 export SCAN_CHAINS           = 0:clk_core 1:clk_core 2:clk_core 3:rx_clk
 export SCAN_IN_PORT          = scan_in
 export SCAN_OUT_PORT         = scan_out

@@ -77,6 +77,7 @@ export SCAN_EXCLUDE        = u_rst_core.* u_rst_ring.*
 
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export SCAN_FLOP           = SDFHx*
+export SCAN_CLOCK_GATE     = ICG*
 export SCAN_CHAINS         = 16:clk_core 17:clk_core 18:clk_core 19:ring_clk
 export SCAN_IN_PORT        = scan_in
 export SCAN_OUT_PORT       = scan_out
