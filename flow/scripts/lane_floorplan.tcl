@@ -33,11 +33,10 @@ set scan_area [expr {$flop_count * ([master_area $::env(SCAN_SIZING_FLOP)] - [ma
 # ----------------------------------------------------------------------------
 # Core and die
 # ----------------------------------------------------------------------------
-# The core holds the scan netlist plus the margin for repair at the planned
-# utilization, in the planned height-to-width ratio.
+# Since RTL freeze the core is sized from the routed cell area, which the
+# tree, hold and timing repair make larger than the scan netlist.
 set utilization   [expr {$::env(PARTITION_UTILIZATION) / 100.0}]
-set repair_margin [expr {$::env(PARTITION_REPAIR_MARGIN) / 100.0}]
-set final_area    [expr {($cell_area + $scan_area) * (1.0 + $repair_margin)}]
+set final_area    $::env(PARTITION_CELL_AREA)
 set core_area     [expr {$final_area / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
@@ -71,8 +70,8 @@ set record [open $::env(REPORTS_DIR)/partition_size.rpt w]
 puts $record [format "netlist cell area     %10.2f um2" $cell_area]
 puts $record [format "plain flops           %10d" $flop_count]
 puts $record [format "scan swap area        %10.2f um2" $scan_area]
-puts $record [format "repair margin         %10.2f um2" [expr {$final_area - $cell_area - $scan_area}]]
-puts $record [format "planned final area    %10.2f um2" $final_area]
+puts $record [format "routed cell area      %10.2f um2" $final_area]
+puts $record [format "growth after scan     %10.1f %%" [expr {100.0 * ($final_area / ($cell_area + $scan_area) - 1.0)}]]
 puts $record [format "core                  %10.3f x %.3f um (%d rows)" $core_width $core_height $row_count]
 puts $record [format "die                   %10.3f x %.3f um" $die_width $die_height]
 puts $record [format "utilization at start  %10.1f %%" [expr {100.0 * ($cell_area + $scan_area) / ($core_width * $core_height)}]]

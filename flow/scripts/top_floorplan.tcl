@@ -61,7 +61,7 @@ set channel_target 8.0
 set channel_limit  10.0
 
 set lane_y     [snap_up [expr {$core_ly + $strip_target}] $y_grid]
-set lane_pitch [snap_up [expr {$lane_width + $channel_target}] $x_grid]
+set lane_pitch [snap_near [expr {$lane_width + $channel_target}] $x_grid]
 set channel    [expr {$lane_pitch - $lane_width}]
 set row_width  [expr {3 * $lane_pitch + $lane_width}]
 set lane_x0    [snap_near [expr {($die_width - $row_width) / 2.0}] $x_grid]
@@ -82,6 +82,19 @@ foreach entry $partitions {
   set x [expr {$lane_x0 + $lane * $lane_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
+}
+
+# The channels are kept for wires and repair buffers. Left open, the channel
+# between lanes 1 and 2 took 1,387 cells of the band's logic, whose nets all
+# leave north, and global routing overflowed at the channel mouths (run 027).
+set dbu [$block getDbUnitsPerMicron]
+for {set lane 0} {$lane < 3} {incr lane} {
+  set west [expr {$lane_x0 + $lane * $lane_pitch + $lane_width}]
+  set east [expr {$lane_x0 + ($lane + 1) * $lane_pitch}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($west * $dbu)}] [expr {round($lane_y * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round(($lane_y + $lane_height) * $dbu)}]]
+  $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------

@@ -25,12 +25,16 @@ export ASAP7_USE_VT        = LVT SLVT
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the netlist for 62% utilization once scan and repair
-# are in, at the plan's 54 x 74 um shape.
+# The core is sized at RTL freeze for 62% utilization of the cell area that
+# the routed partition measured (run 026). Its height-to-width ratio is set
+# so that four partitions and three channels fill the die's width, which
+# leaves the top's band above them 47 um high. At the plan's first ratio of
+# 1.37 the band kept only 3 um under the macros and the top's global route
+# overflowed along the partitions' north edges (run 024).
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/lane_floorplan.tcl
 export PARTITION_UTILIZATION   = 62
-export PARTITION_REPAIR_MARGIN = 10
-export PARTITION_ASPECT        = 1.37
+export PARTITION_CELL_AREA     = 2062.4
+export PARTITION_ASPECT        = 1.30
 export PARTITION_MARGIN_SITES  = 20
 export PARTITION_MARGIN_ROWS   = 4
 

@@ -41,10 +41,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/snap_lane_FF.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# First cut of the 2:1 outline, sized again from measured cell area at RTL
-# freeze.
-export DIE_AREA            = 0 0 244 122
-export CORE_AREA           = 1.08 1.08 242.92 120.96
+# The 2:1 outline is sized at RTL freeze from the routed cell area, at 56%
+# counted flat, with a core of whole rows and sites.
+export DIE_AREA            = 0 0 241.38 120.69
+export CORE_AREA           = 1.08 1.08 240.30 119.61
 
 # Partitions and macros are placed by script. The macro placer would still
 # put soft blockages of the platform's 10 um halo round them, which close the
