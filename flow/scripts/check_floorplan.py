@@ -12,16 +12,15 @@ from collections import defaultdict
 # ----------------------------------------------------------------------------
 # Plan targets
 # ----------------------------------------------------------------------------
-# Utilization is planned at 62% in the partition and 56% flat at the top. Until
-# the outline is sized again at RTL freeze, a placement passes inside these
-# windows, which leave room below the plan for an early netlist and above it
-# for repair.
+# Utilization is planned at 62% in the partition and 56% flat at the top. A
+# placement passes inside these windows, which leave room below the plan for
+# the placed netlist and above it for repair.
 LANE_UTILIZATION_PLAN   = 62.0
 LANE_UTILIZATION_WINDOW = (50.0, 66.0)
 TOP_UTILIZATION_PLAN    = 56.0
 TOP_UTILIZATION_WINDOW  = (44.0, 60.0)
 
-LANE_ASPECT        = 74.0 / 54.0
+LANE_ASPECT        = 68.04 / 52.704
 LANE_ASPECT_SPREAD = 0.10
 TOP_ASPECT         = 2.0
 TOP_ASPECT_SPREAD  = 0.01

@@ -86,7 +86,7 @@ foreach entry $partitions {
 
 # The channels are kept for wires and repair buffers. Left open, the channel
 # between lanes 1 and 2 took 1,387 cells of the band's logic, whose nets all
-# leave north, and global routing overflowed at the channel mouths (run 027).
+# leave north, and global routing overflowed at the channel mouths (run 028).
 set dbu [$block getDbUnitsPerMicron]
 for {set lane 0} {$lane < 3} {incr lane} {
   set west [expr {$lane_x0 + $lane * $lane_pitch + $lane_width}]

@@ -26,7 +26,7 @@ export ASAP7_USE_VT        = LVT SLVT
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core is sized at RTL freeze for 62% utilization of the cell area that
-# the routed partition measured (run 026). Its height-to-width ratio is set
+# the routed partition measured (run 027). Its height-to-width ratio is set
 # so that four partitions and three channels fill the die's width, which
 # leaves the top's band above them 47 um high. At the plan's first ratio of
 # 1.37 the band kept only 3 um under the macros and the top's global route
