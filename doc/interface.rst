@@ -532,3 +532,10 @@ drained         out   1      capture: [4] and [5]; restore: [6]
 scan_in         in    4      chains 0 to 2 on clk_core, 3 on rx_clk
 scan_out        out   4      as scan_in
 ==============  ====  =====  ==================================================
+
+10 Status
+=========
+
+The RTL that this specification describes is frozen. The die is
+241.380 x 120.690 um, an area of 29,132.15 um2. A later change to the RTL
+needs a reason from a report, a review or a failing test.

@@ -193,10 +193,13 @@ hold-buffer budget includes.
 
 As built, the last stage of the register tree is only about 50 ps at the slow
 corner, so it cannot carry an offset of 80 ps. Each macro clock pin hangs
-instead on its own branch buffer, driven from the input net of a second-level
-tree buffer. The routed offset is 76 to 92 ps at the slow corner and 37 to
-53 ps at the fast corner (run 020). More of the macros' clock path is unshared
-than planned, so variation on the offset exceeds the 3 ps estimate.
+instead on its own branch buffer, driven from the input net of a tree buffer
+higher up. On such a branch the fast corner's offset runs about 38 ps below
+the slow one's, where the plan's two figures are 30 ps apart, so a branch set
+for the slow corner alone can miss at the fast one. Each branch is therefore
+moved to the tree net and buffer size that give the least of its two errors.
+The routed offsets are given in section 9.3. More of the macros' clock path is
+unshared than planned, so variation on the offset exceeds the 3 ps estimate.
 
 Each routed offset must lie within 15 ps of plan, and no offset may exceed
 120 ps at any corner. Port registers stay within 50 ps of the mean arrival in
@@ -243,6 +246,11 @@ Chains      Clock         Registers
 16..18      clk_core      the top's core registers
 19          ring_clk      the ring node
 ==========  ============  ===================================
+
+Within a chain, the flops behind one clock gate follow each other. Gated
+branches are balanced only coarsely by the tree, and a chain stitched by
+location alone crossed between the side-by-side entries of a FIFO at nearly
+every flop, each crossing needing hold buffers in shift mode.
 
 Register groups that load together (FIFO and deskew entries, skid buffers,
 re-inject entries, prefetch entries) are clocked through ``snap_clock_gate``,
@@ -302,26 +310,57 @@ its estimate and the design is neither padded nor cut to reach it. The top's
 own logic places near its estimate of 18,000 cells, of which about a third are
 buffers added by timing repair and at the ports.
 
-9.2 Floorplan as placed
------------------------
+9.2 Outline at RTL freeze
+-------------------------
 
-The partition's abstract is 50.9 x 69.4 um, smaller than the first cut of
-54 x 74 um because its cell area is smaller than estimated. The die keeps the
-first cut of 244 x 122 um until RTL freeze, so the flat utilization of the top
-is below plan. The figures below are from the placed layouts (run 003).
+The RTL is frozen, and both levels are sized from the cell area measured on
+the routed layouts of run 027. The partition's core holds 2,062.4 um2 of cells
+at 62% in 244 rows of 936 sites. Its height-to-width ratio of 1.30 lets four
+partitions and three channels of about 8 um fill the die's width while the
+band keeps 47 um, since at the first cut's ratio of 1.37 the band kept only
+3 um under the macros and global routing overflowed along the partitions'
+north edges (run 024). The top's core holds the flat area of 15,879.8 um2
+(3,416.8 um2 of the top's cells, four partitions and 4,213.4 um2 of macros)
+at 56%, in a 2:1 die of whole rows and sites.
 
-===============================  ==============  ==============
-Figure                           Plan            Placed
-===============================  ==============  ==============
-partition outline                54 x 74 um      50.9 x 69.4 um
-partition utilization            62%             59.3%
-die                              244 x 122 um    244 x 122 um
-south strip                      about 3 um      3.24 um
-north band                       about 45 um     47.25 um
-channels                         8 um            8.26 um
-top utilization, flat            56%             54.4%
-===============================  ==============  ==============
+The table compares the first cut with the outline at freeze.
 
-At RTL freeze both levels are sized again from measured cell area: the
-partition at 62% of its core and the top at 56% counted flat, as a 2:1
-outline with channels of at most 10 um.
+===============================  ==============  ==========================
+Figure                           First cut       At freeze
+===============================  ==============  ==========================
+partition outline                54 x 74 um      52.704 x 68.040 um
+partition core                   4,032 um2       50.544 x 65.880 um
+die                              244 x 122 um    241.380 x 120.690 um
+die area                         29,768 um2      29,132.15 um2
+top core                         241.8 x 119.9   239.220 x 118.530 um
+south strip                      about 3 um      3.240 um
+north band                       about 45 um     47.250 um
+channels                         8 um            8.208 um
+===============================  ==============  ==========================
+
+The channels are kept for wires and repair buffers by soft placement
+blockages, because the band's logic placed in them left global routing
+overflowed at their mouths (run 028).
+
+9.3 Results at freeze
+---------------------
+
+The figures below are from the sign-off runs of the routed levels (runs 031
+and 032) and from the project's own checks on them (run 033).
+
+===============================  ==============  ==============  ==============
+Figure                           Plan            snap_lane       snap_top
+===============================  ==============  ==============  ==============
+utilization                      62% / 56% flat  62.2%           55.7% flat
+setup slack, SS                  0 ps            +96.1 ps        +49.7 ps
+hold slack, FF                   0 ps            +9.6 ps         +5.2 ps
+hold buffers, share of area      under 8%        2.9%            4.9%
+insertion                        350 / 590 ps    151.6 ps        269.5 ps
+skew                             80 / 100 ps     16.1 ps         32.1 ps
+bank offset, slow corner         80 ± 15 ps                      70.2 to 88.4
+bank offset, fast corner         50 ± 15 ps                      48.4 to 57.3
+static IR drop                   0.5% / 2.5%     0.24%           1.10%
+===============================  ==============  ==============  ==============
+
+Insertion at the top is from the ``clk_core`` port to the latest register of
+either level, and the top's skew is taken through the hierarchy.
