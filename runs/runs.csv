@@ -17,3 +17,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021,snap_top,signoff,41.3,0,6.4,0,0,3318.0,first whole sign-off: every check passes but drc and lvs (lane cell differs from its GDS) and record
 022,snap_top,signoff,41.3,0,6.4,0,0,3318.0,lane merged unchanged with its pins drawn in its own GDS; SIGNOFF PASS; figures recorded in signoff.csv
 023,snap_top,own checks,119.7,0,2.9,,,,flat timing and own checks on the layouts of runs 018 and 022; skew schedule misses at the fast corner (lane 0 banks 31.9 and 32.7 ps against 50 +/- 15); four-state check needs an 80 ns joint power-up reset
+024,snap_top,global route,,,,6206,,,die 242.46 x 121.23 with the partition at ratio 1.37 (52.11 x 70.74); band 3.1 um under the macros; GRT-0116 on M6 along the partitions' north edges
+025,snap_lane,routed,87.6,0,3.2,0,0,2125.0,ratio 1.285 (53.78 x 68.58); 62.0% utilization; 1575 hold buffers (5.7%)
+025,snap_top,routed,50.6,0,4.8,0,0,3353.0,3915 hold buffers (9.5%); 1687 added on global routes where the tree estimate ran 35 ps late; bank clocks tuned at both corners
+026,snap_top,routed,52.5,0,6.7,0,0,3339.2,hold repaired on extracted wires only; 3877 hold buffers (9.2%); shift-mode scan inputs take 115.8 um2
+027,snap_lane,routed,83.2,0,8.7,0,0,2062.4,flops behind each clock gate kept together in the chains; 627 hold buffers (2.7%); 60.1% utilization
+027,snap_top,routed,51.1,0,6.3,0,0,3416.8,same stitching; 2677 hold buffers (6.4%)
+028,snap_lane,routed,94.0,0,9.7,0,0,2072.0,sized from run 027 at 62% and ratio 1.30 (52.704 x 68.040); 62.2% utilization; 662 hold buffers (2.9%)
+028,snap_top,global route,,,,558,,,die 241.38 x 120.69 from run 027 at 56% flat; overflow at the channel mouths; 1387 cells in the channel of lanes 1 and 2
+029,snap_top,routed,50.5,0,5.5,0,0,3278.3,soft blockages over the channels; 1980 hold buffers (4.9%); 55.7% flat; bank offsets 71.8 to 89.2 ps (SS) and 49.4 to 57.6 ps (FF)
+030,snap_lane,signoff,96.1,0,9.6,0,0,2072.0,whole sign-off of run 028: every check passes but record (figures moved from run 018)
+031,snap_lane,signoff,96.1,0,9.6,0,0,2072.0,run 030 again with --record; SIGNOFF PASS; figures recorded in signoff.csv
+032,snap_top,signoff,49.7,0,5.2,0,0,3278.3,whole sign-off of run 029 with --record on the lane's views of run 028; SIGNOFF PASS
+033,snap_top,own checks,115.9,0,5.2,,,,every own check passes on runs 031 and 032; skew schedule within 9.8 ps of plan; scan shift through all 20 chains
