@@ -356,6 +356,7 @@ $(TOP_EXPORT)/final.def: $(TOP_FLOW)/final.done flow/scripts/gds_pins.py flow/sc
 	@mkdir -p $(@D)
 	@python3 flow/scripts/gds_pins.py $(TOP_RESULTS)/6_final.gds $(@D)/final.gds
 	@cp $(TOP_RESULTS)/6_final.v $(@D)/snap_top.v
+	@cp $(TOP_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
 	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),report,run RUN_SCRIPT=$(abspath flow/scripts/top_routed_report.tcl) RUN_LOG_NAME_STEM=6_routed_report)
 	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),report_func,run RUN_SCRIPT=$(abspath flow/scripts/top_routed_report.tcl) RUN_LOG_NAME_STEM=6_routed_report_func ROUTED_MODE=func)
 	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),report_shift,run RUN_SCRIPT=$(abspath flow/scripts/top_routed_report.tcl) RUN_LOG_NAME_STEM=6_routed_report_shift ROUTED_MODE=shift)
