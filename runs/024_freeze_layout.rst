@@ -157,3 +157,19 @@ die                            52.704 x 68.040 um     241.380 x 120.690 um
 
 Excerpts of both runs are in runs/signoff_snap_lane.txt and
 runs/signoff_snap_top.txt, and the schedule in runs/skew_schedule.txt.
+
+6 Sign-off from a clean checkout
+================================
+
+``make signoff`` was run in a fresh clone with the specification's limits
+beside it. In the first run (run 034) both levels were rebuilt and passed
+their sign-off with the record check passing, but the scan shift check could
+not run::
+
+   own_scan_shift  FAIL  cannot run: cannot read chain list
+   build/snap_top/scan_chains.txt: No such file or directory
+
+The top's chain list had been written only by its placement report, which
+``make signoff`` does not run. The routed views now carry it too. In the
+second run (run 035) every step passed in 31 minutes on 15 cores, and the
+routed DEF of both levels was equal to that of runs 028 and 029.

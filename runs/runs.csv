@@ -30,3 +30,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,snap_lane,signoff,96.1,0,9.6,0,0,2072.0,run 030 again with --record; SIGNOFF PASS; figures recorded in signoff.csv
 032,snap_top,signoff,49.7,0,5.2,0,0,3278.3,whole sign-off of run 029 with --record on the lane's views of run 028; SIGNOFF PASS
 033,snap_top,own checks,115.9,0,5.2,,,,every own check passes on runs 031 and 032; skew schedule within 9.8 ps of plan; scan shift through all 20 chains
+034,both,make signoff,,,,,,,clean checkout at 855add0: both levels SIGNOFF PASS with the record check passing; scan shift check could not run (top chain list written only by the placement report)
+035,both,make signoff,49.7,0,5.2,0,0,,clean checkout after the chain list fix: layouts equal to runs 028 and 029; both levels SIGNOFF PASS; every own check PASS; 31 minutes
