@@ -117,7 +117,7 @@ report the counterexample, and the run with every fix on, which must pass.
      - serious
      - Top utilization counts the design flat, with the cells of both levels
        and the macros over the top's core area. The first cut is
-       244 x 122 um.
+       244 x 122 um, and the die at RTL freeze 241.38 x 120.69 um.
      - floorplan check at first placement, both levels
    * - R9
      - The band carries over 2 W/mm2 of macro power. With one source point
@@ -141,9 +141,10 @@ report the counterexample, and the run with every fix on, which must pass.
        fast corner, and variation on an unshared macro subtree costs about
        33 ps, so the 50 ps macro hold fails on 464 inputs.
      - serious
-     - The offset is 80 ps at the slow corner. Macro clock pins hang on the
-       register tree's last level. The schedule is reported at both corners,
-       and about two hold buffers per macro input are budgeted.
+     - The offset is 80 ps at the slow corner. Each macro clock pin hangs on
+       a branch buffer of its own on the register tree, chosen against both
+       corners. The schedule is reported at both corners, and about two hold
+       buffers per macro input are budgeted.
      - skew schedule at the slow and fast corners; hold at macro inputs;
        hold-buffer area per level
    * - R12
