@@ -29,3 +29,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# partition outline fixed at RTL freeze: 52.704 x 68.040 um, sized for 62%
+# utilization of its own core
+[[goal]]
+figure = "die_area_um2"
+max = 3586.0

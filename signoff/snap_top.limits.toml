@@ -117,3 +117,9 @@ min = 1.0
 [[goal]]
 figure = "bench_restore_cycles"
 max = 264
+
+# die outline fixed at RTL freeze: 241.380 x 120.690 um, a 2:1 rectangle sized
+# for 56% utilization counted flat (cells of both levels and the macros)
+[[goal]]
+figure = "die_area_um2"
+max = 29132.2
