@@ -62,19 +62,22 @@ OWN_CORNER_FILE = $(if $(filter slow,$(1)),SS,FF)
 OWN_FLAT_SPEF = {} $(2)/snap_top/parasitics/$(call OWN_CORNER_FILE,$(1)).spef \
 	$(foreach lane,0 1 2 3,u_lane$(lane) $(2)/snap_lane/parasitics/$(call OWN_CORNER_FILE,$(1)).spef)
 OWN_FUNC_SDC  := constraints/snap_drivers.sdc constraints/snap_top_flat.sdc
+OWN_SHIFT_SDC := constraints/snap_drivers.sdc constraints/snap_top_flat_shift.sdc
 
-# $(call own_flat,script,corner,report,hook,sign-off folder)
+# $(call own_flat,script,corner,report,hook,sign-off folder,mode)
 own_flat = FLAT_LEF='$(OWN_LEF)' \
 	FLAT_LIBERTY='$(if $(filter slow,$(2)),$(SLOW_LIBERTY),$(FAST_LIBERTY)) $(MACRO_LIBERTY)' \
 	FLAT_NETLISTS='$(or $(5),$(OWN_SIGNOFF))/snap_lane/layout/final.v $(or $(5),$(OWN_SIGNOFF))/snap_top/layout/final.v' \
 	FLAT_SPEF='$(call OWN_FLAT_SPEF,$(2),$(or $(5),$(OWN_SIGNOFF)))' \
-	FLAT_SDC='$(OWN_FUNC_SDC)' \
+	FLAT_SDC='$(if $(filter shift,$(6)),$(OWN_SHIFT_SDC),$(OWN_FUNC_SDC))' \
+	FLAT_MODE=$(or $(6),func) \
 	FLAT_CORNER=$(2) \
 	FLAT_REPORT=$(3) \
 	FLAT_HOOK='$(4)' \
 	$(PNR_RUN) flow/scripts/$(1)
 
-OWN_SESSIONS := $(foreach corner,slow fast,clock_tree_$(corner) skew_offsets_$(corner) flat_timing_$(corner))
+OWN_SESSIONS := $(foreach corner,slow fast,clock_tree_$(corner) skew_offsets_$(corner) flat_timing_$(corner) \
+	flat_timing_shift_$(corner))
 
 .PHONY: own-flat
 own-flat:
@@ -82,6 +85,9 @@ own-flat:
 
 own-session-%: FORCE
 	$(call own_step,own_$*,$(call own_flat,own_$(call own_script,$*).tcl,$(lastword $(subst _, ,$*)),$(OWN_DIR)/$*.rpt))
+
+own-session-flat_timing_shift_%: FORCE
+	$(call own_step,own_flat_timing_shift_$*,$(call own_flat,own_flat_timing.tcl,$*,$(OWN_DIR)/flat_timing_shift_$*.rpt,,,shift))
 
 own_script = $(subst _$(lastword $(subst _, ,$(1))),,$(1))
 
@@ -115,6 +121,7 @@ own-bad:
 	$(call own_bad,clock_tree,$(call own_flat,own_clock_tree.tcl,slow,$(OWN_DIR)/bad/clock_tree.rpt,$(OWN_CASES)/own_clock_tree_late.tcl),$(shell cat $(OWN_CASES)/own_clock_tree.expect))
 	$(call own_bad,flat_timing_missing,$(call own_flat,own_flat_timing.tcl,fast,$(OWN_DIR)/bad/flat_timing_missing.rpt,,$(OWN_DIR)/bad/no_such_run),cannot run: no file)
 	$(call own_bad,flat_timing,$(call own_flat,own_flat_timing.tcl,slow,$(OWN_DIR)/bad/flat_timing.rpt,$(OWN_CASES)/own_flat_timing_tight.tcl),$(shell cat $(OWN_CASES)/own_flat_timing.expect))
+	$(call own_bad,flat_timing_shift,$(call own_flat,own_flat_timing.tcl,fast,$(OWN_DIR)/bad/flat_timing_shift.rpt,$(OWN_CASES)/own_flat_timing_shift_tight.tcl,,shift),$(shell cat $(OWN_CASES)/own_flat_timing.expect))
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -124,6 +131,7 @@ own-bad:
 OWN_CHECKS := own_hold_buffers_lane own_hold_buffers_top own_slvt_lane own_slvt_top \
 	own_utilization_lane own_utilization_top own_clock_tree_slow own_clock_tree_fast \
 	own_skew_offsets_slow own_skew_offsets_fast own_skew_schedule own_flat_timing_slow own_flat_timing_fast \
+	own_flat_timing_shift_slow own_flat_timing_shift_fast \
 	own_xcheck_rtl own_xcheck_netlist own_scan_shift
 
 .PHONY: check-own
@@ -205,3 +213,4 @@ own-scan-shift-bad:
 	$(call own_bad,scan_missing,$(call own_scan,$(OWN_DIR)/bad/scan_missing,$(OWN_DIR)/bad/no_such_lane.v),cannot run: cannot read lane netlist)
 
 own-bad: own-scan-shift-bad
+

@@ -10,7 +10,7 @@ proc own_fail {text} {
   exit 1
 }
 
-foreach variable {FLAT_LEF FLAT_LIBERTY FLAT_NETLISTS FLAT_SPEF FLAT_CORNER FLAT_SDC} {
+foreach variable {FLAT_LEF FLAT_LIBERTY FLAT_NETLISTS FLAT_SPEF FLAT_CORNER FLAT_MODE FLAT_SDC} {
   if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
     own_fail "$variable is not set"
   }

@@ -2,7 +2,8 @@
 # own_flat_timing.tcl  setup and hold across the hierarchy, one corner
 # ============================================================================
 
-set own_check own_flat_timing_$::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set own_check [expr {$mode eq "func" ? "own_flat_timing" : "own_flat_timing_$mode"}]_$::env(FLAT_CORNER)
 source [file join [file dirname [info script]] own_flat.tcl]
 
 # First start and end point of a path report
@@ -14,7 +15,7 @@ proc path_ends {text} {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "snap_top read flat, $::env(FLAT_CORNER) corner, [join $::env(FLAT_SDC) { + }]"
+puts $report "snap_top read flat, $mode mode, $::env(FLAT_CORNER) corner, [join $::env(FLAT_SDC) { + }]"
 puts $report ""
 set failed {}
 set figures {}
