@@ -214,3 +214,37 @@ own-scan-shift-bad:
 
 own-bad: own-scan-shift-bad
 
+# ----------------------------------------------------------------------------
+# DRC window coverage
+# ----------------------------------------------------------------------------
+# Sign-off checks a fifth of the die's 10 um windows per run. Further draws
+# by seed, each in its own folder, are run until every window has been
+# checked or DRC_SEEDS is used up, and the windows of each draw are read back
+# from its clipped GDS. A draw is kept while its level's GDS is unchanged.
+DRC_DIR   := build/signoff-drc
+DRC_SEEDS ?= $(shell seq 1 30)
+DRC_JOBS  ?= 4
+
+drc_gds = $(if $(filter snap_lane,$(1)),$(LANE_EXPORT),$(TOP_EXPORT))/final.gds
+
+$(DRC_DIR)/%/report.json:
+	@mkdir -p $(DRC_DIR)
+	@level=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
+	stamp=$$(md5sum < $(call drc_gds,$(firstword $(subst -, ,$*))) | cut -c1-32); \
+	if [ -f $@ ] && [ "$$(cat $(DRC_DIR)/$*.gds.md5 2> /dev/null)" = "$$stamp" ]; then \
+		echo "draw $* kept"; exit 0; fi; \
+	signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(DRC_DIR)/$* \
+		> $(DRC_DIR)/$*.log 2>&1; \
+	tail -1 $(DRC_DIR)/$*.log; \
+	if [ -f $@ ]; then echo $$stamp > $(DRC_DIR)/$*.gds.md5; else exit 1; fi
+
+drc-draws-%: FORCE
+	@$(MAKE) --no-print-directory -k $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/$*-$(seed)/report.json) \
+		$(if $(filter-out snap_lane snap_top,$*),$(error no level $*))
+
+drc-coverage-%: FORCE
+	$(call own_step,drc_windows_$*,python3 flow/scripts/drc_windows.py --name drc_windows_$* \
+		--draw default=$(OWN_SIGNOFF)/$* \
+		$(foreach seed,$(DRC_SEEDS),$(if $(wildcard $(DRC_DIR)/$*-$(seed)/report.json),--draw $(seed)=$(DRC_DIR)/$*-$(seed))) \
+		--output runs/drc_windows_$*.txt)
+
