@@ -124,6 +124,25 @@ own-bad:
 	$(call own_bad,flat_timing_shift,$(call own_flat,own_flat_timing.tcl,fast,$(OWN_DIR)/bad/flat_timing_shift.rpt,$(OWN_CASES)/own_flat_timing_shift_tight.tcl,,shift),$(shell cat $(OWN_CASES)/own_flat_timing.expect))
 
 # ----------------------------------------------------------------------------
+# Slack by level, mode and corner
+# ----------------------------------------------------------------------------
+# The table in runs/ is written from sign-off's reports of both levels and the
+# flat reports of both modes.
+OWN_FLAT_REPORTS := $(foreach corner,slow fast,func:$(corner)=$(OWN_DIR)/flat_timing_$(corner).rpt) \
+	$(foreach corner,slow fast,shift:$(corner)=$(OWN_DIR)/flat_timing_shift_$(corner).rpt)
+
+.PHONY: slack-table
+slack-table:
+	$(call own_step,slack_table,python3 flow/scripts/slack_table.py \
+		--signoff snap_lane=$(OWN_SIGNOFF)/snap_lane/report.json --signoff snap_top=$(OWN_SIGNOFF)/snap_top/report.json \
+		$(addprefix --flat ,$(OWN_FLAT_REPORTS)) --output runs/slack_table.rst)
+
+own-bad: slack-table-bad
+slack-table-bad:
+	$(call own_bad,slack_table,python3 flow/scripts/slack_table.py --signoff snap_top=$(OWN_CASES)/slack_table_bad.json \
+		--output $(OWN_DIR)/bad/slack_table.rst,cannot read item hold/func/SS)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 # Every check runs, so one failure does not hide the next, and the summary
@@ -132,7 +151,7 @@ OWN_CHECKS := own_hold_buffers_lane own_hold_buffers_top own_slvt_lane own_slvt_
 	own_utilization_lane own_utilization_top own_clock_tree_slow own_clock_tree_fast \
 	own_skew_offsets_slow own_skew_offsets_fast own_skew_schedule own_flat_timing_slow own_flat_timing_fast \
 	own_flat_timing_shift_slow own_flat_timing_shift_fast \
-	own_xcheck_rtl own_xcheck_netlist own_scan_shift
+	own_xcheck_rtl own_xcheck_netlist own_scan_shift slack_table
 
 .PHONY: check-own
 check-own:
@@ -142,6 +161,7 @@ check-own:
 	@$(MAKE) --no-print-directory own-skew-schedule
 	@$(MAKE) --no-print-directory own-xcheck
 	@$(MAKE) --no-print-directory own-scan-shift
+	@$(MAKE) --no-print-directory slack-table
 	@if $(MAKE) --no-print-directory own-bad > $(OWN_DIR)/bad.log 2>&1; \
 		then echo "own_bad_inputs PASS  every bad input failed with its expected message" > $(OWN_DIR)/own_bad_inputs.line; \
 		else echo "own_bad_inputs FAIL  $$(grep -m 1 'without the expected' $(OWN_DIR)/bad.log)" > $(OWN_DIR)/own_bad_inputs.line; fi
