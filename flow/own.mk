@@ -268,3 +268,29 @@ drc-coverage-%: FORCE
 		$(foreach seed,$(DRC_SEEDS),$(if $(wildcard $(DRC_DIR)/$*-$(seed)/report.json),--draw $(seed)=$(DRC_DIR)/$*-$(seed))) \
 		--output runs/drc_windows_$*.txt)
 
+# ----------------------------------------------------------------------------
+# Known risks as built
+# ----------------------------------------------------------------------------
+# The restore, halt and capture paths of both routed levels read flat at each
+# corner, with the top's global route congestion around the banks.
+RISK_ROUTE_REPORTS := $(TOP_FLOW)/reports/asap7/snap_top/base
+
+# $(call risk_paths,corner,report,hook,sign-off folder)
+risk_paths = RISK_TOP_DEF=$(or $(4),$(OWN_SIGNOFF))/snap_top/layout/final.def \
+	RISK_LANE_DEF=$(or $(4),$(OWN_SIGNOFF))/snap_lane/layout/final.def \
+	RISK_CONGESTION='$(RISK_ROUTE_REPORTS)/congestion.rpt $(RISK_ROUTE_REPORTS)/congestion_post_repair.rpt' \
+	$(call own_flat,risk_paths.tcl,$(1),$(2),$(3),$(4),func)
+
+.PHONY: risk-paths risk-paths-bad
+risk-paths:
+	$(call own_step,risk_paths_slow,$(call risk_paths,slow,$(OWN_DIR)/risk_paths_slow.rpt))
+	$(call own_step,risk_paths_fast,$(call risk_paths,fast,$(OWN_DIR)/risk_paths_fast.rpt))
+	@cat $(OWN_DIR)/risk_paths_slow.rpt $(OWN_DIR)/risk_paths_fast.rpt > $(OWN_DIR)/risk_paths.rpt
+	@! grep -h ' FAIL ' $(OWN_DIR)/risk_paths_slow.line $(OWN_DIR)/risk_paths_fast.line
+
+risk-paths-bad:
+	$(call own_bad,risk_paths,$(call risk_paths,slow,$(OWN_DIR)/bad/risk_paths.rpt,$(OWN_CASES)/own_flat_timing_tight.tcl),FAIL  bank read data to registers)
+	$(call own_bad,risk_paths_forbidden,$(call risk_paths,slow,$(OWN_DIR)/bad/risk_paths_forbidden.rpt,$(OWN_CASES)/risk_paths_forbidden.tcl),head stamp to the prefetch registers: a path exists)
+	$(call own_bad,risk_paths_missing,$(call risk_paths,fast,$(OWN_DIR)/bad/risk_paths_missing.rpt,,$(OWN_DIR)/bad/no_such_run),cannot run: no file)
+
+own-bad: risk-paths-bad
