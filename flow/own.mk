@@ -151,7 +151,7 @@ OWN_CHECKS := own_hold_buffers_lane own_hold_buffers_top own_slvt_lane own_slvt_
 	own_utilization_lane own_utilization_top own_clock_tree_slow own_clock_tree_fast \
 	own_skew_offsets_slow own_skew_offsets_fast own_skew_schedule own_flat_timing_slow own_flat_timing_fast \
 	own_flat_timing_shift_slow own_flat_timing_shift_fast \
-	own_xcheck_rtl own_xcheck_netlist own_scan_shift slack_table
+	own_xcheck_rtl own_xcheck_netlist own_scan_shift risk_paths_slow risk_paths_fast slack_table
 
 .PHONY: check-own
 check-own:
@@ -161,6 +161,7 @@ check-own:
 	@$(MAKE) --no-print-directory own-skew-schedule
 	@$(MAKE) --no-print-directory own-xcheck
 	@$(MAKE) --no-print-directory own-scan-shift
+	@$(MAKE) --no-print-directory risk-paths || true
 	@$(MAKE) --no-print-directory slack-table
 	@if $(MAKE) --no-print-directory own-bad > $(OWN_DIR)/bad.log 2>&1; \
 		then echo "own_bad_inputs PASS  every bad input failed with its expected message" > $(OWN_DIR)/own_bad_inputs.line; \
