@@ -26,7 +26,9 @@ TOP_SOURCES   := $(sort $(filter-out $(LANE_SOURCES),$(wildcard rtl/snap_*.sv)))
 LANE_SDC      := constraints/snap_lane_flow.sdc
 TOP_SDC       := constraints/snap_top_flow.sdc
 LANE_SDC_FILES := constraints/snap_drivers.sdc $(wildcard constraints/snap_lane_*.sdc)
-TOP_SDC_FILES  := constraints/snap_drivers.sdc $(wildcard constraints/snap_top_*.sdc)
+# The flat top's constraints serve only the own checks, so they are no input
+# of synthesis or layout.
+TOP_SDC_FILES  := constraints/snap_drivers.sdc $(filter-out constraints/snap_top_flat%,$(wildcard constraints/snap_top_*.sdc))
 SDC_HELPER_DIR := /opt/signoff
 export SNAP_CONSTRAINTS := $(abspath constraints)
 
