@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/ci.mk
 include flow/own.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
