@@ -106,3 +106,17 @@ signoff: route-lane route-top
 	signoff run signoff/snap_top.toml
 	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
 	$(MAKE) --no-print-directory check-own
+
+# A release is the same sequence under the release bars, which fail on any
+# open item, followed by the hand-off views and their check. RELEASE_RUN
+# names the run in the hand-off manifest.
+RELEASE_RUN ?= unrecorded
+
+.PHONY: release
+release: route-lane route-top
+	signoff run signoff/snap_lane.toml --release
+	signoff run signoff/snap_top.toml --release
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
+	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RELEASE_RUN)
+	@echo "release built from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"
