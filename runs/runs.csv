@@ -32,3 +32,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 033,snap_top,own checks,115.9,0,5.2,,,,every own check passes on runs 031 and 032; skew schedule within 9.8 ps of plan; scan shift through all 20 chains
 034,both,make signoff,,,,,,,clean checkout at 855add0: both levels SIGNOFF PASS with the record check passing; scan shift check could not run (top chain list written only by the placement report)
 035,both,make signoff,49.7,0,5.2,0,0,,clean checkout after the chain list fix: layouts equal to runs 028 and 029; both levels SIGNOFF PASS; every own check PASS; 31 minutes
+036,snap_lane,signoff,96.1,0,9.6,0,0,2072.0,whole sign-off with the frozen outline as a goal (die_area_um2 3586 of 3586.0); SIGNOFF PASS; figures unchanged
+037,snap_top,signoff,49.7,0,5.2,0,0,3278.3,whole sign-off with the frozen outline as a goal (die_area_um2 29132 of 29132.2); SIGNOFF PASS; hold 21.7 ps at SS and 11.3 ps at TT
+038,snap_top,own checks,115.9,0,5.2,,,,every own check passes on runs 036 and 037; flat timing in shift mode added (setup 382.1 ps at SS; hold 5.2 ps at FF)
