@@ -177,6 +177,14 @@ ring node starts no new request until the synchronized acknowledge equals its
 request toggle. Leaving a reset of one domain alone therefore never makes a
 register write.
 
+3.3 Resets in test mode
+-----------------------
+
+With ``test_mode`` high each reset synchronizer passes its reset input straight
+through, so that a tester controls the reset of every domain from its port. A
+receive reset held low in test mode shows in STATUS.rx_reset as it does in
+functional mode, and a receive reset held high leaves its lane running.
+
 4 Normal operation
 ==================
 
@@ -197,6 +205,9 @@ and the lane view advanced in the previous cycle. A flit leaves on
 ``phy_txN_data`` only at an edge e at which the lane view advances, and then
 carries the stamp V(e). So no two transmitted flits of a lane carry one stamp.
 Flits leave in acceptance order. In a paused cycle ``phy_txN_valid`` is low.
+Outside a core reset ``phy_txN_data`` changes only at an edge after which
+``phy_txN_valid`` is high, so it holds the last flit sent while
+``phy_txN_valid`` is low.
 
 4.3 Receive path
 ----------------
@@ -229,15 +240,42 @@ deskew FIFO full when a flit arrives        flit dropped; LANE_COUNTS.dropped + 
                                             release stage; each flit that reaches
                                             the fabric later than its release
                                             edge is counted as late
-receive FIFO full (rx side)                 cannot occur while the lane view
-                                            runs, because the read side takes one
-                                            flit per cycle; in a core reset the
-                                            write side drops flits
+receive FIFO full (rx side)                 occurs only with ``rx_clkN`` faster
+                                            than ``clk_core`` (section 4.5),
+                                            because the read side takes one flit
+                                            per cycle; in a core reset the write
+                                            side drops flits
 ==========================================  =====================================
 
 With one flit per cycle, a lane whose flits reach the deskew input DESKEW_DEPTH
 cycles ahead of their release cycle loses none. One cycle more drops flits. The
 fabric must accept receive flits at line rate for the lanes to stay aligned.
+
+4.4 Stamps ahead of the lane view
+---------------------------------
+
+A remote instance whose cycle sync arrives a few cycles early sends stamps
+ahead of the lane view. The release rule of section 4.3 is applied at every
+advancing edge to the flit in the release stage, and a stamp ahead of the view
+has an age (V − stamp) mod 2^16 close to 2^16. Such a flit is therefore due at
+once. It is presented at the first edge at which it can reach the fabric,
+behind older flits, and it is counted in LANE_COUNTS.late, as is every flit
+released at an age other than LATENCY. If older flits hold it back until the
+view reaches its stamp, it waits for an age of LATENCY like a flit in time and
+is not counted late. With LATENCY 0 every flit is due on arrival, and only a
+flit whose stamp equals the view is not counted late.
+
+4.5 Receive clock faster than the core clock
+--------------------------------------------
+
+``rx_clkN`` may run up to 200 ppm faster than ``clk_core``, which two boards'
+references of 100 ppm allow. The read side of the receive FIFO takes one flit
+per core cycle, so in a burst without idle PHY cycles the FIFO gains one entry
+for each ``rx_clkN`` cycle gained, and each idle PHY cycle gives one back. At
+200 ppm a burst of 10,000 flits loses nothing. A PHY flit that finds the FIFO
+full is dropped and is not counted, and the flits that do arrive keep their
+order. A PHY that leaves an idle cycle at least once in every 10,000 flits
+therefore loses none.
 
 5 Halt and capture
 ==================
@@ -483,10 +521,24 @@ arm in the cycle of a match                    the match acts; the arm stays
 ``sync_run`` and ``sync_load`` in one cycle    load wins
 ``sync_run`` or ``sync_load`` at any time      counter follows section 4.1;
 during capture or restore                      capture and restore do not
-                                               depend on the counter
+                                               depend on the counter, except
+                                               that a transmit flit leaves
+                                               only at an advancing edge, so
+                                               capture stays open while the
+                                               view is paused with a flit in
+                                               a transmit pipeline
 ``fab_rxN_ready`` low during restore           the lane's re-inject FIFO holds
                                                its flits; credits stop; no
                                                flit is lost
+received flits and restore at the fabric       the output register carries
+output register                                only re-injected flits; a
+                                               received flit in it when
+                                               restore starts goes to the tap
+                                               in the first cycle, and later
+                                               received flits reach the tap
+                                               through the skid buffer, one
+                                               per cycle; each is dropped and
+                                               counted (section 5.2)
 overflow (257th flit)                          flit dropped; STATUS.overflow
 late flit                                      delivered at once; counted
 parity error at restore                        re-injected as read; flagged and

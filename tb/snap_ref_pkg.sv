@@ -12,6 +12,11 @@ package snap_ref_pkg;
     localparam int SNAPSHOT_FLITS   = 256;
     localparam int REINJECT_CREDITS = 8;
 
+    // Receive clock at most this far above the core clock, and the longest
+    // PHY burst without an idle cycle that the receive FIFO then absorbs
+    localparam int RX_FAST_PPM     = 200;
+    localparam int RX_FAST_BURST   = 10000;
+
     localparam int STATE_RUN      = 0;
     localparam int STATE_HALT     = 1;
     localparam int STATE_CAPTURE  = 2;
@@ -66,11 +71,22 @@ package snap_ref_pkg;
         return flit[63:0];
     endfunction
 
-    // A flit is due when (view - stamp) mod 2^16 reaches the latency
+    // A flit is due when (view - stamp) mod 2^16 reaches the latency. The
+    // rule is applied at every advancing edge to the flit at the release
+    // stage, so a stamp ahead of the view is due at once, and one that the
+    // view reaches before the flit is released waits for the full latency.
     function automatic bit is_due(logic [15:0] view, logic [15:0] stamp, logic [15:0] latency);
         logic [15:0] age;
         age = view - stamp;
         return age >= latency;
+    endfunction
+
+    // Every flit released at an age other than the latency is counted late,
+    // a stamp ahead of the view included
+    function automatic bit released_late(logic [15:0] view, logic [15:0] stamp, logic [15:0] latency);
+        logic [15:0] age;
+        age = view - stamp;
+        return age != latency;
     endfunction
 
     function automatic int distance(logic [15:0] stamp, logic [15:0] halt_stamp);
