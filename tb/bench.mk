@@ -7,20 +7,24 @@
 # ----------------------------------------------------------------------------
 # The design's files and the runs are read from design.json, so that the
 # bench runs here as it does at sign-off. A run is named after its test and
-# seed (resets-4 for +test=resets +seed=4).
+# seed (resets-4 for +test=resets +seed=4) and takes the plusargs of its
+# entry, directed cases included. A directed case also runs alone under its
+# own name (bench-stamp_ahead).
 BENCH_TOP     := snap_tb
 BENCH_DIR     ?= build/bench
 BENCH_FILES   := $(shell cat tb/tb.f)
 BENCH_RTL     := $(shell sed -n '/"files"/,/\]/s/^ *"\(rtl\/[a-z_0-9]*\.sv\)".*/\1/p' design.json | head -n 100 | awk '!seen[$$0]++')
-BENCH_RUNS    := $(shell sed -n 's/^ *"+test=\([a-z_]*\)\( +seed=\([0-9]*\)\)*",*$$/\1-\3/p' design.json | sed 's/-$$//')
+BENCH_RUNS    := $(shell sed -n 's/^ *"+test=\([a-z_]*\)\( +seed=\([0-9]*\)\)*\( +cases=[a-z_,]*\)*",*$$/\1-\3/p' design.json | sed 's/-$$//')
 BENCH_PERIOD  := 1
 BENCH_PROGRAM := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-bench_args = +test=$(word 1,$(subst -, ,$(1))) $(if $(word 2,$(subst -, ,$(1))),+seed=$(word 2,$(subst -, ,$(1)))) +period_ns=$(BENCH_PERIOD)
+bench_test  = +test=$(word 1,$(subst -, ,$(1)))$(if $(word 2,$(subst -, ,$(1))), +seed=$(word 2,$(subst -, ,$(1))))
+bench_entry = $(shell grep -o '"$(call bench_test,$(1))\( +cases=[a-z_,]*\)*"' design.json | tr -d '"' | head -n 1)
+bench_args  = $(or $(call bench_entry,$(1)),$(call bench_test,$(1))) +period_ns=$(BENCH_PERIOD)
 
 # A run passes when its last printed line is BENCH PASS
 bench_verdict = if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then echo "$(2): pass $$(grep '^FIGURE' $(1) | tr '\n' ' ')"; \
-	else echo "$(2): FAIL"; grep -m 8 -E '^ERROR|BENCH FAIL' $(1); exit 1; fi
+	else echo "$(2): FAIL"; grep -m 8 -E '^ERROR|BENCH FAIL|%Error' $(1); exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Two-state runs, as at sign-off
@@ -48,3 +52,24 @@ bench4-%:
 	@mkdir -p $(BENCH_DIR)/four_state
 	@$(call sim4_run,$(BENCH_TOP),$(BENCH_RTL) $(BENCH_FILES),$(call bench_args,$*),$(BENCH_DIR)/four_state/$*.log) || true
 	@$(call bench_verdict,$(BENCH_DIR)/four_state/$*.log,$*)
+
+# ----------------------------------------------------------------------------
+# Internal assertions
+# ----------------------------------------------------------------------------
+# Two-state runs with assertions bound into lane and ring node internals
+# that the ports cannot show. BENCH_RTL_DIR points them at another copy of
+# the RTL.
+BENCH_CHECKS_DIR ?= build/bench_checks
+BENCH_RTL_DIR    ?= rtl
+BENCH_CHECKS     := tb/snap_checks.sv
+BENCH_CHECKS_RTL := $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(BENCH_RTL))
+
+$(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP): $(BENCH_CHECKS_RTL) $(BENCH_FILES) $(BENCH_CHECKS) design.json
+	$(call sim_build,$(BENCH_TOP),$(BENCH_CHECKS_RTL) $(BENCH_FILES) $(BENCH_CHECKS),$(BENCH_CHECKS_DIR))
+
+.PHONY: bench-checks
+bench-checks: $(addprefix bench-checks-,$(BENCH_RUNS))
+
+bench-checks-%: $(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP)
+	@$(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP) $(call bench_args,$*) > $(BENCH_CHECKS_DIR)/$*.log 2>&1 || true
+	@$(call bench_verdict,$(BENCH_CHECKS_DIR)/$*.log,$*)

@@ -22,6 +22,8 @@ module snap_tb;
     localparam int TAG_RX_AFTER  = 2;
     localparam int TAG_CORE      = 3;
     localparam int TAG_DROP      = 4;
+    localparam int TAG_PLAN      = 5;
+    localparam int TAG_EDGE      = 6;
 
     localparam int MODE_NORMAL  = 0;
     localparam int MODE_HALTED  = 1;
@@ -31,7 +33,9 @@ module snap_tb;
     string test_name = "workload";
     int    seed = 1;
     real   watchdog_us = 200.0;
+    string case_names = "";
     real   rx_phase[LANES];
+    real   rx_period_ns[LANES];
     int    errors = 0;
 
     // ========================================================================
@@ -190,6 +194,9 @@ module snap_tb;
     int            phy_margin_high[LANES];
     int            phy_last_present[LANES];
     int            phy_timed_margin[LANES];
+    bit            phy_drift[LANES];
+    int            phy_plan_edge[LANES][$];
+    int            phy_plan_margin[LANES][$];
     int            lat_target = 0;
     int            rx_low_edges[LANES];
     int            rx_high_edges[LANES];
@@ -217,6 +224,10 @@ module snap_tb;
     int            restore_first[LANES];
     int            restore_last[LANES];
     int            restore_count[LANES];
+    bit            plan_check[LANES];
+    int            plan_late[LANES];
+    int            last_transfer[LANES];
+    bit            edge_strict = 0;
     bit            group_check = 0;
     replay_model   replay;
     int            groups_checked = 0;
@@ -231,6 +242,7 @@ module snap_tb;
     int            tx_last[LANES];
     int            tx_count[LANES];
     int            tx_sent_total[LANES];
+    logic [79:0]   tx_last_data[LANES];
 
     // ring
     int            ring_edges = 0;
@@ -273,14 +285,17 @@ module snap_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("cases=%s", case_names));
         void'($urandom(seed));
         // lane phases stay clear of the core edges at both clock levels
         rx_phase[0] = 0.13 + 0.01 * (seed % 7);
         rx_phase[1] = 0.41 + 0.01 * (seed % 5);
         rx_phase[2] = 0.62 + 0.01 * (seed % 6);
         rx_phase[3] = 0.87 + 0.01 * (seed % 4);
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < LANES; lane++) begin
             phy_delta[lane] = rx_phase[lane] < 0.5 ? 1 : 0;
+            rx_period_ns[lane] = period_ns;
+        end
         fork
             core_clock();
             rx_clock(0);
@@ -302,13 +317,19 @@ module snap_tb;
         end
     endtask
 
+    // Edges are placed on an exact schedule, so that a period a few ppm off
+    // the core clock does not round away at the time precision.
     task automatic rx_clock(int lane);
-        #(period_ns / 2.0 + rx_phase[lane] * period_ns);
+        realtime next_edge;
+        next_edge = period_ns / 2.0 + rx_phase[lane] * period_ns;
+        #(next_edge);
         forever begin
             rx_clk[lane] = 1'b1;
-            #(period_ns / 2.0);
+            next_edge += rx_period_ns[lane] / 2.0;
+            #(next_edge - $realtime);
             rx_clk[lane] = 1'b0;
-            #(period_ns / 2.0);
+            next_edge += rx_period_ns[lane] / 2.0;
+            #(next_edge - $realtime);
         end
     endtask
 
@@ -364,6 +385,10 @@ module snap_tb;
             phy_margin_high[lane] = 0;
             phy_last_present[lane] = 0;
             phy_timed_margin[lane] = 8;
+            phy_drift[lane] = 0;
+            plan_check[lane] = 0;
+            plan_late[lane] = 0;
+            last_transfer[lane] = -1;
             rx_low_edges[lane] = 0;
             rx_high_edges[lane] = 100;
             rx_mode[lane] = MODE_NORMAL;
@@ -525,13 +550,19 @@ module snap_tb;
                 if (phy_tx_valid[lane] === 1'b1 && tx_expected[lane].size() > 0 &&
                     tx_expected[lane][0] == phy_tx_data[lane][63:0])
                     void'(tx_expected[lane].pop_front());
+                tx_last_data[lane] = phy_tx_data[lane];
                 continue;
             end
             if (phy_tx_valid[lane] !== 1'b1) begin
                 if (phy_tx_valid[lane] !== 1'b0)
                     fail($sformatf("lane %0d: phy_tx_valid is %b", lane, phy_tx_valid[lane]));
+                if (phy_tx_data[lane] !== tx_last_data[lane])
+                    fail($sformatf("lane %0d: phy_tx_data changed from %h to %h while phy_tx_valid was low", lane,
+                                   tx_last_data[lane], phy_tx_data[lane]));
+                tx_last_data[lane] = phy_tx_data[lane];
                 continue;
             end
+            tx_last_data[lane] = phy_tx_data[lane];
             if (!counter.view_advanced(e))
                 fail($sformatf("lane %0d: phy_tx_valid in a paused cycle", lane));
             if (phy_tx_data[lane][79:64] !== counter.view(e))
@@ -620,11 +651,15 @@ module snap_tb;
             fail($sformatf("lane %0d: fabric transfer at edge %0d while halted", lane, transfer_edge));
         if (rx_mode[lane] != MODE_NORMAL || entry.send_edge < 0)
             return;
+        if (entry.tag == TAG_PLAN && plan_check[lane])
+            check_planned(lane, entry);
+        last_transfer[lane] = transfer_edge;
         stamp = rx_present_flit[lane][79:64];
         due_edge = counter.release_edge(stamp, registers.latency, entry.send_edge, rx_present_edge[lane]);
         if (due_edge < 0) begin
-            fail($sformatf("lane %0d: flit stamped %h presented at edge %0d before its release (sent at %0d, latency %0d)",
-                           lane, stamp, rx_present_edge[lane], entry.send_edge, registers.latency));
+            if (entry.tag != TAG_EDGE || edge_strict)
+                fail($sformatf("lane %0d: flit stamped %h presented at edge %0d before its release (sent at %0d, latency %0d)",
+                               lane, stamp, rx_present_edge[lane], entry.send_edge, registers.latency));
             return;
         end
         if (rx_present_edge[lane] > due_edge)
@@ -640,6 +675,32 @@ module snap_tb;
             rx_last[lane] = transfer_edge;
             rx_count[lane]++;
         end
+    endfunction
+
+    // A planned flit is presented at the first edge, from the one at which it
+    // can first reach the fabric and the one that took the flit before it, at
+    // which the release rule holds
+    function automatic void check_planned(int lane, rx_entry_t entry);
+        logic [15:0] stamp;
+        int earliest;
+        int expected;
+        stamp = entry.flit[79:64];
+        earliest = entry.send_edge + phy_timed_margin[lane];
+        if (last_transfer[lane] > earliest)
+            earliest = last_transfer[lane];
+        expected = counter.release_edge(stamp, registers.latency, earliest, rx_present_edge[lane]);
+        if (expected != rx_present_edge[lane])
+            fail($sformatf("lane %0d: planned flit stamped %h (view %h at send) presented at edge %0d, expected %0d",
+                           lane, stamp, counter.view(entry.send_edge), rx_present_edge[lane], expected));
+        if (released_late(counter.view(rx_present_edge[lane]), stamp, registers.latency))
+            plan_late[lane]++;
+    endfunction
+
+    // Core edges from now up to time t, for a receive clock off the core period
+    function automatic int core_edges_until(realtime t);
+        int last;
+        last = int'($floor(t / period_ns + 0.5));
+        return last > edge_count ? last - edge_count : 0;
     endfunction
 
     // Equal stamps appear at one edge on every lane, groups in replay order
@@ -728,6 +789,7 @@ module snap_tb;
 
     task automatic phy_lane(int lane);
         bit    send;
+        bit    planned;
         bit    in_order;
         flit_t flit;
         int    expected_edge;
@@ -740,9 +802,20 @@ module snap_tb;
             else
                 send = phy_budget[lane] != 0 && phy_percent[lane] > 0 && $urandom_range(99) < phy_percent[lane];
             expected_edge = edge_count + phy_delta[lane];
+            if (phy_drift[lane])
+                expected_edge = edge_count + core_edges_until($realtime + rx_period_ns[lane] / 2.0);
             in_order = 1;
             margin = phy_margin[lane];
-            if (send && phy_spread[lane]) begin
+            planned = 0;
+            if (phy_plan_edge[lane].size() > 0 && phy_plan_edge[lane][0] <= expected_edge) begin
+                if (phy_plan_edge[lane][0] < expected_edge)
+                    fail($sformatf("bench: lane %0d planned send at edge %0d missed", lane, phy_plan_edge[lane][0]));
+                void'(phy_plan_edge[lane].pop_front());
+                margin = phy_plan_margin[lane].pop_front();
+                send = 1;
+                planned = 1;
+            end
+            if (send && phy_spread[lane] && !planned) begin
                 int due;
                 int present;
                 if ($urandom_range(2) == 0)
@@ -781,14 +854,14 @@ module snap_tb;
                 bit optional;
                 bit forbidden;
                 int tag;
-                if (edge_count != expected_edge)
+                if (edge_count != expected_edge && !phy_drift[lane])
                     fail($sformatf("bench: lane %0d send edge %0d, predicted %0d", lane, edge_count, expected_edge));
                 phy_sequence[lane]++;
                 phy_sent[lane]++;
                 if (phy_budget[lane] > 0)
                     phy_budget[lane]--;
                 optional = phy_optional[lane];
-                tag = phy_tag[lane];
+                tag = planned ? TAG_PLAN : phy_tag[lane];
                 forbidden = 0;
                 // receive reset: the port sees it after two registers, then ignores input until edge 5
                 if (!rx_rst_n[lane]) begin
@@ -811,7 +884,8 @@ module snap_tb;
                     phy_ignored[lane]++;
                 else
                     rx_lanes[lane].push(flit, edge_count, optional,
-                                        phy_timed[lane] && in_order && registers.latency == 16'(lat_target), tag);
+                                        phy_timed[lane] && in_order && !planned && registers.latency == 16'(lat_target),
+                                        tag);
             end
         end
     endtask
@@ -2348,6 +2422,643 @@ module snap_tb;
     endtask
 
     // ========================================================================
+    // Directed cases
+    // ========================================================================
+
+    // Quiet lanes at the given latency, fabric always ready, counts cleared
+    task automatic case_start(int latency);
+        set_latency(latency);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_ready_percent[lane] = 100;
+            rx_exact[lane] = 1;
+            phy_timed[lane] = 0;
+            phy_optional[lane] = 0;
+            phy_tag[lane] = TAG_NONE;
+            phy_spread[lane] = 0;
+            phy_period[lane] = 0;
+            phy_budget[lane] = -1;
+        end
+        clear_counts();
+    endtask
+
+    // The smallest margin at which a lone flit is not late. A flit reaches
+    // the fabric no earlier than this many edges after its send edge.
+    task automatic find_timed_margin();
+        for (int lane = 0; lane < LANES; lane++)
+            phy_timed_margin[lane] = -1;
+        for (int margin = 12; margin >= 1; margin--) begin
+            int late_before[LANES];
+            for (int lane = 0; lane < LANES; lane++) begin
+                late_before[lane] = late_low[lane];
+                phy_margin[lane] = margin;
+                phy_budget[lane] = 1;
+                phy_percent[lane] = 100;
+            end
+            wait_budgets(20);
+            wait_edges(16);
+            drain(100);
+            for (int lane = 0; lane < LANES; lane++)
+                if (late_low[lane] > late_before[lane] && phy_timed_margin[lane] < 0)
+                    phy_timed_margin[lane] = margin + 1;
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            if (phy_timed_margin[lane] < 2) begin
+                fail($sformatf("lane %0d: no late boundary between margins 1 and 12", lane));
+                phy_timed_margin[lane] = 8;
+            end
+        clear_counts();
+    endtask
+
+    task automatic plan_send(int lane, int send_edge, int margin);
+        phy_plan_edge[lane].push_back(send_edge);
+        phy_plan_margin[lane].push_back(margin);
+    endtask
+
+    task automatic wait_plans(int limit);
+        int left;
+        for (int i = 0; i < limit; i++) begin
+            left = 0;
+            for (int lane = 0; lane < LANES; lane++)
+                left += phy_plan_edge[lane].size();
+            if (left == 0)
+                return;
+            @(negedge clk_core);
+        end
+        fail("bench: planned sends left over");
+    endtask
+
+    task automatic start_plan_check();
+        for (int lane = 0; lane < LANES; lane++) begin
+            plan_check[lane] = 1;
+            plan_late[lane] = 0;
+        end
+    endtask
+
+    // Every planned flit at its edge, and the late count exactly as planned
+    task automatic finish_plan_check();
+        drain(400);
+        for (int lane = 0; lane < LANES; lane++) begin
+            check_counts(lane, 0, 0, plan_late[lane], plan_late[lane], 0);
+            plan_check[lane] = 0;
+        end
+    endtask
+
+    // Waits until the counter model holds the given value after its last
+    // edge, and returns that edge
+    task automatic wait_count(longint unsigned value, int limit, output int value_edge);
+        for (int i = 0; i < limit && counter.at(counter.last_edge()) != value; i++)
+            @(negedge clk_core);
+        value_edge = counter.last_edge();
+        if (counter.at(value_edge) != value)
+            fail($sformatf("bench: counter never read %0d", value));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stamps ahead of the lane view
+    // ------------------------------------------------------------------------
+
+    // A flit stamped k cycles ahead of the view at the edge at which it can
+    // first be released has margin latency + timed margin + k.
+    task automatic case_stamp_ahead();
+        int latency;
+        int base;
+        latency = 40;
+        case_start(latency);
+        find_timed_margin();
+        start_plan_check();
+
+        // lone flits due exactly when they reach the release stage
+        base = edge_count + 20;
+        for (int i = 0; i < 32; i++)
+            for (int lane = 0; lane < LANES; lane++)
+                plan_send(lane, base + 5 * i, phy_timed_margin[lane]);
+        wait_plans(400);
+        wait_edges(30);
+
+        // lone flits, 1 to 12 ahead, at every alignment of the view
+        base = edge_count + 20;
+        for (int i = 0; i < 192; i++)
+            for (int lane = 0; lane < LANES; lane++)
+                plan_send(lane, base + 5 * i, latency + phy_timed_margin[lane] + 1 + i % 12);
+        wait_plans(2000);
+        wait_edges(30);
+
+        // a flit in time, then eight flits ahead of the view queued behind it
+        base = edge_count + 20;
+        for (int block = 0; block < 24; block++)
+            for (int lane = 0; lane < LANES; lane++) begin
+                plan_send(lane, base + 20 * block, phy_timed_margin[lane] + 6);
+                for (int j = 1; j <= 8; j++)
+                    plan_send(lane, base + 20 * block + j,
+                              latency + phy_timed_margin[lane] + 6 + 1 + (block + j) % 10);
+            end
+        wait_plans(1000);
+        wait_edges(30);
+
+        // lone flits that the view reaches first wait for the full latency
+        base = edge_count + 20;
+        for (int i = 0; i < 12; i++)
+            for (int lane = 0; lane < LANES; lane++)
+                plan_send(lane, base + (latency + 6) * i, latency + phy_timed_margin[lane] - i % 3);
+        wait_plans(1000);
+        wait_edges(latency + 30);
+
+        // Flits ahead of the view held in the release stage by a fabric stall
+        // of 16 cycles. The first of the due window crosses an odd multiple
+        // of 2^k a few cycles after the stall, and the stamps lie just above it.
+        for (int k = 2; k < 16; k++) begin
+            logic [15:0] boundary;
+            longint unsigned count;
+            int value_edge;
+            int hold_from[LANES];
+            boundary = 16'((2 * $urandom_range(16'hFFFF >> (k + 1)) + 1) << k);
+            load_view(boundary - 16'd76);
+            value_edge = -1;
+            for (int i = 0; i < 200 && value_edge < 0; i++) begin
+                count = counter.at(counter.last_edge());
+                if (count[15:0] == boundary - 16'd56)
+                    value_edge = counter.last_edge();
+                else
+                    @(negedge clk_core);
+            end
+            if (value_edge < 0)
+                fail($sformatf("bench: view never reached %h", boundary - 16'd56));
+            for (int lane = 0; lane < LANES; lane++) begin
+                hold_from[lane] = value_edge + 33;
+                for (int j = 0; j < 6; j++)
+                    plan_send(lane, value_edge + 33 - phy_timed_margin[lane] + j,
+                              latency + phy_timed_margin[lane] + 30);
+            end
+            for (int i = 0; i < 80; i++) begin
+                @(negedge clk_core);
+                for (int lane = 0; lane < LANES; lane++)
+                    rx_hold_low[lane] = edge_count >= hold_from[lane] && edge_count < hold_from[lane] + 16;
+            end
+            drain(300);
+        end
+        finish_plan_check();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Latency zero
+    // ------------------------------------------------------------------------
+
+    // Every flit is due at once and is late unless its stamp equals the view
+    task automatic case_latency_zero();
+        int base;
+        case_start(24);
+        find_timed_margin();
+        set_latency(0);
+        clear_counts();
+        start_plan_check();
+        base = edge_count + 20;
+        for (int i = 0; i < 48; i++)
+            for (int lane = 0; lane < LANES; lane++)
+                plan_send(lane, base + 3 * i + i / 8, phy_timed_margin[lane] - 4 + i % 8);
+        wait_plans(400);
+        wait_edges(30);
+        finish_plan_check();
+        set_latency(24);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Flits at the edges of halt
+    // ------------------------------------------------------------------------
+
+    // Halt at H with the counter paused for one cycle at H-1, so that the lane
+    // view does not advance at E_H+2. Returns E_H as the counter model predicts it.
+    task automatic arm_paused_halt(longint unsigned halt_cycle, output int halt_predicted);
+        arm_halt(halt_cycle);
+        pause_at_count = longint'(halt_cycle) - 2;
+        pause_length = 1;
+        wait_count(halt_cycle - 40, 2000, halt_predicted);
+        halt_predicted += 41;
+    endtask
+
+    // Every flit in flight at halt is saved. The saved flits are not
+    // restored, which other cases cover.
+    task automatic close_halt();
+        logic [63:0] counts;
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        ring_read(REG_CAPTURE_COUNT, counts);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (int'(counts[16 * lane +: 9]) != rx_lanes[lane].pending.size())
+                fail($sformatf("lane %0d: CAPTURE_COUNT %0d, %0d flits in flight at halt", lane,
+                               counts[16 * lane +: 9], rx_lanes[lane].pending.size()));
+            rx_lanes[lane].pending.delete();
+        end
+        release_halt();
+    endtask
+
+    task automatic case_halt_edges();
+        longint unsigned halt_cycle;
+        int halt_predicted;
+        int halt_at;
+        int held_lane;
+        logic [63:0] status;
+        case_start(30);
+        ring_write(REG_DRAIN_TIME, 64'd2);
+        find_timed_margin();
+
+        // A fabric flit accepted at E_H+3, the last edge that takes one,
+        // cannot leave while the view is paused from E_H+4, so capture stays
+        // open until it has left. One lane at a time sends that one flit, and
+        // every path is empty before it.
+        for (int lane = 0; lane < LANES; lane++) begin
+            int sent_before;
+            sent_before = tx_sent_total[lane];
+            halt_cycle = count_now() + 1000;
+            arm_halt(halt_cycle);
+            pause_at_count = longint'(halt_cycle) - 1;
+            pause_length = 400;
+            wait_count(halt_cycle - 40, 2000, halt_predicted);
+            halt_predicted += 40;
+            while (edge_count < halt_predicted + 1)
+                @(negedge clk_core);
+            #(0.1 * period_ns);
+            tx_percent[lane] = 100;
+            @(negedge clk_core);
+            #(0.1 * period_ns);
+            tx_percent[lane] = 0;
+            wait_halt(200);
+            if (halt_edge != halt_predicted || counter.view_advanced(halt_edge + 4) ||
+                tx_sent_total[lane] != sent_before + 1)
+                fail($sformatf("bench: halt at edge %0d, predicted %0d", halt_edge, halt_predicted));
+            wait_edges(60);
+            read_status(status);
+            if (status[2:0] != 3'(STATE_CAPTURE))
+                fail($sformatf("lane %0d transmit flit held by a paused view at halt: STATUS %h, expected CAPTURE",
+                               lane, status));
+            for (int i = 0; i < 1000 && pause_left > 0; i++)
+                @(negedge clk_core);
+            close_halt();
+        end
+
+        // A received flit held in the output register by the fabric at E_H+3,
+        // with every other path empty, on one lane
+        held_lane = seed % LANES;
+        halt_cycle = count_now() + 1000;
+        rx_hold_from_count = longint'(halt_cycle) - 12;
+        rx_hold_mask = 4'b0001 << held_lane;
+        arm_paused_halt(halt_cycle, halt_predicted);
+        plan_send(held_lane, halt_predicted - 30, 22);
+        wait_count(halt_cycle, 100, halt_at);
+        if (!rx_presenting[held_lane])
+            fail($sformatf("bench: lane %0d holds no flit at the fabric at H", held_lane));
+        wait_halt(200);
+        if (halt_edge != halt_predicted || counter.view_advanced(halt_edge + 2))
+            fail($sformatf("bench: halt at edge %0d, predicted %0d", halt_edge, halt_predicted));
+        rx_hold_from_count = -1;
+        rx_hold_mask = '0;
+        rx_hold_low[held_lane] = 0;
+        close_halt();
+
+        // A received flit read from the receive FIFO in the cycle before
+        // E_H+3, with every other path empty, on each lane in turn
+        for (int lane = 0; lane < LANES; lane++) begin
+            halt_cycle = count_now() + 1000;
+            arm_paused_halt(halt_cycle, halt_predicted);
+            plan_send(lane, halt_predicted + 4 - phy_timed_margin[lane], 10);
+            wait_halt(200);
+            if (halt_edge != halt_predicted)
+                fail($sformatf("bench: halt at edge %0d, predicted %0d", halt_edge, halt_predicted));
+            close_halt();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Receive clock faster than the core clock
+    // ------------------------------------------------------------------------
+
+    // A burst of RX_FAST_BURST flits on a receive clock RX_FAST_PPM above
+    // the core clock loses nothing. The burst then goes on as long again:
+    // flits that find the receive FIFO full are lost uncounted, and the rest
+    // arrive once each and in order. The lanes keep the drifted phase.
+    task automatic case_rx_fast();
+        int sent_before[LANES];
+        int left;
+        case_start(24);
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_drift[lane] = 1;
+            rx_exact[lane] = 0;
+            phy_margin[lane] = 20;
+            rx_period_ns[lane] = period_ns * (1.0 - real'(RX_FAST_PPM) * 1.0e-6);
+            sent_before[lane] = phy_sent[lane];
+            phy_budget[lane] = 2 * RX_FAST_BURST;
+            phy_percent[lane] = 100;
+        end
+        for (int i = 0; i < 3 * RX_FAST_BURST; i++) begin
+            @(negedge clk_core);
+            left = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (phy_sent[lane] - sent_before[lane] >= RX_FAST_BURST) begin
+                    phy_optional[lane] = 1;
+                    phy_tag[lane] = TAG_DROP;
+                end
+                if (phy_budget[lane] > 0)
+                    left++;
+            end
+            if (left == 0)
+                break;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_period_ns[lane] = period_ns;
+            phy_percent[lane] = 0;
+            phy_budget[lane] = -1;
+        end
+        wait_edges(60);
+        drain(400);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_lanes[lane].retire_optional(TAG_DROP);
+            note($sformatf("lane %0d: %0d flits lost to a full receive FIFO past the burst limit", lane,
+                           rx_lanes[lane].missing_count(TAG_DROP)));
+            check_counts(lane, 0, 0, late_low[lane], late_high[lane], 0);
+            phy_optional[lane] = 0;
+            phy_tag[lane] = TAG_NONE;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Receive traffic through restore and release
+    // ------------------------------------------------------------------------
+
+    // Flits that arrive after capture has closed are dropped, during the
+    // restore too. Around the release they may be dropped or delivered, and
+    // from the edge at which the lanes leave halt they are delivered. A flit
+    // delivered around the release is held to the release rule only in the
+    // strict form of the case.
+    task automatic case_release_edge();
+        edge_strict = 1;
+        case_release_traffic();
+    endtask
+
+    task automatic case_release_traffic();
+        longint unsigned halt_cycle;
+        int ignored_before[LANES];
+        case_start(24);
+        ring_write(REG_DRAIN_TIME, 64'd40);
+        for (int lane = 0; lane < LANES; lane++)
+            rx_exact[lane] = 0;
+        set_traffic(100, 12, 0);
+        halt_cycle = count_now() + 1000;
+        arm_halt(halt_cycle);
+        wait_halt(2000);
+        stop_traffic();
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            ignored_before[lane] = phy_ignored[lane];
+            phy_discard[lane] = 1;
+            phy_percent[lane] = 100;
+        end
+        wait_edges(20);
+        start_restore(1);
+        finish_restore(2000);
+        wait_edges(40);
+
+        // The lanes can leave halt at any edge of the release access, so
+        // these flits are dropped or delivered
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_discard[lane] = 0;
+            phy_optional[lane] = 1;
+            phy_tag[lane] = TAG_EDGE;
+            rx_mode[lane] = MODE_NORMAL;
+        end
+        release_pending = 1;
+        ring_write(REG_CTRL, CTRL_RELEASE);
+        ports_halted = 0;
+        halt_edge = -1;
+        seq_model = STATE_RUN;
+        release_pending = 0;
+        for (int i = 0; i < 400 && fab_tx_ready[0] !== 1'b1; i++)
+            @(negedge clk_core);
+        wait_edges(2);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_optional[lane] = 0;
+        wait_edges(200);
+        stop_traffic();
+        drain(400);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_lanes[lane].retire_optional(TAG_EDGE);
+            check_counts(lane, 0, phy_ignored[lane] - ignored_before[lane] + rx_lanes[lane].missing_count(TAG_EDGE),
+                         late_low[lane], late_high[lane], 0);
+            phy_tag[lane] = TAG_NONE;
+        end
+        edge_strict = 0;
+    endtask
+
+
+    // ------------------------------------------------------------------------
+    // Overflow on every lane
+    // ------------------------------------------------------------------------
+
+    task automatic case_overflow();
+        longint unsigned halt_cycle;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd320);
+        set_traffic(100, 12, 0);
+        halt_cycle = count_now() + 1000;
+        arm_halt(halt_cycle);
+        wait_halt(2000);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_budget[lane] = SNAPSHOT_FLITS + 1 + lane - rx_lanes[lane].pending.size();
+        wait_budgets(600);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b1111);
+        start_restore(1);
+        finish_restore(1000);
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bank words and refused bank accesses
+    // ------------------------------------------------------------------------
+
+    task automatic case_bank_words();
+        longint unsigned halt_cycle;
+        int ring_status;
+        logic [63:0] data;
+        logic [63:0] pattern;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd8);
+
+        // a refused bank read returns zero, also after a read of non-zero data
+        for (int lane = 0; lane < LANES; lane++) begin
+            ring_expect(REG_ID, ID_VALUE);
+            bank_access(lane, 1'(lane), 5, OP_READ, '0, ring_status, data);
+            if (ring_status != RING_REFUSED_STATE || data != 64'd0)
+                fail($sformatf("lane %0d bank read in RUN: status %0d data %h", lane, ring_status, data));
+        end
+
+        // every bit of both banks of every lane written and read as 1 and as 0
+        halt_cycle = count_now() + 1000;
+        arm_halt(halt_cycle);
+        wait_halt(2000);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+        for (int lane = 0; lane < LANES; lane++)
+            for (int bank = 0; bank < 2; bank++)
+                for (int pass = 0; pass < 2; pass++) begin
+                    pattern = pass == 0 ? 64'h96C3_5A0F_F0A5_3C69 : 64'h693C_A5F0_0F5A_C396;
+                    if (bank == 1)
+                        pattern[63:32] = '0;
+                    bank_access(lane, 1'(bank), 32 + lane, OP_WRITE, pattern, ring_status, data);
+                    bank_access(lane, 1'(bank), 32 + lane, OP_READ, '0, ring_status, data);
+                    if (ring_status != RING_OK || data != pattern)
+                        fail($sformatf("lane %0d bank %0d word written %h reads %h, status %0d", lane, bank,
+                                       pattern, data, ring_status));
+                end
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets at the edges of their rules
+    // ------------------------------------------------------------------------
+
+    task automatic case_reset_edges();
+        logic [63:0] status;
+        case_start(16);
+
+        // test mode passes each receive reset port around its synchronizer
+        test_mode = 1'b1;
+        wait_edges(8);
+        read_status(status);
+        if (status[15:12] != 4'b0000)
+            fail($sformatf("test mode, receive resets high: STATUS.rx_reset %b", status[15:12]));
+        for (int lane = 0; lane < LANES; lane++)
+            rx_rst_n[lane] = 1'b0;
+        wait_edges(8);
+        read_status(status);
+        if (status[15:12] != 4'b1111)
+            fail($sformatf("test mode, receive resets low: STATUS.rx_reset %b", status[15:12]));
+        for (int lane = 0; lane < LANES; lane++)
+            rx_rst_n[lane] = 1'b1;
+        wait_edges(8);
+        test_mode = 1'b0;
+        wait_edges(8);
+        read_status(status);
+        if (status[15:12] != 4'b0000)
+            fail($sformatf("after test mode: STATUS.rx_reset %b", status[15:12]));
+
+        // a ring write of every data bit, then a ring reset alone
+        ring_write(REG_HALT_CYCLE, 64'hFFFF_FFFF_FFFF);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_checks = 0;
+        repeat (10) @(negedge ring_clk);
+        #1.0;
+        ring_rst_n = 1'b1;
+        ring_release_edge = ring_edges;
+        repeat (3) @(negedge ring_clk);
+        ring_checks = 1;
+        ring_expect_stable(REG_HALT_CYCLE);
+
+        // core and receive resets together in mid-traffic: both FIFO pointers
+        // return to zero and traffic resumes cleanly. Lane N first sends 4N
+        // flits more, so that the lanes' pointers stand 4 apart.
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_margin[lane] = 10;
+            phy_timed[lane] = 1;
+            phy_budget[lane] = 4 * lane;
+            phy_percent[lane] = lane > 0 ? 100 : 0;
+        end
+        wait_budgets(40);
+        wait_edges(30);
+        set_traffic(100, 10, 80);
+        wait_edges(60);
+        #(0.3 * period_ns);
+        rst_core_n = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_rst_n[lane] = 1'b0;
+            rx_lanes[lane].make_optional(TAG_CORE);
+            phy_percent[lane] = 0;
+        end
+        wait_edges(8);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_lanes[lane].retire_optional(TAG_CORE);
+            tx_expected[lane].delete();
+            tx_holding[lane] = 0;
+        end
+        registers.reset();
+        armed_model = 0;
+        halt_missed_model = 0;
+        run_setting = 0;
+        wait_edges(100);
+        for (int lane = 0; lane < LANES; lane++) begin
+            @(negedge rx_clk[lane]);
+            #(0.2 * period_ns);
+            rx_rst_n[lane] = 1'b1;
+        end
+        @(negedge clk_core);
+        #(0.25 * period_ns);
+        rst_core_n = 1'b1;
+        core_release_edge = edge_count + 1;
+        stop_traffic();
+        wait_edges(30);
+        run_setting = 1;
+        wait_edges(20);
+        case_start(16);
+        set_traffic(100, 10, 80);
+        wait_edges(200);
+        stop_traffic();
+        drain(400);
+        for (int lane = 0; lane < LANES; lane++)
+            check_counts(lane, 0, 0, -1, -1, 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case list
+    // ------------------------------------------------------------------------
+
+    function automatic bit known_case(string name);
+        return name == "stamp_ahead" || name == "latency_zero" || name == "halt_edges" ||
+               name == "rx_fast" || name == "release_traffic" || name == "overflow" ||
+               name == "bank_words" || name == "reset_edges" || name == "release_edge";
+    endfunction
+
+    task automatic run_case(string name);
+        note($sformatf("case %s", name));
+        case (name)
+            "stamp_ahead":     case_stamp_ahead();
+            "latency_zero":    case_latency_zero();
+            "halt_edges":      case_halt_edges();
+            "rx_fast":         case_rx_fast();
+            "release_traffic": case_release_traffic();
+            "release_edge":    case_release_edge();
+            "overflow":        case_overflow();
+            "bank_words":      case_bank_words();
+            "reset_edges":     case_reset_edges();
+            default:           fail($sformatf("unknown case %s", name));
+        endcase
+    endtask
+
+    // The cases of +cases=NAME,NAME run in order after the test
+    function automatic void split_cases(output string names[$]);
+        string name;
+        names.delete();
+        name = "";
+        for (int i = 0; i <= case_names.len(); i++)
+            if (i == case_names.len() || case_names.substr(i, i) == ",") begin
+                if (name != "")
+                    names.push_back(name);
+                name = "";
+            end else
+                name = {name, case_names.substr(i, i)};
+    endfunction
+
+    task automatic run_cases();
+        string names[$];
+        split_cases(names);
+        foreach (names[i])
+            run_case(names[i]);
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -2355,7 +3066,8 @@ module snap_tb;
     // the compiled bench small enough to build quickly.
     function automatic bit known_test(string name);
         return name == "workload" || name == "backpressure" || name == "deskew" ||
-               name == "halt_sync" || name == "resets" || name == "ring" || name == "release";
+               name == "halt_sync" || name == "resets" || name == "ring" || name == "release" ||
+               known_case(name);
     endfunction
 
     task automatic finish_run();
@@ -2381,6 +3093,15 @@ module snap_tb;
             $display("BENCH FAIL: unknown test %s", test_name);
             $finish;
         end
+        begin
+            string names[$];
+            split_cases(names);
+            foreach (names[i])
+                if (!known_case(names[i])) begin
+                    $display("BENCH FAIL: unknown case %s", names[i]);
+                    $finish;
+                end
+        end
     end
 
     initial begin : run_workload
@@ -2388,6 +3109,7 @@ module snap_tb;
         #0;
         if (test_name == "workload") begin
             test_workload();
+            run_cases();
             finish_run();
         end
     end
@@ -2397,6 +3119,7 @@ module snap_tb;
         #0;
         if (test_name == "backpressure") begin
             test_backpressure();
+            run_cases();
             finish_run();
         end
     end
@@ -2406,6 +3129,7 @@ module snap_tb;
         #0;
         if (test_name == "deskew") begin
             test_deskew();
+            run_cases();
             finish_run();
         end
     end
@@ -2415,6 +3139,7 @@ module snap_tb;
         #0;
         if (test_name == "halt_sync") begin
             test_halt_sync();
+            run_cases();
             finish_run();
         end
     end
@@ -2424,6 +3149,7 @@ module snap_tb;
         #0;
         if (test_name == "resets") begin
             test_resets();
+            run_cases();
             finish_run();
         end
     end
@@ -2433,6 +3159,7 @@ module snap_tb;
         #0;
         if (test_name == "release") begin
             test_release();
+            run_cases();
             finish_run();
         end
     end
@@ -2442,6 +3169,18 @@ module snap_tb;
         #0;
         if (test_name == "ring") begin
             test_ring();
+            run_cases();
+            finish_run();
+        end
+    end
+
+    initial begin : run_directed
+        wait (counter != null);
+        #0;
+        if (known_case(test_name)) begin
+            start_up();
+            run_case(test_name);
+            run_cases();
             finish_run();
         end
     end

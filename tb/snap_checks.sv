@@ -1,0 +1,175 @@
+// ============================================================================
+// snap_checks.sv  assertions on internal state for the bench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// ============================================================================
+// Receive FIFO, core side
+// ============================================================================
+
+module snap_rx_fifo_checks (
+    input logic       clk,
+    input logic       rst,
+    input logic       read_valid,
+    input logic [3:0] read_gray,
+    input logic [3:0] read_binary
+);
+
+    bit settled = 0;
+
+    // Pointers start unknown and are compared only once they have met at zero
+    always @(posedge clk) begin
+        if (read_gray == 4'd0 && read_binary == 4'd0)
+            settled <= 1'b1;
+        if (settled) begin
+            assert (!(rst && read_valid))
+                else $error("%m: flit passed to the deskew FIFO in core reset");
+            assert (read_gray == (read_binary ^ (read_binary >> 1)))
+                else $error("%m: read pointer Gray %b and binary %b disagree", read_gray, read_binary);
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Receive FIFO, receive side
+// ============================================================================
+
+module snap_rx_fifo_write_checks (
+    input logic       rx_clk,
+    input logic       write,
+    input logic [2:0] write_index,
+    input logic [7:0] entry_enable
+);
+
+    // An entry loads only when a flit is written into it
+    always @(posedge rx_clk)
+        assert (entry_enable == (write ? 8'd1 << write_index : 8'd0))
+            else $error("%m: entry enables %b with write %b at index %0d", entry_enable, write, write_index);
+
+endmodule
+
+// ============================================================================
+// Fabric receive output stage
+// ============================================================================
+
+module snap_rx_out_checks (
+    input logic clk,
+    input logic rst,
+    input logic restoring,
+    input logic skid_valid,
+    input logic out_valid,
+    input logic out_restored,
+    input logic rei_in_valid,
+    input logic reinject_idle
+);
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(restoring && skid_valid && out_valid && !out_restored))
+                else $error("%m: received flits in the skid buffer and the output register during restore");
+            assert (!(reinject_idle && rei_in_valid))
+                else $error("%m: re-inject path reported empty with a flit in its input register");
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Transmit pipeline
+// ============================================================================
+
+module snap_tx_pipe_checks (
+    input logic clk,
+    input logic rst,
+    input logic halt_hold,
+    input logic restore_hold
+);
+
+    always @(posedge clk)
+        if (!rst)
+            assert (!restore_hold || halt_hold)
+                else $error("%m: restore without halt");
+
+endmodule
+
+// ============================================================================
+// Ring node request registers
+// ============================================================================
+
+module snap_ring_node_checks (
+    input logic        clk,
+    input logic        rst,
+    input logic        ring_in_reset,
+    input logic        core_reset_sync,
+    input logic        handshake_idle,
+    input logic [2:0]  node_state,
+    input logic [63:0] req_write_data
+);
+
+    localparam logic [2:0] NODE_ACCESS = 3'd2;
+
+    logic [63:0] data_before;
+    bit          load_before;
+    bit          clear_before;
+    bit          started = 0;
+
+    // The request data changes only where the node takes a request, or
+    // clears while both domains are in reset, and holds in a ring reset alone
+    always @(posedge clk) begin
+        if (started && req_write_data !== data_before && !load_before && !clear_before)
+            $error("%m: request data changed from %h to %h outside an access", data_before, req_write_data);
+        started      <= 1'b1;
+        data_before  <= req_write_data;
+        load_before  <= !rst && node_state == NODE_ACCESS && !core_reset_sync && handshake_idle;
+        clear_before <= rst && ring_in_reset && core_reset_sync;
+    end
+
+endmodule
+
+bind lane_rx_fifo snap_rx_fifo_checks u_checks (
+    .clk         (clk),
+    .rst         (rst),
+    .read_valid  (read_valid),
+    .read_gray   (read_gray),
+    .read_binary (read_binary)
+);
+
+bind lane_rx_fifo snap_rx_fifo_write_checks u_write_checks (
+    .rx_clk       (rx_clk),
+    .write        (write),
+    .write_index  (write_binary[2:0]),
+    .entry_enable ({g_entry[7].u_entry_gate.enable, g_entry[6].u_entry_gate.enable,
+                    g_entry[5].u_entry_gate.enable, g_entry[4].u_entry_gate.enable,
+                    g_entry[3].u_entry_gate.enable, g_entry[2].u_entry_gate.enable,
+                    g_entry[1].u_entry_gate.enable, g_entry[0].u_entry_gate.enable})
+);
+
+bind lane_rx_out snap_rx_out_checks u_checks (
+    .clk           (clk),
+    .rst           (rst),
+    .restoring     (restoring),
+    .skid_valid    (skid_valid),
+    .out_valid     (out_valid),
+    .out_restored  (out_restored),
+    .rei_in_valid  (rei_in_valid),
+    .reinject_idle (reinject_idle)
+);
+
+bind lane_tx_pipe snap_tx_pipe_checks u_checks (
+    .clk          (clk),
+    .rst          (rst),
+    .halt_hold    (halt_hold),
+    .restore_hold (restore_hold)
+);
+
+bind snap_ring_node snap_ring_node_checks u_checks (
+    .clk             (clk),
+    .rst             (rst),
+    .ring_in_reset   (ring_in_reset),
+    .core_reset_sync (core_reset_sync),
+    .handshake_idle  (handshake_idle),
+    .node_state      (node_state),
+    .req_write_data  (req_write_data)
+);
