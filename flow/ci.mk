@@ -11,7 +11,7 @@ LANE_CHECK_SDC ?= constraints/snap_drivers.sdc constraints/snap_lane_func.sdc
 
 # Mutant runs take 4 to 8 minutes a level.
 CI_MUTANTS     ?= top lane
-CI_STEPS       := bench-top bench-lane synth place-lane placed-lane equivalence-lane \
+CI_STEPS       := bench-top bench-lane bench-checks bench-misses synth place-lane placed-lane equivalence-lane \
                   early-lane early-top floorplan floorplan-bad reset-stages \
                   coverage-top coverage-lane $(addprefix mutants-,$(CI_MUTANTS))
 
@@ -65,6 +65,29 @@ ci-mutants-top:
 
 ci-mutants-lane:
 	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/mutants_lane,--only mutants,mutants)
+
+# ----------------------------------------------------------------------------
+# Internal assertions and listed misses
+# ----------------------------------------------------------------------------
+# Every run passes with the assertions bound into the lane and ring node. A
+# listed miss must still fail with its message, so that a fix is seen and the
+# list is brought up to date.
+CI_MISSES := release_edge
+
+.PHONY: ci-bench-checks ci-bench-misses
+ci-bench-checks:
+	@$(MAKE) --no-print-directory -j $(THREADS) bench-checks
+
+ci-bench-misses:
+	@for miss in $(CI_MISSES); do \
+		if $(MAKE) --no-print-directory bench-$$miss > $(CI_DIR)/miss_$$miss.log 2>&1; then \
+			echo "$$miss: passes, remove it from the listed misses"; exit 1; \
+		elif grep -q "before its release" $(CI_DIR)/miss_$$miss.log; then \
+			echo "$$miss: fails as listed"; grep -m 1 "before its release" $(CI_DIR)/miss_$$miss.log; \
+		else \
+			echo "$$miss: fails without its listed message"; tail -5 $(CI_DIR)/miss_$$miss.log; exit 1; \
+		fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis and lane placement
