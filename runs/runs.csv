@@ -35,3 +35,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,snap_lane,signoff,96.1,0,9.6,0,0,2072.0,whole sign-off with the frozen outline as a goal (die_area_um2 3586 of 3586.0); SIGNOFF PASS; figures unchanged
 037,snap_top,signoff,49.7,0,5.2,0,0,3278.3,whole sign-off with the frozen outline as a goal (die_area_um2 29132 of 29132.2); SIGNOFF PASS; hold 21.7 ps at SS and 11.3 ps at TT
 038,snap_top,own checks,115.9,0,5.2,,,,every own check passes on runs 036 and 037; flat timing in shift mode added (setup 382.1 ps at SS; hold 5.2 ps at FF)
+039,snap_lane,drc draws,,,,,0,,one further sign-off DRC draw (seed 1) of run 036's layout; every one of the 42 windows checked; no marker
+040,snap_top,drc draws,,,,,0,,ten further sign-off DRC draws (seeds 1 to 10) of run 037's layout; 187 of 325 windows checked; no marker; draws skewed to the band
+041,both,mutant draws,,,,,,,mutant draws 1 and 2 at both levels; lane draw 2 under its limit (83.3%); 25 survivors over six draws
+042,both,mutant draws,,,,,,,the six draws again with nine directed cases; lane 96.7% in every draw, top 96.7 to 100%; eight survivors kept with assertions
+043,snap_top,drc probes,,,,,,,windows of seeds 3 to 10 read before the deck ran, to order the draws of run 040
+044,both,risk paths,160.8,0,13.3,,,,restore, halt and capture stages met at SS and FF; 5408 tracks over derated capacity at the top's last global route
+045,both,hand-off views,,,,,,,views of both levels from the routed databases; abstracts on their DEFs and func models within 3 ps of routed port timing
+046,both,make release,49.7,0,5.2,0,0,,clean checkout at 78aea1f: layouts equal to runs 028 and 029; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 47 minutes
