@@ -71,7 +71,7 @@ ci-mutants-lane:
 # ----------------------------------------------------------------------------
 # Every run passes with the assertions bound into the lane and ring node. A
 # listed miss must still fail with its message, so that a fix is seen and the
-# list is brought up to date.
+# list is brought up to date. Both use the build with the assertions bound in.
 CI_MISSES := release_edge
 
 .PHONY: ci-bench-checks ci-bench-misses
@@ -80,7 +80,7 @@ ci-bench-checks:
 
 ci-bench-misses:
 	@for miss in $(CI_MISSES); do \
-		if $(MAKE) --no-print-directory bench-$$miss > $(CI_DIR)/miss_$$miss.log 2>&1; then \
+		if $(MAKE) --no-print-directory bench-checks-$$miss > $(CI_DIR)/miss_$$miss.log 2>&1; then \
 			echo "$$miss: passes, remove it from the listed misses"; exit 1; \
 		elif grep -q "before its release" $(CI_DIR)/miss_$$miss.log; then \
 			echo "$$miss: fails as listed"; grep -m 1 "before its release" $(CI_DIR)/miss_$$miss.log; \
