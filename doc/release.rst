@@ -36,14 +36,16 @@ run records                runs/
 2 Results
 =========
 
-``make release`` was run from a clean checkout of commit 78aea1f (run 046).
-It built both levels from RTL to GDS, equal to the layouts of runs 028 and
-029, passed the sign-off command under its release bars at both levels,
-passed every own check and built and checked the hand-off views, in 47
-minutes. The table gives its main figures.
+``make release`` was run from a clean checkout of commit 0869993 (run 047),
+with the directed cases of run 042 in the bench. It built both levels from
+RTL to GDS, equal to the layouts of runs 028 and 029, passed the sign-off
+command under its release bars at both levels, passed every own check and
+built and checked the hand-off views, in 48 minutes. An earlier run at commit
+78aea1f, before the directed cases, passed in the same way (run 046). The
+table gives the main figures of run 047.
 
 ===============================  =================  ==================
-Figure                           Limit              Run 046
+Figure                           Limit              Run 047
 ===============================  =================  ==================
 sign-off, snap_lane              SIGNOFF PASS       SIGNOFF PASS
 sign-off, snap_top               SIGNOFF PASS       SIGNOFF PASS

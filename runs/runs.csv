@@ -43,3 +43,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 044,both,risk paths,160.8,0,13.3,,,,restore, halt and capture stages met at SS and FF; 5408 tracks over derated capacity at the top's last global route
 045,both,hand-off views,,,,,,,views of both levels from the routed databases; abstracts on their DEFs and func models within 3 ps of routed port timing
 046,both,make release,49.7,0,5.2,0,0,,clean checkout at 78aea1f: layouts equal to runs 028 and 029; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 47 minutes
+047,both,make release,49.7,0,5.2,0,0,,clean checkout at 0869993 with the directed cases in sign-off's bench: layouts equal to runs 028 and 029; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 48 minutes
