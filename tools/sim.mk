@@ -12,6 +12,9 @@ SIM4         := poppy
 
 SIM_FLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP
 SIM_OPT      := OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1
+# Builds that run only a few short runs take no C++ optimization, which
+# takes the bench with its bound assertions from 13 minutes to under 3.
+SIM_OPT_QUICK := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 SIM4_FLAGS   := --timescale 1ns/1ps
 
 # ----------------------------------------------------------------------------
