@@ -374,8 +374,28 @@ credit used by a pop at edge t allows a pop at edge t+7. RESTORE_TIME holds the 
 from entry into RESTORE to the edge of the last pop. A full snapshot of 256
 flits per lane with consecutive stamps restores in 261 cycles or fewer.
 
-CTRL.release in HALTED or RESTORED returns the sequencer to RUN and the lanes
-to normal operation. The banks keep their contents.
+CTRL.release in HALTED or RESTORED returns the sequencer to RUN at an edge
+E_R and the lanes to normal operation at edge E_R+3, three edges later as for
+halt. The banks keep their contents. From E_R+3 ``fab_txN_ready`` and
+``fab_rxN_valid`` may be high again, and the release stage follows the rule of
+section 4.3 for its moves from edge E_R+4.
+
+Up to and including edge E_R+3 each receive chain moves as in capture (section
+5.2), flits that arrive through the release included. A flit that has left
+the release stage by then sits in the skid buffer or the output register
+without a check of its release time. Such a flit never reaches the fabric. It
+goes to the capture tap, from the output register whatever ``fab_rxN_ready``
+is, and because capture has closed the tap drops it and counts it in
+LANE_COUNTS.dropped. There are at most two such flits in a lane, taken by the
+tap at edges E_R+4 and E_R+5. The flit in the release stage at E_R+3 and every
+later flit are released by the rule of section 4.3, so no flit reaches the
+fabric before its release edge. A flit that is due while a dropped flit still
+holds the skid buffer waits, and it is counted late if it then reaches the
+fabric. A halt that matches within a few edges of E_R does not save these
+dropped flits either, because the banks save only the flits that the tap
+register loads from edge E_H+4 on, as in any halt (section 5.2). A flit that
+the tap loads earlier is dropped and counted, so a restore never delivers a
+flit behind a younger one that reached the fabric before the halt.
 
 7 Register ring
 ===============
@@ -539,6 +559,11 @@ output register                                only re-injected flits; a
                                                through the skid buffer, one
                                                per cycle; each is dropped and
                                                counted (section 5.2)
+received flits at release (CTRL.release in     a flit that left the release
+HALTED or RESTORED)                            stage up to edge E_R+3 goes to
+                                               the tap and is dropped and
+                                               counted; later flits follow
+                                               the release rule (section 6)
 overflow (257th flit)                          flit dropped; STATUS.overflow
 late flit                                      delivered at once; counted
 parity error at restore                        re-injected as read; flagged and

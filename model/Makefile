@@ -19,6 +19,7 @@ COUNTEREXAMPLES := \
 	snap_messages:FIX_S1_CHAIN_SHIFT=0 \
 	snap_messages:FIX_S4_SAVED_STAMP=0 \
 	snap_messages:FIX_S5_CREDITS_BACK=0 \
+	snap_messages:FIX_S6_RELEASE_MARK=0 \
 	snap_messages:DRAIN_TIME=6 \
 	snap_replay:FIX_R2_SIGNED_ORDER=0 \
 	snap_replay:FIX_R6_CREDITS=0 \

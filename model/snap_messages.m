@@ -21,13 +21,17 @@ const
   TAIL           : 2;
   DRAIN_TIME     : 7;
   RESTORE_LIMIT  : 2;
+  RELEASE_VIEW   : HALT_AT;
+  RELEASE_CYCLES : 8;
+  RELEASE_LIMIT  : 15;
 
--- Fixes, 1 for the specified design and 0 for the plan before review.
+-- Fixes, 1 for the specified design and 0 for the design before the fix.
   FIX_R2_SIGNED_ORDER  : 1;
   FIX_R5_SKID_FIRST    : 1;
   FIX_S1_CHAIN_SHIFT   : 1;
   FIX_S4_SAVED_STAMP   : 1;
   FIX_S5_CREDITS_BACK  : 1;
+  FIX_S6_RELEASE_MARK  : 1;
 
 -- ============================================================================
 -- Types
@@ -41,6 +45,7 @@ type
   deskew_t   : 0..DESKEW_DEPTH;
   bank_t     : 0..BANK_DEPTH;
   reinject_t : 0..REINJECT_DEPTH;
+  count_t    : 0..31;
 
   sequencer_t : enum { RUN, HALT, CAPTURE, HALTED, RESTORE, RESTORED };
 
@@ -49,6 +54,7 @@ type
 
   lane_record : record
     skid          : array [0..SKID_DEPTH-1] of stamp_t;
+    skid_marked   : array [0..SKID_DEPTH-1] of boolean;
     skid_count    : skid_t;
     release       : stamp_t;
     deskew        : array [0..DESKEW_DEPTH-1] of stamp_t;
@@ -67,6 +73,8 @@ type
     delivered     : distance_t;
     accepted      : bank_t;
     last_accepted : distance_t;
+    outstanding   : count_t;
+    dropped       : count_t;
   end;
 
 -- ============================================================================
@@ -90,6 +98,7 @@ var
   request      : request_t;
   write_used   : boolean;
   restores     : 0..RESTORE_LIMIT;
+  released     : boolean;
   finished     : boolean;
 
 -- ============================================================================
@@ -132,20 +141,37 @@ begin
   return 1 + l;
 end;
 
--- Remote lanes send from the start until H + TAIL, then stop.
+function release_age() : stamp_t;
+begin
+  return (view - RELEASE_VIEW + STAMPS) % STAMPS;
+end;
+
+-- Remote lanes send from the start until H + TAIL, then stop. A remote
+-- instance released earlier sends again in the first cycles after release.
 function sending(l : lane_t) : boolean;
 var d : distance_t;
 begin
   if isundefined(view) then
     return false;
   end;
+  if released then
+    return release_age() < RELEASE_CYCLES;
+  end;
   d := true_distance((view - link_delay(l) + STAMPS) % STAMPS);
   return d >= FIRST_DISTANCE & d <= TAIL;
 end;
 
+-- The release decision is taken one edge ahead, as the release compare does.
 function due(stamp : stamp_t) : boolean;
 begin
   return (view - stamp + STAMPS) % STAMPS >= LATENCY;
+end;
+
+-- A flit leaves the release stage for the fabric output one edge after its
+-- release decision, so at that edge it must have been due one edge before.
+function was_due(stamp : stamp_t) : boolean;
+begin
+  return (view - 1 - stamp + 2 * STAMPS) % STAMPS >= LATENCY;
 end;
 
 function receive_empty(l : lane_t) : boolean;
@@ -160,6 +186,21 @@ begin
   return isundefined(lanes[l].capture[0])
        & isundefined(lanes[l].capture[1])
        & isundefined(lanes[l].capture[2]);
+end;
+
+function held(l : lane_t) : count_t;
+var count : count_t;
+begin
+  count := lanes[l].deskew_count + lanes[l].skid_count;
+  if !isundefined(lanes[l].release) then
+    count := count + 1;
+  end;
+  for i : 0..2 do
+    if !isundefined(lanes[l].capture[i]) then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function reinject_empty(l : lane_t) : boolean;
@@ -183,11 +224,21 @@ begin
   end;
 end;
 
-procedure push_skid(l : lane_t; stamp : stamp_t);
+procedure copy_mark(var target : boolean; var source : boolean);
+begin
+  if isundefined(source) then
+    undefine target;
+  else
+    target := source;
+  end;
+end;
+
+procedure push_skid(l : lane_t; stamp : stamp_t; marked : boolean);
 begin
   assert lanes[l].skid_count < SKID_DEPTH "skid buffer overrun";
   activity := true;
   lanes[l].skid[lanes[l].skid_count] := stamp;
+  lanes[l].skid_marked[lanes[l].skid_count] := marked;
   lanes[l].skid_count := lanes[l].skid_count + 1;
 end;
 
@@ -198,8 +249,10 @@ begin
   head := lanes[l].skid[0];
   for i : 1..SKID_DEPTH-1 do
     copy_stamp(lanes[l].skid[i-1], lanes[l].skid[i]);
+    copy_mark(lanes[l].skid_marked[i-1], lanes[l].skid_marked[i]);
   end;
   undefine lanes[l].skid[SKID_DEPTH-1];
+  undefine lanes[l].skid_marked[SKID_DEPTH-1];
   lanes[l].skid_count := lanes[l].skid_count - 1;
   return head;
 end;
@@ -234,18 +287,28 @@ end;
 -- Lane receive chain
 -- ============================================================================
 
--- PHY flit at the deskew input. After halt a full deskew FIFO loses it.
+procedure drop_flit(l : lane_t);
+begin
+  activity := true;
+  lanes[l].dropped := lanes[l].dropped + 1;
+end;
+
+-- PHY flit at the deskew input. A full deskew FIFO drops it and counts it,
+-- which must never happen in halt mode.
 procedure arrive(l : lane_t; valid : boolean);
 var stamp : stamp_t;
 begin
   if valid & sending(l) then
     stamp := (view - link_delay(l) + STAMPS) % STAMPS;
+    lanes[l].outstanding := lanes[l].outstanding + 1;
     if lanes[l].deskew_count < DESKEW_DEPTH then
       activity := true;
       lanes[l].deskew[lanes[l].deskew_count] := stamp;
       lanes[l].deskew_count := lanes[l].deskew_count + 1;
     elsif halt_line[3] then
       error "flit dropped after halt";
+    else
+      drop_flit(l);
     end;
   end;
 end;
@@ -253,16 +316,24 @@ end;
 procedure run_chain(l : lane_t; ready : boolean; phy : boolean);
 var flit : stamp_t;
 begin
-  if lanes[l].skid_count > 0 & ready then
-    flit := pop_skid(l);
-    if !isundefined(lanes[l].delivered) then
-      assert true_distance(flit) > lanes[l].delivered "receive order broken";
+  -- A marked flit goes to the tap whatever the fabric ready input is.
+  if lanes[l].skid_count > 0 then
+    if lanes[l].skid_marked[0] then
+      lanes[l].capture[0] := pop_skid(l);
+    elsif ready then
+      flit := pop_skid(l);
+      if !isundefined(lanes[l].delivered) then
+        assert true_distance(flit) > lanes[l].delivered "receive order broken";
+      end;
+      lanes[l].delivered := true_distance(flit);
+      lanes[l].outstanding := lanes[l].outstanding - 1;
     end;
-    lanes[l].delivered := true_distance(flit);
   end;
   if !isundefined(lanes[l].release) & lanes[l].skid_count < SKID_DEPTH then
-    push_skid(l, lanes[l].release);
-    undefine lanes[l].release;
+    if was_due(lanes[l].release) then
+      push_skid(l, lanes[l].release, false);
+      undefine lanes[l].release;
+    end;
   end;
   if isundefined(lanes[l].release) & lanes[l].deskew_count > 0 then
     if due(lanes[l].deskew[0]) then
@@ -272,7 +343,9 @@ begin
   arrive(l, phy);
 end;
 
--- One flit per cycle to the tap, whatever its release time.
+-- One flit per cycle to the tap, whatever its release time. A flit that
+-- leaves the release stage in halt mode is marked as captured, so that it
+-- never reaches the fabric if halt mode ends before the tap takes it.
 procedure capture_chain(l : lane_t; phy : boolean);
 begin
   if FIX_R5_SKID_FIRST = 0 then
@@ -290,7 +363,7 @@ begin
       lanes[l].capture[0] := pop_skid(l);
     end;
     if !isundefined(lanes[l].release) & lanes[l].skid_count < SKID_DEPTH then
-      push_skid(l, lanes[l].release);
+      push_skid(l, lanes[l].release, FIX_S6_RELEASE_MARK = 1);
       undefine lanes[l].release;
     end;
     if isundefined(lanes[l].release) & lanes[l].deskew_count > 0 then
@@ -367,20 +440,25 @@ begin
     activity := true;
   end;
   if !isundefined(lanes[l].capture[2]) then
-    if sequencer != HALT & sequencer != CAPTURE then
-      error "capture write after capture closed";
-    end;
-    if !isundefined(lanes[l].delivered) then
-      assert true_distance(lanes[l].capture[2]) > lanes[l].delivered "flit saved after a younger one was delivered";
-    end;
-    if lanes[l].bank_count > 0 then
-      assert true_distance(lanes[l].capture[2]) > true_distance(lanes[l].bank[lanes[l].bank_count - 1]) "capture out of arrival order";
-    end;
-    if lanes[l].bank_count = BANK_DEPTH then
-      lanes[l].overflow := true;
+    if released then
+      drop_flit(l);
     else
-      lanes[l].bank[lanes[l].bank_count] := lanes[l].capture[2];
-      lanes[l].bank_count := lanes[l].bank_count + 1;
+      if sequencer != HALT & sequencer != CAPTURE then
+        error "capture write after capture closed";
+      end;
+      if !isundefined(lanes[l].delivered) then
+        assert true_distance(lanes[l].capture[2]) > lanes[l].delivered "flit saved after a younger one was delivered";
+      end;
+      if lanes[l].bank_count > 0 then
+        assert true_distance(lanes[l].capture[2]) > true_distance(lanes[l].bank[lanes[l].bank_count - 1]) "capture out of arrival order";
+      end;
+      if lanes[l].bank_count = BANK_DEPTH then
+        lanes[l].overflow := true;
+      else
+        lanes[l].bank[lanes[l].bank_count] := lanes[l].capture[2];
+        lanes[l].bank_count := lanes[l].bank_count + 1;
+      end;
+      lanes[l].outstanding := lanes[l].outstanding - 1;
     end;
   end;
   copy_stamp(lanes[l].capture[2], lanes[l].capture[1]);
@@ -392,6 +470,14 @@ begin
     capture_chain(l, phy);
   else
     run_chain(l, ready, phy);
+  end;
+
+  -- The fabric valid follows halt_hold, one edge ahead of halt mode, and a
+  -- marked flit never drives it.
+  if !halt_line[2] & lanes[l].skid_count > 0 then
+    if !lanes[l].skid_marked[0] then
+      assert was_due(lanes[l].skid[0]) "flit presented before its release edge";
+    end;
   end;
 
   -- drained report, lane flop then top flop
@@ -484,25 +570,53 @@ begin
   return true;
 end;
 
+-- Lane 1's PHY sends every cycle before halt and its fabric is ready from
+-- halt to release. After release both lanes' inputs are free while the
+-- remote sends.
+function ready_free(l : lane_t) : boolean;
+begin
+  if released & !isundefined(view) then
+    return !halt_line[3] & release_age() < RELEASE_CYCLES;
+  end;
+  return !halt_line[3] | (l = 0 & restore_line[2]);
+end;
+
+function valid_free(l : lane_t) : boolean;
+begin
+  if isundefined(view) then
+    return false;
+  end;
+  if released then
+    return release_age() < RELEASE_CYCLES;
+  end;
+  return l = 0 | halt_line[3];
+end;
+
 -- Inputs that the cycle cannot read are held high, so that no two rules
 -- fire into the same state.
 function inputs_used(inputs : 0..15) : boolean;
 var relevant : 0..15;
 begin
   relevant := 0;
-  if !halt_line[3] | restore_line[2] then
-    relevant := relevant | 1;
-  end;
-  if !halt_line[3] then
-    relevant := relevant | 2;
-  end;
-  if !isundefined(view) then
-    relevant := relevant | 4;
-    if halt_line[3] then
-      relevant := relevant | 8;
+  for l : lane_t do
+    if ready_free(l) then
+      relevant := relevant | (1 << l);
+    end;
+    if valid_free(l) then
+      relevant := relevant | (1 << (2 + l));
     end;
   end;
   return (inputs | relevant) = 15;
+end;
+
+function lanes_empty() : boolean;
+begin
+  for l : lane_t do
+    if held(l) != 0 then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- ============================================================================
@@ -541,10 +655,13 @@ begin
     lanes[l].read_index := 0;
     lanes[l].overflow := false;
     lanes[l].accepted := 0;
+    lanes[l].outstanding := 0;
+    lanes[l].dropped := 0;
   end;
   request := IDLE;
   write_used := false;
   restores := 0;
+  released := false;
   finished := false;
 end;
 
@@ -595,8 +712,8 @@ ruleset inputs : 0..15 do
 
     -- lanes, then replay pops into the emptied top flops
     for l : lane_t do
-      lane_cycle(l, ((inputs >> l) & 1) = 1 | (l = 1 & halt_line[3]),
-                    ((inputs >> (2 + l)) & 1) = 1 | (l = 1 & !halt_line[3]));
+      lane_cycle(l, ((inputs >> l) & 1) = 1 | !ready_free(l),
+                    ((inputs >> (2 + l)) & 1) = 1 | !valid_free(l));
     end;
     if sequencer = RESTORE & !replay_done then
       replay_cycle_step();
@@ -622,6 +739,16 @@ ruleset inputs : 0..15 do
       view := (view + 1) % STAMPS;
       if sequencer != RUN & true_distance((view - link_delay(LANES - 1) + STAMPS) % STAMPS) > TAIL then
         undefine view;
+      end;
+    end;
+
+    -- end of the release traffic
+    if released & release_age() >= RELEASE_CYCLES then
+      if lanes_empty() then
+        finished := true;
+        undefine view;
+      elsif release_age() >= RELEASE_LIMIT then
+        error "release traffic not delivered";
       end;
     end;
 
@@ -698,7 +825,25 @@ begin
             error "release before every saved flit was accepted";
           end;
         end;
-        finished := true;
+
+        -- The banks and the restore state are not read again.
+        sequencer := RUN;
+        released := true;
+        view := RELEASE_VIEW;
+        halt_cycle := HALT_AT;
+        undefine halt_stamp;
+        write_used := false;
+        restores := 0;
+        for l : lane_t do
+          undefine lanes[l].bank;
+          lanes[l].bank_count := 0;
+          lanes[l].read_index := 0;
+          lanes[l].overflow := false;
+          lanes[l].accepted := 0;
+          undefine lanes[l].last_accepted;
+          lanes[l].outstanding := 0;
+          lanes[l].dropped := 0;
+        end;
       end;
     case BANK_READ:
       if sequencer = HALTED | sequencer = RESTORED then
@@ -742,6 +887,11 @@ invariant "saved stamps lie within half the stamp range of H"
     forall i : 0..BANK_DEPTH-1 do
       i < lanes[l].bank_count -> true_distance(lanes[l].bank[i]) >= FIRST_DISTANCE
     end
+  end;
+
+invariant "every flit that arrives is delivered, captured or counted dropped"
+  forall l : lane_t do
+    lanes[l].outstanding = held(l) + lanes[l].dropped
   end;
 
 invariant "bank stays closed outside capture"
