@@ -62,16 +62,16 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1",
+      "+test=resets +seed=1 +cases=release_core_reset",
       "+test=resets +seed=4 +cases=reset_edges",
       "+test=halt_sync +seed=2",
-      "+test=halt_sync +seed=8",
+      "+test=halt_sync +seed=8 +cases=release_restored,restore_release",
       "+test=deskew +seed=3 +cases=overflow",
       "+test=deskew +seed=9 +cases=rx_fast",
       "+test=backpressure +seed=5 +cases=halt_edges",
       "+test=backpressure +seed=6 +cases=release_traffic",
       "+test=ring +seed=7 +cases=bank_words",
-      "+test=release +seed=11",
+      "+test=release +seed=11 +cases=release_edge,release_paused,release_stalled",
       "+test=release +seed=12 +cases=stamp_ahead,latency_zero"
     ]
   },

@@ -12,7 +12,10 @@ working concrete cases through it: ordinary operation, limits and mode
 changes, and area, timing and power budgets. Every fault below was shown with
 a failing case, and the plan was corrected. A second check of the corrected
 plan covered halt, reset and restore in more detail, and its faults carry the
-identifiers S1 to S5.
+identifiers S1 to S5. The rows T1 to T4 come from a directed test of the
+frozen RTL, which found T1, and from a check of the fix for T1 in which
+concrete cases of release were worked through the RTL and then run as directed
+cases.
 
 1 Severity
 ==========
@@ -221,3 +224,60 @@ report the counterexample, and the run with every fix on, which must pass.
      - bench: restore with a fabric stall on the last flit, then release;
        message model with FIX_S5_CREDITS_BACK = 0; replay model with
        RESTORED_RULE = 0 and 1
+   * - T1
+     - CTRL.release at edge E_R with PHY flits on every lane. The lanes'
+       halt_hold falls at E_R+2 and their halt mode at E_R+3, so in the cycle
+       between, fab_rx_valid is enabled while the receive chain still moves
+       as in capture. The flits moved at E_R+3 reach the fabric at E_R+3 and
+       E_R+4, six cycles before their release edge.
+     - serious
+     - A flit that leaves the release stage in halt mode is marked. A marked
+       flit never drives fab_rx_valid and goes to the capture tap, which
+       drops and counts it once capture has closed. The flit in the release
+       stage at E_R+3 and every later one follow the release rule.
+     - bench: release_edge; release_paused, release_stalled,
+       release_restored and restore_release, in which the first flit
+       delivered is the one in the release stage at E_R+3 and the drops are
+       counted exactly; message model with FIX_S6_RELEASE_MARK = 0
+   * - T2
+     - A halt armed while halted matches at E_H = E_R+2, with every lane at
+       full rate. The flit marked at E_R+3 reaches the tap at E_R+4, and
+       capture opens at E_H+3 = E_R+5 in time to save it, while the next
+       flit, due at E_R+4, reaches the fabric at E_R+5. The restore then
+       delivers the older flit after the younger one. After a restore the
+       same happens at E_H = E_R+3 with the marked flit of the skid buffer,
+       and at E_H = E_R+1 two flits that left the release stage in halt mode
+       are saved instead of dropped.
+     - serious
+     - The banks save only the flits that the tap register loads from edge
+       E_H+4 on, as in any halt. The capture register opens two edges after
+       capture mode rises and drops and counts a flit that reaches it
+       earlier.
+     - bench: release_halt_again
+   * - T3
+     - A restore from RESTORED while PHY flits arrive at full rate. After a
+       restore the capture chain keeps the skid buffer full, so the restore
+       starts with received flits in both the skid buffer and the output
+       register. The bound assertion took that state as unreachable and
+       stops the run, and the mutant of cap_from_skid that it was said to
+       explain loses the skid buffer's flit there without a count.
+     - minor
+     - The assertion allows a received flit in the output register only in
+       the first cycle of restore, as section 8 of the interface
+       specification states, and the new cases kill that mutant.
+     - bench with assertions: restore_release, release_restored
+   * - T4
+     - A halt at E_H = E_R+2 after a restore, with every lane at full rate.
+       The flit due at E_R+4 waits behind the dropped flit in the skid
+       buffer, is taken late at E_R+5 and is then saved, yet LANE_COUNTS.late
+       counts it, one more than the late flits that reach the fabric. At
+       E_H = E_R+3 with fab_rx_ready low, the flit taken late at E_R+5 is
+       presented, not accepted and saved, and is still counted.
+     - minor
+     - A take while the halt input is held is no longer counted, which mends
+       the first case. Open for the second: count a late flit when the
+       fabric takes it, or state that a flit taken late is counted even where
+       a halt then saves it.
+     - bench: release_halt_again, which fails until then when it runs after
+       halt_sync with seed 2, and stays out of sign-off's runs as a listed
+       miss that CI requires to fail

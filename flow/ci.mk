@@ -67,27 +67,30 @@ ci-mutants-lane:
 	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/mutants_lane,--only mutants,mutants)
 
 # ----------------------------------------------------------------------------
-# Internal assertions and listed misses
+# Internal assertions
 # ----------------------------------------------------------------------------
-# Every run passes with the assertions bound into the lane and ring node. A
-# listed miss must still fail with its message, so that a fix is seen and the
-# list is brought up to date. Both use the build with the assertions bound in.
-CI_MISSES := release_edge
+# Every run passes with the assertions bound into the lane and ring node.
+# A listed miss must still fail with its message, so that a fix is seen and
+# the list is brought up to date. release_halt_again, run after halt_sync
+# with seed 2, counts one late flit that a halt then saves (design review,
+# row T4).
+CI_MISS_NAME    := release_halt_again
+CI_MISS_ARGS    := +test=halt_sync +seed=2 +cases=release_halt_again +period_ns=$(BENCH_PERIOD)
+CI_MISS_MESSAGE := LANE_COUNTS.late
 
 .PHONY: ci-bench-checks ci-bench-misses
 ci-bench-checks:
 	@$(MAKE) --no-print-directory -j $(THREADS) bench-checks
 
-ci-bench-misses:
-	@for miss in $(CI_MISSES); do \
-		if $(MAKE) --no-print-directory bench-checks-$$miss > $(CI_DIR)/miss_$$miss.log 2>&1; then \
-			echo "$$miss: passes, remove it from the listed misses"; exit 1; \
-		elif grep -q "before its release" $(CI_DIR)/miss_$$miss.log; then \
-			echo "$$miss: fails as listed"; grep -m 1 "before its release" $(CI_DIR)/miss_$$miss.log; \
-		else \
-			echo "$$miss: fails without its listed message"; tail -5 $(CI_DIR)/miss_$$miss.log; exit 1; \
-		fi; \
-	done
+ci-bench-misses: $(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP)
+	@$(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP) $(CI_MISS_ARGS) > $(CI_DIR)/miss_$(CI_MISS_NAME).log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(CI_DIR)/miss_$(CI_MISS_NAME).log; then \
+		echo "$(CI_MISS_NAME): passes, remove it from the listed misses"; exit 1; \
+	elif grep -q "$(CI_MISS_MESSAGE)" $(CI_DIR)/miss_$(CI_MISS_NAME).log; then \
+		echo "$(CI_MISS_NAME): fails as listed"; grep -m 1 "$(CI_MISS_MESSAGE)" $(CI_DIR)/miss_$(CI_MISS_NAME).log; \
+	else \
+		echo "$(CI_MISS_NAME): fails without its listed message"; tail -5 $(CI_DIR)/miss_$(CI_MISS_NAME).log; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Synthesis and lane placement

@@ -44,8 +44,10 @@ module lane_rx_out (
         logic out_load;
         logic out_valid;
         logic out_restored;
+        logic out_captured;
         logic skid_load;
         logic skid_valid;
+        logic skid_captured;
         logic rei_pop;
         logic late;
     } step_t;
@@ -55,12 +57,14 @@ module lane_rx_out (
 
     logic        out_valid;
     logic        out_restored;
+    logic        out_captured;
     logic        free_if_held;
     logic        out_free;
     logic        out_clk;
 
     logic [79:0] skid_data;
     logic        skid_valid;
+    logic        skid_captured;
     logic        skid_leaves;
     logic        skid_clk;
 
@@ -94,8 +98,11 @@ module lane_rx_out (
     // Capture tap
     // ------------------------------------------------------------------------
     // While restoring, the output register carries re-injected flits, so
-    // received flits reach the tap from the skid entry instead.
-    assign cap_from_out   = out_valid && (capturing || (restoring && !out_restored));
+    // received flits reach the tap from the skid entry instead. A flit that
+    // left the release stage in halt mode is marked as captured and goes to
+    // the tap after the lane leaves halt too, since its release time was not
+    // checked.
+    assign cap_from_out   = out_valid && (capturing || out_captured || (restoring && !out_restored));
     assign cap_from_skid  = restoring && skid_valid && !cap_from_out;
     assign cap_valid_next = cap_from_out || cap_from_skid;
 
@@ -140,9 +147,13 @@ module lane_rx_out (
                                         || to_out;
         assign step_case[f].out_valid    = step_case[f].out_load || (out_valid && !free);
         assign step_case[f].out_restored = step_case[f].rei_pop || (out_restored && !free);
+        assign step_case[f].out_captured = step_case[f].rei_pop ? 1'b0
+                                         : step_case[f].out_load ? halt_mode || (skid_valid && skid_captured)
+                                         : out_captured && !free;
         assign step_case[f].skid_load    = to_skid;
         assign step_case[f].skid_valid   = (skid_valid && !skid_out) || to_skid;
-        assign step_case[f].late         = release_take && !halt_mode && !restoring
+        assign step_case[f].skid_captured = to_skid ? halt_mode : skid_captured && !skid_out;
+        assign step_case[f].late         = release_take && !halt_hold && !halt_mode && !restoring
                                         && (release_late || to_skid);
     end
 
@@ -182,19 +193,24 @@ module lane_rx_out (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            out_valid    <= 1'b0;
-            out_restored <= 1'b0;
-            skid_valid   <= 1'b0;
-            cap_valid    <= 1'b0;
-            fab_rx_valid <= 1'b0;
-            rei_credit   <= 1'b0;
+            out_valid     <= 1'b0;
+            out_restored  <= 1'b0;
+            out_captured  <= 1'b0;
+            skid_valid    <= 1'b0;
+            skid_captured <= 1'b0;
+            cap_valid     <= 1'b0;
+            fab_rx_valid  <= 1'b0;
+            rei_credit    <= 1'b0;
         end else begin
-            out_valid    <= step.out_valid;
-            out_restored <= step.out_restored;
-            skid_valid   <= step.skid_valid;
-            cap_valid    <= cap_valid_next;
-            fab_rx_valid <= step.out_valid && (restore_hold ? step.out_restored : !halt_hold);
-            rei_credit   <= step.rei_pop;
+            out_valid     <= step.out_valid;
+            out_restored  <= step.out_restored;
+            out_captured  <= step.out_captured;
+            skid_valid    <= step.skid_valid;
+            skid_captured <= step.skid_captured;
+            cap_valid     <= cap_valid_next;
+            fab_rx_valid  <= step.out_valid && !step.out_captured
+                          && (restore_hold ? step.out_restored : !halt_hold);
+            rei_credit    <= step.rei_pop;
         end
     end
 

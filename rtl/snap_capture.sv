@@ -30,6 +30,8 @@ module snap_capture (
 
     logic        accept;
     logic        full;
+    logic [1:0]  capture_held;
+    logic        capture_open;
     logic [7:0]  byte_parity;
     logic        stamp_parity;
     logic        write_clk;
@@ -38,8 +40,22 @@ module snap_capture (
     // Write pointer
     // ------------------------------------------------------------------------
 
-    assign full   = capture_count[8];
-    assign accept = tap_valid && capture_mode && !full;
+    // The first captured flit reaches this register two edges after capture
+    // mode rises, through the lane's tap and the band slice. A flit here
+    // before then was marked at a release just before this halt and may be
+    // older than flits that have reached the fabric since, so it is dropped
+    // and counted, not saved out of order.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            capture_held <= '0;
+        end else begin
+            capture_held <= {capture_held[0], capture_mode};
+        end
+    end
+
+    assign capture_open = capture_mode && capture_held[1];
+    assign full         = capture_count[8];
+    assign accept       = tap_valid && capture_open && !full;
 
     always_ff @(posedge clk) begin
         if (rst || capture_clear) begin
@@ -56,8 +72,8 @@ module snap_capture (
             dropped     <= 1'b0;
         end else begin
             write_valid <= accept;
-            overflow    <= tap_valid && capture_mode && full;
-            dropped     <= tap_valid && !capture_mode;
+            overflow    <= tap_valid && capture_open && full;
+            dropped     <= tap_valid && !capture_open;
         end
     end
 

@@ -58,20 +58,26 @@ module snap_rx_out_checks (
     input logic clk,
     input logic rst,
     input logic restoring,
-    input logic skid_valid,
     input logic out_valid,
     input logic out_restored,
     input logic rei_in_valid,
     input logic reinject_idle
 );
 
+    bit restoring_before = 0;
+
+    // A restore from RESTORED under PHY traffic starts with received flits in
+    // both the skid buffer and the output register. The output register's
+    // flit leaves for the tap in the first cycle, and from then on the
+    // register takes only re-injected flits.
     always @(posedge clk) begin
         if (!rst) begin
-            assert (!(restoring && skid_valid && out_valid && !out_restored))
-                else $error("%m: received flits in the skid buffer and the output register during restore");
+            assert (!(restoring && restoring_before && out_valid && !out_restored))
+                else $error("%m: received flit in the output register after the first cycle of restore");
             assert (!(reinject_idle && rei_in_valid))
                 else $error("%m: re-inject path reported empty with a flit in its input register");
         end
+        restoring_before <= !rst && restoring;
     end
 
 endmodule
@@ -128,6 +134,34 @@ module snap_ring_node_checks (
 
 endmodule
 
+// ============================================================================
+// Halt in the four lanes
+// ============================================================================
+
+module snap_halt_checks (
+    input logic       clk,
+    input logic       rst,
+    input logic       seq_halt,
+    input logic [3:0] halt_hold
+);
+
+    logic [1:0] seq_halt_delayed;
+    bit         started = 0;
+
+    // Every lane's halt register follows the sequencer two edges later, so
+    // all four change at one edge and the ports act at E_H+3
+    always @(posedge clk) begin
+        if (started && !rst)
+            assert (halt_hold == {4{seq_halt_delayed[1]}})
+                else $error("%m: lane halt registers %b, sequencer halt two edges earlier %b",
+                            halt_hold, seq_halt_delayed[1]);
+        if (rst)
+            started <= 1'b1;
+        seq_halt_delayed <= {seq_halt_delayed[0], seq_halt};
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -150,7 +184,6 @@ bind lane_rx_out snap_rx_out_checks u_checks (
     .clk           (clk),
     .rst           (rst),
     .restoring     (restoring),
-    .skid_valid    (skid_valid),
     .out_valid     (out_valid),
     .out_restored  (out_restored),
     .rei_in_valid  (rei_in_valid),
@@ -172,4 +205,12 @@ bind snap_ring_node snap_ring_node_checks u_checks (
     .handshake_idle  (handshake_idle),
     .node_state      (node_state),
     .req_write_data  (req_write_data)
+);
+
+bind snap_top snap_halt_checks u_halt_checks (
+    .clk       (clk_core),
+    .rst       (core_rst_q2),
+    .seq_halt  (seq_halt),
+    .halt_hold ({u_lane3.u_ctrl.halt_hold, u_lane2.u_ctrl.halt_hold,
+                 u_lane1.u_ctrl.halt_hold, u_lane0.u_ctrl.halt_hold})
 );

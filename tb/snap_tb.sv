@@ -164,6 +164,8 @@ module snap_tb;
     int            halt_edge = -1;
     logic [15:0]   halt_stamp_model = '0;
     bit            halt_strict = 0;
+    logic [3:0]    halt_early_shown = '0;
+    logic [3:0]    halt_late_shown = '0;
     bit            ports_halted = 0;
     bit            release_pending = 0;
 
@@ -513,20 +515,79 @@ module snap_tb;
     // Halt at the ports: every lane at edge E_H+3
     // ------------------------------------------------------------------------
 
+    // At E_H+2 each lane's ports must show what the lane would show without a
+    // halt, and a port that would be high at E_H+3 must be low there. An
+    // advancing edge always leaves the transmit skid buffer room, so without
+    // a halt fab_tx_ready is high exactly when the view advanced at that edge.
+    // A lane with a paused view and no received flit held or due shows no
+    // halt edge, which the bench notes.
+    function automatic bit rx_valid_unhalted(int lane, int e);
+        if (rx_presenting[lane] && !rx_took[lane])
+            return 1;
+        if (!rx_exact[lane] || rx_mode[lane] != MODE_NORMAL)
+            return 0;
+        foreach (rx_lanes[lane].pending[i])
+            if (rx_lanes[lane].pending[i].timed && !rx_lanes[lane].pending[i].optional &&
+                counter.release_edge(rx_lanes[lane].pending[i].flit[79:64], registers.latency,
+                                     rx_lanes[lane].pending[i].send_edge, e) >= 0)
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic string lane_list(logic [3:0] lanes);
+        string text;
+        text = "";
+        for (int lane = 0; lane < LANES; lane++)
+            if (lanes[lane])
+                text = {text, text == "" ? "" : " ", $sformatf("%0d", lane)};
+        return text == "" ? "none" : text;
+    endfunction
+
     function automatic void check_halt(int e);
+        bit tx_unhalted;
+        bit rx_unhalted;
         if (halt_edge < 0 || release_pending)
             return;
-        if (e == halt_edge + 2 && halt_strict)
+
+        // no lane acts before E_H+3
+        if (e == halt_edge + 2) begin
+            tx_unhalted = counter.view_advanced(e);
             for (int lane = 0; lane < LANES; lane++) begin
-                assert (fab_tx_ready[lane] === 1'b1)
-                    else fail($sformatf("halt: lane %0d fab_tx_ready already low at E_H+2 (E_H %0d)", lane, halt_edge));
-                assert (fab_rx_valid[lane] === 1'b1)
-                    else fail($sformatf("halt: lane %0d fab_rx_valid already low at E_H+2 (E_H %0d)", lane, halt_edge));
+                rx_unhalted = rx_valid_unhalted(lane, e);
+                if (tx_unhalted && fab_tx_ready[lane] !== 1'b1)
+                    fail($sformatf("halt: lane %0d fab_tx_ready low at E_H+2 (E_H %0d), acted before E_H+3",
+                                   lane, halt_edge));
+                if (!tx_unhalted && fab_tx_ready[lane] !== 1'b0)
+                    fail($sformatf("halt: lane %0d fab_tx_ready high at E_H+2 (E_H %0d) after a paused view",
+                                   lane, halt_edge));
+                if (rx_unhalted && fab_rx_valid[lane] !== 1'b1)
+                    fail($sformatf("halt: lane %0d fab_rx_valid low at E_H+2 (E_H %0d) with a flit held or due, acted before E_H+3",
+                                   lane, halt_edge));
+                if (halt_strict && !tx_unhalted)
+                    fail($sformatf("bench: lane %0d view paused at E_H+2 in a halt that must show both ports", lane));
+                if (halt_strict && !rx_unhalted)
+                    fail($sformatf("bench: lane %0d has no received flit held or due at E_H+2 in a halt that must show both ports",
+                                   lane));
+                halt_early_shown[lane] = tx_unhalted || rx_unhalted;
             end
+        end
+
+        // every lane acts at E_H+3
         if (e == halt_edge + 3) begin
+            tx_unhalted = counter.view_advanced(e);
+            for (int lane = 0; lane < LANES; lane++)
+                halt_late_shown[lane] = tx_unhalted || rx_valid_unhalted(lane, e);
             ports_halted = 1;
             for (int lane = 0; lane < LANES; lane++)
                 rx_mode[lane] = MODE_HALTED;
+            if (halt_early_shown == 4'b1111 && halt_late_shown == 4'b1111)
+                note($sformatf("halt at H %0d (E_H %0d): every lane checked for acting before and after E_H+3",
+                               counter.at(halt_edge), halt_edge));
+            else
+                note($sformatf("halt at H %0d (E_H %0d): acting before E_H+3 checked on lanes %s, after it on lanes %s. %s",
+                               counter.at(halt_edge), halt_edge, lane_list(halt_early_shown),
+                               lane_list(halt_late_shown),
+                               "Other lanes have a paused view and no received flit held or due there, so their ports show no halt edge."));
         end
         if (e >= halt_edge + 3 && ports_halted)
             for (int lane = 0; lane < LANES; lane++) begin
@@ -2850,6 +2911,579 @@ module snap_tb;
         edge_strict = 0;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Received flits through the release, flit by flit
+    // ------------------------------------------------------------------------
+
+    // At full rate a flit sent at edge s enters the release stage at edge
+    // s+T-1, T being its lane's timed margin, in halt mode as in normal
+    // operation. The flit in the release stage at E_R+3 is then the one sent
+    // at E_R+4-T. Every earlier flit has left the release stage by E_R+3 and
+    // is dropped and counted, and every later one is delivered by the rule.
+    //
+    // E_R lies a fixed number of core edges after the ring clock edge that
+    // starts the CTRL write, because the ring and core clocks keep one phase.
+    // That number is taken from the first release seen at fab_tx_ready.
+    int          release_offset = -1;
+    int          release_seen = -1;
+    bit          release_acted = 0;
+    int          release_ignored[LANES];
+    int          release_dropped[LANES];
+    logic [19:0] release_first[LANES];
+    rx_entry_t   release_saved[LANES][$];
+
+    // Halts with every lane at full rate, margin T plus extra, and waits for
+    // HALTED. PHY flits then go on at full rate, each dropped and counted.
+    task automatic halt_full_rate(int extra, bit keep_saved);
+        longint unsigned halt_cycle;
+        clear_counts();
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_margin[lane] = phy_timed_margin[lane] + extra;
+            phy_timed[lane] = 1;
+            phy_percent[lane] = 100;
+            tx_percent[lane] = 0;
+            release_dropped[lane] = 0;
+        end
+        halt_cycle = count_now() + 900;
+        arm_halt(halt_cycle);
+        wait_halt(2000);
+        stop_traffic();
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        for (int lane = 0; lane < LANES; lane++) begin
+            release_saved[lane] = rx_lanes[lane].pending;
+            if (!keep_saved)
+                rx_lanes[lane].pending.delete();
+            release_ignored[lane] = phy_ignored[lane];
+            phy_discard[lane] = 1;
+            phy_percent[lane] = 100;
+        end
+        wait_edges(20);
+    endtask
+
+    // Leaves 40 idle PHY cycles, in which every receive chain empties, since
+    // in halt mode it moves one step per cycle. A restore from RESTORED
+    // stalls the chain for one cycle, and the deskew FIFO keeps that flit
+    // under full-rate traffic, so the flits would reach the release stage a
+    // cycle later than T says.
+    task automatic phy_gap();
+        for (int lane = 0; lane < LANES; lane++)
+            phy_percent[lane] = 0;
+        wait_edges(40);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_percent[lane] = 100;
+    endtask
+
+    // Restores with the given CTRL write, from HALTED or RESTORED, the saved
+    // flits added again when a restore has already delivered them
+    task automatic restore_saved(logic [63:0] command, bit again);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_lanes[lane].retire_optional(TAG_EDGE);
+            if (again)
+                foreach (release_saved[lane][i])
+                    rx_lanes[lane].pending.push_back(release_saved[lane][i]);
+            replay.stamps[lane].delete();
+            foreach (rx_lanes[lane].pending[i])
+                replay.stamps[lane].push_back(rx_lanes[lane].pending[i].flit[79:64]);
+            restore_first[lane] = -1;
+            restore_last[lane] = -1;
+            restore_count[lane] = 0;
+            rx_mode[lane] = MODE_RESTORE;
+        end
+        replay.build(halt_stamp_model);
+        group_check = 1;
+        groups_checked = 0;
+        seq_model = STATE_RESTORE;
+        ring_write(REG_CTRL, command);
+    endtask
+
+    // Finds E_R, at fab_tx_ready or from the offset, and sorts the flits
+    // sent through the release
+    task automatic release_watch(int start_edge, bit classify, logic [3:0] held);
+        logic [3:0] ready_before;
+        logic [3:0] ready;
+        string      view_state;
+        release_acted = 1;
+        ready_before = '0;
+        if (release_seen < 0) begin
+            for (int i = 0; i < 1000 && fab_tx_ready[0] !== 1'b1; i++) begin
+                for (int lane = 0; lane < LANES; lane++)
+                    ready_before[lane] = fab_tx_ready[lane] === 1'b1;
+                @(negedge clk_core);
+            end
+            release_seen = edge_count - 3;
+            if (fab_tx_ready[0] !== 1'b1 || !counter.view_advanced(edge_count))
+                fail($sformatf("bench: release not placed at fab_tx_ready (edge %0d)", edge_count));
+            seq_model = STATE_RUN;
+            if (release_offset < 0) begin
+                release_offset = release_seen - start_edge;
+                note($sformatf("release: E_R %0d, %0d edges after the ring clock edge that started the write",
+                               release_seen, release_offset));
+            end else if (release_seen != start_edge + release_offset)
+                fail($sformatf("release: E_R %0d, %0d edges after the write started, earlier %0d",
+                               release_seen, release_seen - start_edge, release_offset));
+        end else begin
+            while (edge_count < release_seen)
+                @(negedge clk_core);
+            seq_model = STATE_RUN;
+            while (edge_count < release_seen + 3) begin
+                for (int lane = 0; lane < LANES; lane++)
+                    ready_before[lane] = fab_tx_ready[lane] === 1'b1;
+                @(negedge clk_core);
+            end
+        end
+
+        // every lane leaves halt at E_R+3, seen where the view advances
+        for (int lane = 0; lane < LANES; lane++)
+            ready[lane] = fab_tx_ready[lane] === 1'b1;
+        if (ready_before != 4'b0000)
+            fail($sformatf("release: fab_tx_ready %b at E_R+2 (E_R %0d)", ready_before, release_seen));
+        if (counter.view_advanced(release_seen + 3)) begin
+            if (ready == 4'b0000)
+                release_acted = 0;
+            else if (ready != 4'b1111)
+                fail($sformatf("release: fab_tx_ready %b at E_R+3 (E_R %0d)", ready, release_seen));
+        end
+        if (!release_acted) begin
+            for (int lane = 0; lane < LANES; lane++)
+                phy_discard[lane] = 1;
+            return;
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_entry_t   kept[$];
+            int          boundary;
+            int          dropped;
+            bit          found;
+            logic [19:0] first;
+            boundary = release_seen + 4 - phy_timed_margin[lane];
+            dropped = 0;
+            found = 0;
+            kept.delete();
+            foreach (rx_lanes[lane].pending[i]) begin
+                rx_entry_t entry;
+                entry = rx_lanes[lane].pending[i];
+                if (entry.optional && entry.tag == TAG_EDGE) begin
+                    if (entry.send_edge < boundary) begin
+                        dropped++;
+                        if (classify)
+                            continue;
+                    end else if (!found) begin
+                        found = 1;
+                        first = entry.flit[19:0];
+                    end
+                    if (classify) begin
+                        entry.optional = 0;
+                        entry.tag = TAG_NONE;
+                    end
+                end
+                kept.push_back(entry);
+            end
+            if (dropped < 3 || !found)
+                fail($sformatf("bench: lane %0d sent %0d flits before edge %0d and %0d from it", lane, dropped,
+                               boundary, found));
+            release_first[lane] = first;
+            view_state = "advancing";
+            if (!counter.view_advanced(release_seen + 3))
+                view_state = "paused";
+            note($sformatf("release: E_R %0d, view %s at E_R+3, lane %0d: first flit %0d sent at E_R+4-T %0d",
+                           release_seen, view_state, lane, first, boundary));
+            if (classify) begin
+                rx_lanes[lane].pending = kept;
+                release_dropped[lane] += dropped;
+                phy_optional[lane] = 0;
+                phy_tag[lane] = TAG_NONE;
+            end
+        end
+
+        while (edge_count < release_seen + 20)
+            @(negedge clk_core);
+        for (int lane = 0; lane < LANES; lane++)
+            if (held[lane])
+                rx_hold_low[lane] = 0;
+    endtask
+
+    // Writes CTRL.release with every lane at full rate, from the ring clock
+    // edge at start_at or the next one. E_R is predicted where the view is
+    // paused. Lanes set in held keep fab_rx_ready low up to E_R+20. With
+    // classify set, the flits sent before E_R+4-T are taken as dropped and
+    // every later one is due for delivery.
+    task automatic release_full_rate(bit predicted, bit classify, logic [3:0] held, int paused, int start_at);
+        int          start_edge;
+        int          halted_at;
+        logic [63:0] status;
+        halted_at = halt_edge;
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_discard[lane] = 0;
+            phy_optional[lane] = 1;
+            phy_tag[lane] = TAG_EDGE;
+            if (rx_mode[lane] != MODE_RESTORE)
+                rx_mode[lane] = MODE_NORMAL;
+            if (held[lane] || paused > 0)
+                rx_exact[lane] = 0;
+            if (held[lane])
+                rx_hold_low[lane] = 1;
+        end
+        ports_halted = 0;
+        halt_edge = -1;
+        do
+            @(negedge ring_clk);
+        while (edge_count < start_at);
+        start_edge = edge_count;
+        if (start_at >= 0 && start_edge != start_at)
+            fail($sformatf("bench: CTRL write started at edge %0d, planned %0d", start_edge, start_at));
+        release_seen = predicted ? start_edge + release_offset : -1;
+        if (paused > 0) begin
+            pause_at_count = longint'(count_now()) + 1;
+            pause_length = release_offset + paused;
+        end
+        fork
+            ring_write(REG_CTRL, CTRL_RELEASE);
+            release_watch(start_edge, classify, held);
+        join
+        for (int lane = 0; lane < LANES; lane++) begin
+            phy_optional[lane] = 0;
+            phy_tag[lane] = TAG_NONE;
+        end
+
+        // a release that did not act leaves the lanes halted and drops on
+        read_status(status);
+        if (release_acted) begin
+            if (halt_edge < 0 && status[2:0] != 3'(STATE_RUN))
+                fail($sformatf("release seen at the ports, STATUS %h", status));
+        end else begin
+            if (status[2:0] != 3'(STATE_HALTED) && status[2:0] != 3'(STATE_RESTORED))
+                fail($sformatf("release not seen at the ports, STATUS %h", status));
+            seq_model = int'(status[2:0]);
+            halt_edge = halted_at;
+            ports_halted = 1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_mode[lane] = MODE_HALTED;
+                phy_discard[lane] = 1;
+            end
+        end
+    endtask
+
+    // Every flit sent after the release delivered, the drops counted exactly
+    task automatic finish_full_rate();
+        wait_edges(150);
+        stop_traffic();
+        drain(400);
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_lanes[lane].retire_optional(TAG_EDGE);
+            check_counts(lane, 0, phy_ignored[lane] - release_ignored[lane] + release_dropped[lane] +
+                         rx_lanes[lane].missing_count(TAG_EDGE), late_low[lane], late_high[lane], 0);
+            rx_exact[lane] = 1;
+            rx_hold_low[lane] = 0;
+        end
+    endtask
+
+    // Quiet lanes at latency 24, DRAIN_TIME 8, T measured, and one release
+    // from HALTED with the view running, which places E_R
+    task automatic release_case_start();
+        case_start(24);
+        ring_write(REG_DRAIN_TIME, 64'd8);
+        find_timed_margin();
+        edge_strict = 1;
+        halt_full_rate(0, 0);
+        release_full_rate(0, 1, '0, 0, -1);
+        finish_full_rate();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release with the view paused
+    // ------------------------------------------------------------------------
+
+    // sync_run is low from the start of the CTRL write to about E_R+10, so
+    // the view pauses across E_R+3 and some cycles after. The flits from the
+    // release stage at E_R+3 on wait in the deskew FIFO for the view.
+    task automatic case_release_paused();
+        release_case_start();
+        halt_full_rate(0, 0);
+        release_full_rate(1, 1, '0, 10, -1);
+        finish_full_rate();
+        edge_strict = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release with the fabric stalled on two lanes
+    // ------------------------------------------------------------------------
+
+    // fab_rx_ready is low on two lanes from before E_R to E_R+20, so the
+    // dropped flits leave the output register with ready low and later
+    // flits wait in the skid buffer and the release stage.
+    task automatic case_release_stalled();
+        release_case_start();
+        halt_full_rate(0, 0);
+        release_full_rate(0, 1, 4'b0101 << (seed % 2), 0, -1);
+        finish_full_rate();
+        edge_strict = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release straight after restore
+    // ------------------------------------------------------------------------
+
+    function automatic bit last_restored_held();
+        for (int lane = 0; lane < LANES; lane++)
+            if (!rx_hold_low[lane])
+                return 0;
+        return 1;
+    endfunction
+
+    // The last restored flit of every lane is held at the fabric port and
+    // taken at E_R-gap, the gap growing from 1. RESTORED follows that
+    // transfer, so a release at a small gap finds RESTORE and is ignored,
+    // and the first that acts meets the lanes straight out of restore. The
+    // skid buffer then holds a dropped flit at E_R+3, so the flit due at
+    // E_R+4 waits and is counted late.
+    task automatic case_release_restored();
+        int ignored;
+        release_case_start();
+        halt_full_rate(0, 1);
+        release_acted = 0;
+        ignored = 0;
+        for (int gap = 1; gap <= 8 && !release_acted; gap++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_exact[lane] = 0;
+                rx_hold_left[lane] = 1;
+            end
+            restore_saved(CTRL_RESTORE, gap > 1);
+            for (int i = 0; i < 2000 && !last_restored_held(); i++)
+                @(negedge clk_core);
+            phy_gap();
+            release_seen = -1;
+            fork
+                release_full_rate(1, 1, '0, 0, -1);
+                begin
+                    int last_edge;
+                    while (release_seen < 0)
+                        @(negedge clk_core);
+                    last_edge = release_seen - gap;
+                    while (edge_count < last_edge - 2)
+                        @(negedge clk_core);
+                    #(0.1 * period_ns);
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        rx_hold_left[lane] = -1;
+                        rx_hold_low[lane] = 0;
+                    end
+                    while (edge_count < last_edge)
+                        @(negedge clk_core);
+                    #(0.1 * period_ns);
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        if (rx_lanes[lane].required_count() != 0)
+                            fail($sformatf("bench: lane %0d holds %0d restored flits after edge %0d", lane,
+                                           rx_lanes[lane].required_count(), last_edge));
+                        rx_mode[lane] = MODE_NORMAL;
+                    end
+                    if (replay.groups.size() != 0)
+                        fail($sformatf("restore: %0d replay groups never appeared", replay.groups.size()));
+                    group_check = 0;
+                end
+            join
+            if (release_acted)
+                note($sformatf("release at E_R %0d, %0d edges after the last restored flit, acted", release_seen, gap));
+            else begin
+                note($sformatf("release at E_R %0d, %0d edges after the last restored flit, ignored", release_seen, gap));
+                ignored++;
+            end
+        end
+        if (!release_acted)
+            fail("release after the restore never acted");
+        else if (ignored == 0)
+            fail("bench: release acted at the smallest gap, so none met RESTORE");
+        finish_full_rate();
+        edge_strict = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Restore and release in one CTRL write
+    // ------------------------------------------------------------------------
+
+    // In HALTED and then in RESTORED the restore acts, the lanes stay halted
+    // and the banks keep their flits. A release then returns the lanes to RUN.
+    task automatic case_restore_release();
+        logic [63:0] counts;
+        release_case_start();
+        halt_full_rate(8, 1);
+        for (int pass = 0; pass < 2; pass++) begin
+            restore_saved(CTRL_RESTORE | CTRL_RELEASE, pass > 0);
+            finish_restore(2000);
+            ring_read(REG_CAPTURE_COUNT, counts);
+            for (int lane = 0; lane < LANES; lane++)
+                if (int'(counts[16 * lane +: 9]) != release_saved[lane].size() ||
+                    restore_count[lane] != release_saved[lane].size())
+                    fail($sformatf("lane %0d: CAPTURE_COUNT %0d, %0d flits restored, %0d saved", lane,
+                                   counts[16 * lane +: 9], restore_count[lane], release_saved[lane].size()));
+        end
+        phy_gap();
+        release_full_rate(0, 1, '0, 0, -1);
+        finish_full_rate();
+        edge_strict = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset across the release
+    // ------------------------------------------------------------------------
+
+    // A core reset alone whose first reset edge is E_R+2, then E_R+5, with
+    // every lane at full rate. The ports stay quiet through the reset, the
+    // sequencer and counters read zero after it, and traffic resumes.
+    task automatic case_release_core_reset();
+        release_case_start();
+        for (int step = 0; step < 2; step++) begin
+            int          start_edge;
+            int          reset_edge;
+            int          ring_status;
+            logic [63:0] data;
+            halt_full_rate(0, 0);
+            for (int lane = 0; lane < LANES; lane++) begin
+                phy_discard[lane] = 0;
+                phy_optional[lane] = 1;
+                phy_tag[lane] = TAG_EDGE;
+                rx_mode[lane] = MODE_NORMAL;
+            end
+            ports_halted = 0;
+            halt_edge = -1;
+            @(negedge ring_clk);
+            start_edge = edge_count;
+            reset_edge = start_edge + release_offset + (step == 0 ? 2 : 5);
+            fork
+                ring_access(1'b0, OP_WRITE, REG_CTRL, CTRL_RELEASE, ring_status, data);
+                begin
+                    while (edge_count < reset_edge - 3)
+                        @(negedge clk_core);
+                    #(0.3 * period_ns);
+                    rst_core_n = 1'b0;
+                    for (int lane = 0; lane < LANES; lane++)
+                        rx_lanes[lane].make_optional(TAG_CORE);
+                    note($sformatf("core reset asserted, first reset edge E_R+%0d", reset_edge - start_edge - release_offset));
+                end
+            join
+            if (ring_status != RING_OK && ring_status != RING_REFUSED_RESET)
+                fail($sformatf("release write across a core reset: status %0d", ring_status));
+            note($sformatf("release write across the core reset: status %0d", ring_status));
+            wait_edges(8);
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_lanes[lane].retire_optional(TAG_CORE);
+                tx_expected[lane].delete();
+                tx_holding[lane] = 0;
+                phy_optional[lane] = 0;
+                phy_tag[lane] = TAG_NONE;
+            end
+            registers.reset();
+            armed_model = 0;
+            halt_missed_model = 0;
+            seq_model = STATE_RUN;
+            run_setting = 0;
+            wait_edges(20);
+            @(negedge clk_core);
+            #(0.25 * period_ns);
+            rst_core_n = 1'b1;
+            core_release_edge = edge_count + 1;
+            stop_traffic();
+            wait_edges(30);
+            run_setting = 1;
+            wait_edges(20);
+            ring_expect(REG_STATUS, 64'd0);
+            ring_expect(REG_CAPTURE_COUNT, 64'd0);
+            for (int lane = 0; lane < LANES; lane++)
+                check_counts(lane, 0, 0, 0, 0, 0);
+            case_start(24);
+            ring_write(REG_DRAIN_TIME, 64'd8);
+            set_traffic(100, 0, 50);
+            for (int lane = 0; lane < LANES; lane++)
+                phy_margin[lane] = phy_timed_margin[lane];
+            wait_edges(200);
+            stop_traffic();
+            drain(400);
+            for (int lane = 0; lane < LANES; lane++)
+                check_counts(lane, 0, 0, late_low[lane], late_high[lane], 0);
+        end
+        edge_strict = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Halt straight after release
+    // ------------------------------------------------------------------------
+
+    // A halt armed in HALTED or RESTORED whose match falls at E_R+1 to E_R+3,
+    // each halt's flits restored before the next step. At E_R+3 the skid
+    // buffer is empty in HALTED and after an idle gap, and holds a flit
+    // straight after a restore. The flits that left the release stage up to
+    // E_R+3 are dropped and counted as at any release, so the first saved
+    // word is a flit sent at E_R+4-T or later, every flit that a halt saves
+    // is restored after every flit delivered before it, and a flit that a
+    // halt saves is not counted late. At E_R+3 after a restore one lane's
+    // fabric ready is held low, so that the flit taken late at E_R+5 stays
+    // in the output register and is saved.
+    task automatic case_release_halt_again();
+        int          lane;
+        logic [63:0] counts;
+        release_case_start();
+        halt_full_rate(0, 0);
+        lane = seed % LANES;
+        for (int step = 0; step <= 4; step++) begin
+            int              after;
+            string           origin;
+            int              start_at;
+            int              ring_status;
+            logic [63:0]     word;
+            longint unsigned halt_cycle;
+            after = step == 0 ? 1 : step == 2 ? 3 : 2;
+
+            // the last halt's flits restored in saved order
+            if (step > 0) begin
+                start_restore(0);
+                finish_restore(2000);
+                for (int n = 0; n < LANES; n++) begin
+                    if (restore_count[n] != int'(counts[16 * n +: 9]))
+                        fail($sformatf("lane %0d: %0d flits restored, CAPTURE_COUNT %0d", n, restore_count[n],
+                                       counts[16 * n +: 9]));
+                    rx_lanes[n].retire_optional(TAG_EDGE);
+                end
+            end
+            if (step == 4)
+                break;
+            if (step == 3)
+                phy_gap();
+            origin = step == 0 ? "HALTED" : step == 3 ? "RESTORED after a gap" : "RESTORED";
+            for (int n = 0; n < LANES; n++)
+                rx_exact[n] = 0;
+
+            // E_R is placed from a ring clock edge chosen ahead
+            @(negedge ring_clk);
+            start_at = edge_count + 900;
+            halt_cycle = count_now() + longint'(start_at + release_offset + after - edge_count);
+            arm_halt(halt_cycle);
+            fork
+                release_full_rate(1, 0, step == 2 ? 4'b0001 << lane : 4'b0000, 0, start_at);
+                begin
+                    while (halt_edge < 0 || edge_count < halt_edge + 12)
+                        @(negedge clk_core);
+                    stop_traffic();
+                end
+            join
+            if (halt_edge != release_seen + after)
+                fail($sformatf("bench: halt at edge %0d, planned E_R+%0d (E_R %0d)", halt_edge, after, release_seen));
+            wait_state(STATE_HALTED, 8);
+            seq_model = STATE_HALTED;
+            bank_access(lane, 1'b0, 0, OP_READ, '0, ring_status, word);
+            if (ring_status != RING_OK)
+                fail($sformatf("lane %0d: saved word 0 read with status %0d", lane, ring_status));
+            else if (20'(word[19:0] - release_first[lane]) >= 20'h80000)
+                fail($sformatf("lane %0d: halt at E_R+%0d from %s saved flit %0d, sent before flit %0d at E_R+4-T",
+                               lane, after, origin, word[19:0], release_first[lane]));
+            ring_read(REG_CAPTURE_COUNT, counts);
+            for (int n = 0; n < LANES; n++) begin
+                phy_discard[n] = 1;
+                phy_percent[n] = 100;
+            end
+        end
+        release_full_rate(0, 1, '0, 0, -1);
+        finish_full_rate();
+        edge_strict = 0;
+    endtask
 
     // ------------------------------------------------------------------------
     // Overflow on every lane
@@ -3018,22 +3652,30 @@ module snap_tb;
     function automatic bit known_case(string name);
         return name == "stamp_ahead" || name == "latency_zero" || name == "halt_edges" ||
                name == "rx_fast" || name == "release_traffic" || name == "overflow" ||
-               name == "bank_words" || name == "reset_edges" || name == "release_edge";
+               name == "bank_words" || name == "reset_edges" || name == "release_edge" ||
+               name == "release_paused" || name == "release_stalled" || name == "release_restored" ||
+               name == "restore_release" || name == "release_core_reset" || name == "release_halt_again";
     endfunction
 
     task automatic run_case(string name);
         note($sformatf("case %s", name));
         case (name)
-            "stamp_ahead":     case_stamp_ahead();
-            "latency_zero":    case_latency_zero();
-            "halt_edges":      case_halt_edges();
-            "rx_fast":         case_rx_fast();
-            "release_traffic": case_release_traffic();
-            "release_edge":    case_release_edge();
-            "overflow":        case_overflow();
-            "bank_words":      case_bank_words();
-            "reset_edges":     case_reset_edges();
-            default:           fail($sformatf("unknown case %s", name));
+            "stamp_ahead":        case_stamp_ahead();
+            "latency_zero":       case_latency_zero();
+            "halt_edges":         case_halt_edges();
+            "rx_fast":            case_rx_fast();
+            "release_traffic":    case_release_traffic();
+            "release_edge":       case_release_edge();
+            "overflow":           case_overflow();
+            "bank_words":         case_bank_words();
+            "reset_edges":        case_reset_edges();
+            "release_paused":     case_release_paused();
+            "release_stalled":    case_release_stalled();
+            "release_restored":   case_release_restored();
+            "restore_release":    case_restore_release();
+            "release_core_reset": case_release_core_reset();
+            "release_halt_again": case_release_halt_again();
+            default:              fail($sformatf("unknown case %s", name));
         endcase
     endtask
 
