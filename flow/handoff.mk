@@ -129,62 +129,53 @@ $(TOP_HANDOFF)/skew_schedule.txt: runs/skew_schedule.txt $(HANDOFF_WORK)/snap_to
 # ----------------------------------------------------------------------------
 # Check of the views
 # ----------------------------------------------------------------------------
-# Each level's abstract is held to its DEF, and its functional models at the
-# slow and fast corner to the routed timing of its ports, read once with all
-# parasitics and once without those of the output port nets.
-CHECK_CORNERS := SS FF
-CHECK_SLEW    := 20
-CHECK_LOAD    := 5
+# Each level's abstract is held to its DEF, and each of its models to the
+# routed timing of its ports in the same mode and corner, with the parasitics
+# of every net.
+CHECK_VIEWS := $(HANDOFF_VIEWS)
+CHECK_SLEW  := 20
+CHECK_LOAD  := 5
 
 .PRECIOUS: $(HANDOFF_WORK)/%/check.md5
 $(HANDOFF_WORK)/%/check.md5: FORCE
-	$(call content_stamp,$(wildcard flow/scripts/check_views*),$(CHECK_CORNERS) $(CHECK_SLEW) $(CHECK_LOAD))
+	$(call content_stamp,$(wildcard flow/scripts/check_views*),$(CHECK_VIEWS) $(CHECK_SLEW) $(CHECK_LOAD))
 
-# $(call check_session,design,corner,parasitics,report,block views)
+# $(call check_session,design,view,report,block views)
 define check_session
-	CHECK_LIBERTY="$(call handoff_liberty,$(2)) $(5)" \
+	@CHECK_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$(2))) $(4)" \
 	CHECK_DB=$(HANDOFF_DB_$(1)) \
-	CHECK_SPEF=$(3) \
-	CHECK_SDC=constraints/$(1)_func.sdc \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_corner,$(2)).spef \
+	CHECK_SDC=constraints/$(1)_$(call handoff_mode,$(2)).sdc \
 	CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) \
-	CHECK_DESIGN=$(1) CHECK_CORNER=$(2) CHECK_REPORT=$(4) \
-	$(PNR_RUN) flow/scripts/check_views_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+	CHECK_DESIGN=$(1) CHECK_MODE=$(call handoff_mode,$(2)) CHECK_CORNER=$(call handoff_corner,$(2)) \
+	CHECK_REPORT=$(3).new \
+	$(PNR_RUN) flow/scripts/check_views_timing.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+	@mv $(3).new $(3)
 endef
 
-# $(call check_views,design,port reports,name,LEF,Liberty of each corner)
+# $(call check_views,design,port reports,name,LEF,Liberty of each view)
 check_views = python3 flow/scripts/check_views.py --name $(3) \
 	--def $(HANDOFF_EXPORT_$(1))/final.def --lef $(4) \
 	--supply-layers $(HANDOFF_SUPPLY_$(1)) --top-signal-layer $(HANDOFF_LAYER_$(1)) \
-	--liberty $(or $(5),$(foreach corner,$(CHECK_CORNERS),$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_func_$(corner).lib)) \
-	--ports $(foreach corner,$(CHECK_CORNERS),$(corner)=$(2)/ports_$(corner).txt) \
-	--bare-ports $(foreach corner,$(CHECK_CORNERS),$(corner)=$(2)/bare_$(corner).txt) \
-	--sdc constraints/$(1)_func.sdc
+	--liberty $(or $(5),$(foreach view,$(CHECK_VIEWS),$(view)=$(HANDOFF_DIR)/$(1)/$(1)_$(view).lib)) \
+	--ports $(foreach view,$(CHECK_VIEWS),$(view)=$(2)/ports_$(view).txt) \
+	--sdc $(foreach mode,func shift,$(mode)=constraints/$(1)_$(mode).sdc)
 
-$(HANDOFF_WORK)/snap_lane/ports.done: $(HANDOFF_WORK)/snap_lane/check.md5 $(HANDOFF_WORK)/snap_lane/layout.done
-	@echo "routed port timing of snap_lane"
-	@for corner in $(CHECK_CORNERS); do \
-		python3 flow/scripts/check_views_spef.py --spef $(LANE_HANDOFF)/snap_lane_$$corner.spef \
-			--output $(@D)/bare_$$corner.spef > /dev/null || exit 1; \
-		$(call check_session,snap_lane,$${corner},$(LANE_HANDOFF)/snap_lane_$$corner.spef,$(@D)/ports_$$corner.txt); \
-		$(call check_session,snap_lane,$${corner},$(@D)/bare_$$corner.spef,$(@D)/bare_$$corner.txt); \
-		rm -f $(@D)/bare_$$corner.spef; \
-	done
-	@touch $@
+CHECK_PORTS_snap_lane := $(foreach view,$(CHECK_VIEWS),$(HANDOFF_WORK)/snap_lane/ports_$(view).txt)
+CHECK_PORTS_snap_top  := $(foreach view,$(CHECK_VIEWS),$(HANDOFF_WORK)/snap_top/ports_$(view).txt)
 
-$(HANDOFF_WORK)/snap_top/ports.done: $(HANDOFF_WORK)/snap_top/check.md5 $(HANDOFF_WORK)/snap_top/layout.done \
-		$(foreach corner,$(CHECK_CORNERS),$(LANE_HANDOFF)/snap_lane_func_$(corner).lib)
-	@echo "routed port timing of snap_top"
-	@for corner in $(CHECK_CORNERS); do \
-		python3 flow/scripts/check_views_spef.py --spef $(TOP_HANDOFF)/snap_top_$$corner.spef \
-			--output $(@D)/bare_$$corner.spef > /dev/null || exit 1; \
-		$(call check_session,snap_top,$${corner},$(TOP_HANDOFF)/snap_top_$$corner.spef,$(@D)/ports_$$corner.txt,$(MACRO_LIBERTY) $(LANE_HANDOFF)/snap_lane_func_$$corner.lib); \
-		$(call check_session,snap_top,$${corner},$(@D)/bare_$$corner.spef,$(@D)/bare_$$corner.txt,$(MACRO_LIBERTY) $(LANE_HANDOFF)/snap_lane_func_$$corner.lib); \
-		rm -f $(@D)/bare_$$corner.spef; \
-	done
-	@touch $@
+$(CHECK_PORTS_snap_lane): $(HANDOFF_WORK)/snap_lane/ports_%.txt: $(HANDOFF_WORK)/snap_lane/check.md5 \
+		$(HANDOFF_WORK)/snap_lane/layout.done
+	@echo "routed port timing of snap_lane_$*"
+	$(call check_session,snap_lane,$*,$@,)
 
-$(HANDOFF_DIR)/%/check_views.txt: $(HANDOFF_WORK)/%/ports.done \
-		$$(foreach corner,$$(CHECK_CORNERS),$(HANDOFF_DIR)/$$*/$$*_func_$$(corner).lib)
+$(CHECK_PORTS_snap_top): $(HANDOFF_WORK)/snap_top/ports_%.txt: $(HANDOFF_WORK)/snap_top/check.md5 \
+		$(HANDOFF_WORK)/snap_top/layout.done $(LANE_HANDOFF)/snap_lane_%.lib
+	@echo "routed port timing of snap_top_$*"
+	$(call check_session,snap_top,$*,$@,$(MACRO_LIBERTY) $(LANE_HANDOFF)/snap_lane_$*.lib)
+
+$(HANDOFF_DIR)/%/check_views.txt: $$(CHECK_PORTS_$$*) \
+		$$(foreach view,$$(CHECK_VIEWS),$(HANDOFF_DIR)/$$*/$$*_$$(view).lib)
 	@$(call check_views,$*,$(HANDOFF_WORK)/$*,check_views_$*,$(HANDOFF_DIR)/$*/$*.lef) > $@.new; \
 		status=$$?; cat $@.new; \
 		if [ $$status -ne 0 ] || ! grep -q -E "^check_views_$* +PASS " $@.new; then rm -f $@.new; exit 1; fi
@@ -219,7 +210,7 @@ handoff-manifest: $(HANDOFF_FILES)
 # Each case damages a copy of one of the lane's views and passes only when
 # the check fails with the expected message.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
-HANDOFF_BAD_LIBERTY = $(foreach corner,$(CHECK_CORNERS),$(corner)=$(if $(filter SS,$(corner)),$(1),$(LANE_HANDOFF)/snap_lane_func_$(corner).lib))
+HANDOFF_BAD_LIBERTY = $(foreach view,$(CHECK_VIEWS),$(view)=$(if $(filter func_SS,$(view)),$(1),$(LANE_HANDOFF)/snap_lane_$(view).lib))
 
 # $(call handoff_bad,name,command,expected)
 define handoff_bad
@@ -242,4 +233,6 @@ handoff-bad: $(LANE_HANDOFF)/check_views.txt
 	$(call handoff_bad,views_lib_unparsed,$(call check_views,snap_lane,$(HANDOFF_WORK)/snap_lane,check_views_bad,$(LANE_HANDOFF)/snap_lane.lef,$(call HANDOFF_BAD_LIBERTY,$(HANDOFF_BAD)/unparsed.lib)),$(shell cat $(HANDOFF_CASES)/views_lib_unparsed.expect))
 	@awk -f $(HANDOFF_CASES)/views_lib_missing_pin.awk $(LANE_HANDOFF)/snap_lane_func_SS.lib > $(HANDOFF_BAD)/missing_pin.lib
 	$(call handoff_bad,views_lib_missing_pin,$(call check_views,snap_lane,$(HANDOFF_WORK)/snap_lane,check_views_bad,$(LANE_HANDOFF)/snap_lane.lef,$(call HANDOFF_BAD_LIBERTY,$(HANDOFF_BAD)/missing_pin.lib)),$(shell cat $(HANDOFF_CASES)/views_lib_missing_pin.expect))
+	@awk -f $(HANDOFF_CASES)/views_lib_no_wire.awk $(LANE_HANDOFF)/snap_lane_func_SS.lib > $(HANDOFF_BAD)/no_wire.lib
+	$(call handoff_bad,views_lib_no_wire,$(call check_views,snap_lane,$(HANDOFF_WORK)/snap_lane,check_views_bad,$(LANE_HANDOFF)/snap_lane.lef,$(call HANDOFF_BAD_LIBERTY,$(HANDOFF_BAD)/no_wire.lib)),$(shell cat $(HANDOFF_CASES)/views_lib_no_wire.expect))
 	$(call handoff_bad,views_missing,$(call check_views,snap_lane,$(HANDOFF_WORK)/snap_lane,check_views_bad,$(HANDOFF_BAD)/no_such.lef),cannot run: cannot read)

@@ -17,19 +17,20 @@ from bisect import bisect_right
 # partition's and the top's, so 3 ps covers both. It still fails each fault
 # that the views must not carry: the clock port's driving cell counted into
 # every arc (25 ps at the slow corner), the slow clock-to-output in a fast
-# view (about 100 ps here) or a view of another layout, and it is well under
-# the 8 ps hold uncertainty of the next level.
+# view (about 100 ps here), an output without its own wire (up to 7 ps in the
+# partition and 18 ps at the top at the slow corner) or a view of another
+# layout, and it is well under the 8 ps hold uncertainty of the next level.
 TOLERANCE = 3.0
 
-# The model writer drives each output from its output buffer's own table at
-# the load given, and leaves out the routed wire between that buffer and the
-# pin. Clock-to-output is therefore held to a second routed session without
-# the output port nets' parasitics, and the part that the wire adds is
-# reported apart, since the model is early by that much. The model also
-# carries clock-to-output without the on-chip variation derates, which the
-# next level applies to it as to any cell arc, and its setup and hold with
-# them, since a check is not derated there. Delay arcs are therefore read
-# with the mode's cell derates before the comparison.
+# The model writer gives each output pin the capacitance of its own routed
+# net, and indexes that output's clock-to-output by the total load of the
+# net, that wire included. A timer of the next level adds the pin's
+# capacitance to the load of the net outside, as it does for any driver, so
+# the model is read here at the routed session's load plus that capacitance.
+# The model also carries clock-to-output without the on-chip variation
+# derates, which the next level applies to it as to any cell arc, and its
+# setup and hold with them, since a check is not derated there. Delay arcs are
+# therefore read with the mode's cell derates before the comparison.
 DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s*$", re.M)
 
 # Timing types of the model by kind of routed value
@@ -47,10 +48,9 @@ parser.add_argument("--def", dest="definition", required=True)
 parser.add_argument("--lef", required=True)
 parser.add_argument("--supply-layers", nargs="+", required=True)
 parser.add_argument("--top-signal-layer", required=True)
-parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE")
-parser.add_argument("--ports", nargs="+", required=True, metavar="CORNER=FILE")
-parser.add_argument("--bare-ports", nargs="+", required=True, metavar="CORNER=FILE")
-parser.add_argument("--sdc", required=True)
+parser.add_argument("--liberty", nargs="+", required=True, metavar="VIEW=FILE")
+parser.add_argument("--ports", nargs="+", required=True, metavar="VIEW=FILE")
+parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE")
 arguments = parser.parse_args()
 
 
@@ -65,13 +65,13 @@ def read(path):
         raise CheckError(f"cannot read {path}: {error.strerror}")
 
 
-def by_corner(pairs, what):
+def by_key(pairs, what, key):
     files = {}
     for pair in pairs:
-        corner, _, path = pair.partition("=")
-        if not corner or not path:
-            raise CheckError(f"{what} {pair} is not CORNER=FILE")
-        files[corner] = path
+        name, _, path = pair.partition("=")
+        if not name or not path:
+            raise CheckError(f"{what} {pair} is not {key}=FILE")
+        files[name] = path
     return files
 
 
@@ -457,6 +457,7 @@ class Model:
         if len(cells) != 1 or cells[0].name != design:
             raise CheckError(f"{path}: cells {[cell.name for cell in cells]}, expected one of {design}")
         self.pins = {}
+        self.capacitance = {}
         self.supplies = set()
         self.arcs = {}
         pins = []
@@ -471,6 +472,13 @@ class Model:
                 raise CheckError(f"{path}: {group.kind} group in the cell")
         for pin in pins:
             self.pins[pin.name] = pin.attributes.get("direction")
+            self.capacitance[pin.name] = {}
+            for edge in ("rise", "fall"):
+                value = pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", "0"))
+                try:
+                    self.capacitance[pin.name][edge] = float(value)
+                except (TypeError, ValueError):
+                    raise CheckError(f"{path}: {edge} capacitance of pin {pin.name} is not a number: {value}")
             for timing in pin.groups:
                 if timing.kind != "timing":
                     continue
@@ -510,11 +518,11 @@ class Model:
 # ----------------------------------------------------------------------------
 # Routed port timing
 # ----------------------------------------------------------------------------
-def read_ports(path, design, corner):
+def read_ports(path, design, view):
     settings, ports, arcs, ended = {}, {}, {}, False
     for number, line in enumerate(read(path).splitlines(), 1):
         words = line.split()
-        if len(words) == 2 and words[0] in ("design", "corner", "slew", "load"):
+        if len(words) == 2 and words[0] in ("design", "mode", "corner", "slew", "load"):
             settings[words[0]] = words[1]
         elif len(words) == 3 and words[0] == "port" and words[2] in ("input", "output"):
             ports[words[1]] = words[2]
@@ -530,8 +538,9 @@ def read_ports(path, design, corner):
             ended = True
         else:
             raise CheckError(f"{path}: unparsed line {number}: {line}")
-    if not ended or settings.get("design") != design or settings.get("corner") != corner:
-        raise CheckError(f"{path}: not a finished report of {design} at {corner}")
+    if not ended or settings.get("design") != design \
+            or f"{settings.get('mode')}_{settings.get('corner')}" != view:
+        raise CheckError(f"{path}: not a finished report of {design} in {view}")
     if not ports or not arcs:
         raise CheckError(f"{path}: no ports or no arcs")
     return float(settings["slew"]), float(settings["load"]), ports, arcs
@@ -548,46 +557,45 @@ def read_derates(path):
     return derates
 
 
-def check_model(corner, model, report, bare, layout, derates, failures):
+def check_model(view, model, report, layout, derates, failures):
     slew, load, ports, routed = report
     signals = {name for name, pin in layout.pins.items() if pin["use"] == "SIGNAL"}
     if not model.supplies <= set(layout.supplies):
-        failures.append(f"{corner}: Liberty supplies {sorted(model.supplies)}, layout {sorted(layout.supplies)}")
-    if set(ports) != signals or set(bare[2]) != signals or bare[:2] != (slew, load):
-        failures.append(f"{corner}: routed session ports or conditions differ from the DEF's signal pins")
+        failures.append(f"{view}: Liberty supplies {sorted(model.supplies)}, layout {sorted(layout.supplies)}")
+    if set(ports) != signals:
+        failures.append(f"{view}: routed session ports differ from the DEF's signal pins")
     for name in sorted(signals - set(model.pins)):
-        failures.append(f"{corner}: pin {name} is missing from the Liberty")
+        failures.append(f"{view}: pin {name} is missing from the Liberty")
     for name in sorted(set(model.pins) - signals):
-        failures.append(f"{corner}: Liberty pin {name} is not a signal pin of the DEF")
+        failures.append(f"{view}: Liberty pin {name} is not a signal pin of the DEF")
     for name in sorted(signals & set(model.pins)):
         if name in ports and model.pins[name] != ports[name]:
-            failures.append(f"{corner}: pin {name} is {model.pins[name]} in the Liberty, {ports[name]} in the layout")
-
-    delays = {key: value for key, value in bare[3].items() if key[2] in ("late", "early")}
-    checks = {key: value for key, value in routed.items() if key[2] in ("setup", "hold")}
-    if {key for key in routed if key[2] in ("late", "early")} != set(delays):
-        failures.append(f"{corner}: the session without output wires found other clock-to-output paths")
-    wire = (0.0, "")
-    for key, (value, _) in routed.items():
-        if key in delays and key[2] == "late" and value - delays[key][0] > wire[0]:
-            wire = (value - delays[key][0], f"{key[0]} {key[3]}")
+            failures.append(f"{view}: pin {name} is {model.pins[name]} in the Liberty, {ports[name]} in the layout")
 
     expected = set()
     worst = (0.0, "")
-    for (port, clock, kind, edge), (value, through) in sorted({**checks, **delays}.items()):
+    wire = (0.0, "")
+    for (port, clock, kind, edge), (value, through) in sorted(routed.items()):
         timing_type, early, tables = KINDS[kind]
         arc = model.arcs.get((port, clock, timing_type, early))
         expected.add((port, clock, timing_type, early))
-        label = f"{corner} {kind} {edge} {port} from {clock}"
+        label = f"{view} {kind} {edge} {port} from {clock}"
         if arc is None:
             failures.append(f"{label}: routed {value:.2f} ps through {through}, no arc in the Liberty")
             continue
         if tables[edge] not in arc:
             failures.append(f"{label}: the Liberty arc has no {tables[edge]} table")
             continue
-        modelled = model.value(arc[tables[edge]], slew, load)
-        if kind in derates:
-            modelled *= derates[kind]
+        table = arc[tables[edge]]
+        factor = derates.get(kind, 1.0)
+        if kind in ("late", "early"):
+            own = model.capacitance[port][edge]
+            modelled = model.value(table, slew, load + own) * factor
+            added = modelled - model.value(table, slew, load) * factor
+            if kind == "late" and added > wire[0]:
+                wire = (added, f"{port} {edge}, {own:.2f} fF")
+        else:
+            modelled = model.value(table, slew, load) * factor
         difference = modelled - value
         if abs(difference) > abs(worst[0]):
             worst = (difference, label)
@@ -596,21 +604,26 @@ def check_model(corner, model, report, bare, layout, derates, failures):
                             f"off by {difference:+.2f} ps")
     checked = {key for key in model.arcs if key[2] in ("setup_rising", "hold_rising", "rising_edge")}
     for port, clock, timing_type, early in sorted(checked - expected):
-        failures.append(f"{corner}: Liberty {timing_type}{' early' if early else ''} arc of {port} "
+        failures.append(f"{view}: Liberty {timing_type}{' early' if early else ''} arc of {port} "
                         f"from {clock} has no routed path")
-    return len(checks) + len(delays), worst, wire, slew, load
+    return len(routed), worst, wire, slew, load
 
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 def check():
-    liberty = by_corner(arguments.liberty, "Liberty")
-    ports = by_corner(arguments.ports, "port report")
-    bare = by_corner(arguments.bare_ports, "port report without output wires")
-    if not sorted(liberty) == sorted(ports) == sorted(bare):
-        raise CheckError(f"Liberty corners {sorted(liberty)} and routed corners {sorted(ports)} differ")
-    derates = read_derates(arguments.sdc)
+    liberty = by_key(arguments.liberty, "Liberty", "VIEW")
+    ports = by_key(arguments.ports, "port report", "VIEW")
+    constraints = by_key(arguments.sdc, "constraints", "MODE")
+    if sorted(liberty) != sorted(ports):
+        raise CheckError(f"Liberty views {sorted(liberty)} and routed views {sorted(ports)} differ")
+    derates = {}
+    for view in liberty:
+        mode = view.partition("_")[0]
+        if mode not in constraints:
+            raise CheckError(f"no constraints of mode {mode} for view {view}")
+        derates[view] = read_derates(constraints[mode])
     layout = Layout(arguments.definition)
     abstract = Abstract(arguments.lef, layout.dbu)
 
@@ -619,15 +632,14 @@ def check():
     lines = [f"{layout.design} LEF: {signals} signal pins and supplies "
              f"{' '.join(sorted(layout.supplies))} on {' '.join(arguments.supply_layers)} as in the DEF, "
              f"obstructions on {' '.join(blocked)}"]
-    for corner in liberty:
-        model = Model(liberty[corner], layout.design)
+    for view in liberty:
+        model = Model(liberty[view], layout.design)
         count, worst, wire, slew, load = check_model(
-            corner, model, read_ports(ports[corner], layout.design, corner),
-            read_ports(bare[corner], layout.design, corner), layout, derates, failures)
-        lines.append(f"{layout.design} Liberty {corner}: {count} port values at {slew:g} ps and {load:g} fF, "
+            view, model, read_ports(ports[view], layout.design, view), layout, derates[view], failures)
+        lines.append(f"{layout.design} Liberty {view}: {count} port values at {slew:g} ps and {load:g} fF, "
                      f"worst {worst[0]:+.2f} ps ({worst[1] or 'none'})")
-        lines.append(f"{layout.design} Liberty {corner}: the output wires, which the model leaves out, "
-                     f"add up to {wire[0]:.2f} ps to clock-to-output ({wire[1] or 'none'})")
+        lines.append(f"{layout.design} Liberty {view}: the output pins' own wires add up to {wire[0]:.2f} ps "
+                     f"to clock-to-output ({wire[1] or 'none'})")
     for line in lines:
         print(line)
     for failure in failures[:SHOWN]:
@@ -637,7 +649,7 @@ def check():
     verdict = "FAIL" if failures else "PASS"
     summary = (f"{len(failures)} faults, first: {failures[0]}" if failures else
                f"{layout.design} LEF pins on the DEF and Liberty within {TOLERANCE:g} ps of routed timing "
-               f"at {' and '.join(liberty)}")
+               f"in {' '.join(liberty)}")
     print(f"{arguments.name:<26} {verdict}  {summary}")
     return 1 if failures else 0
 

@@ -22,6 +22,7 @@ read_spef $::env(CHECK_SPEF)
 
 set report [open $::env(CHECK_REPORT) w]
 puts $report "design $::env(CHECK_DESIGN)"
+puts $report "mode $::env(CHECK_MODE)"
 puts $report "corner $::env(CHECK_CORNER)"
 puts $report "slew $slew"
 puts $report "load $load"

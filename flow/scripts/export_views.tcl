@@ -16,6 +16,9 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# Each output pin carries the capacitance of its own routed net, and its
+# clock-to-output is tabled against a total load that includes it. The next
+# level adds that capacitance to its net, which counts the output wire.
 set view $::env(DESIGN)_$::env(VIEW_CORNER)
 write_timing_model -library_name $view $::env(EXPORT_DIR)/$view.lib
 
