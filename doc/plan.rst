@@ -192,14 +192,18 @@ The rest is left to hold buffers, about two per macro input, which the
 hold-buffer budget includes.
 
 As built, the last stage of the register tree is only about 50 ps at the slow
-corner, so it cannot carry an offset of 80 ps. Each macro clock pin hangs
-instead on its own branch buffer, driven from the input net of a tree buffer
-higher up. On such a branch the fast corner's offset runs about 38 ps below
-the slow one's, where the plan's two figures are 30 ps apart, so a branch set
-for the slow corner alone can miss at the fast one. Each branch is therefore
-moved to the tree net and buffer size that give the least of its two errors.
-The routed offsets are given in section 9.3. More of the macros' clock path is
-unshared than planned, so variation on the offset exceeds the 3 ps estimate.
+corner, so it cannot carry an offset of 80 ps. Each macro clock pin is driven
+instead from the tree's root net through a chain of buffers of its own, spread
+evenly from the root buffer to the pin. Each chain is tried at one to five
+stages, with each stage's size chosen where the larger of its two errors is
+least, and kept at the best length. An earlier scheme hung each pin on the
+input net of a tree buffer near it, but the tree's upper nets do not pass near
+every bank in every build, and after the RTL change of run 048 it left some
+banks 30 to 50 ps short of their offset. The chains load the root net, which
+delays the registers by about 8 ps, so the registers' mean is taken with every
+chain's first stage in place and again before a last round of sizing. The
+routed offsets are given in section 9.3. Everything below the root buffer is
+unshared, so variation on the offset exceeds the 3 ps estimate.
 
 Each routed offset must lie within 15 ps of plan, and no offset may exceed
 120 ps at any corner. Port registers stay within 50 ps of the mean arrival in

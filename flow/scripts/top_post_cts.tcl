@@ -9,11 +9,9 @@ source [file join [file dirname [info script]] top_skew.tcl]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-hang_bank_clocks $::env(BANK_MACROS) $::env(BANK_CLOCK_OFFSET) slow $::env(BANK_BRANCH_CELL) \
-  $::env(BANK_BRANCH_DELAY)
-tune_bank_clocks $::env(BANK_MACROS) \
+chain_bank_clocks $::env(BANK_MACROS) \
   [dict create slow $::env(BANK_CLOCK_OFFSET) fast $::env(BANK_CLOCK_OFFSET_FAST)] \
-  $::env(BANK_BRANCH_CELLS) $::env(BANK_BRANCH_REACH) $::env(BANK_BRANCH_TRIES)
+  $::env(BANK_CHAIN_CELLS) $::env(BANK_CHAIN_STAGES)
 
 # ----------------------------------------------------------------------------
 # Constraints again

@@ -52,32 +52,6 @@ proc statistics {values} {
   return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]]
 }
 
-# A tree net is ungated when only buffers stand between it and the clock
-# port. A bank clock may hang only on such a net.
-proc ungated_tree_net {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk_core"} {
-        return 1
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -87,100 +61,8 @@ proc driver_of {net} {
   return "NULL"
 }
 
-proc distance {iterm other} {
-  lassign [$iterm getAvgXY] found x y
-  lassign [$other getAvgXY] found other_x other_y
-  return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # ----------------------------------------------------------------------------
-# Bank clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-# Each bank clock pin that is on no net is hung on the input net of one of
-# the register tree's buffers, and a branch buffer next to the pin drives
-# it, so that the pin's load and wire stay off the registers' tree. The tree
-# buffer is the one nearest the pin among those whose input arrives at
-# least the branch's delay before the pin's target, latest first. The target
-# is the mean arrival of the top's registers at the named corner less the
-# planned offset.
-proc hang_bank_clocks {pattern offset corner branch_cell branch_delay} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  lassign [statistics [lmap pin [top_register_pins] {clock_arrival $pin $corner}]] earliest mean latest
-  set target [expr {$mean - $offset}]
-  puts [format "Bank clocks: register mean %.1f ps at the %s corner, target %.1f ps" $mean $corner $target]
-
-  # inputs of the ungated tree's buffers that arrive early enough
-  set taps {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL" || ![ungated_tree_net $net]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      set arrival [clock_arrival [get_pins [$iterm getName]] $corner]
-      if {$arrival <= $target - $branch_delay} {
-        lappend taps [list $iterm $arrival]
-      }
-    }
-  }
-  if {![llength $taps]} {
-    error "top_skew: no tree buffer input arrives before [format %.1f [expr {$target - $branch_delay}]] ps"
-  }
-  set latest_tap [tcl::mathfunc::max {*}[lmap entry $taps {lindex $entry 1}]]
-
-  set hung {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      if {![get_property $pin is_register_clock] || [$iterm getNet] ne "NULL"} {
-        continue
-      }
-
-      # nearest tap within 30 ps of the latest
-      set best ""
-      foreach entry $taps {
-        lassign $entry tap arrival
-        if {$arrival < $latest_tap - 30.0} {
-          continue
-        }
-        set length [distance $iterm $tap]
-        if {$best eq "" || $length < [lindex $best 1]} {
-          set best [list $tap $length $arrival]
-        }
-      }
-      lassign $best tap length arrival
-      $iterm connect [$tap getNet]
-
-      # branch buffer next to the pin
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $branch_cell -load_pins $pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name bank_clock_branch -net_name bank_clock_branch
-      lappend hung [list $pin [$tap getName] $length]
-    }
-  }
-  estimate_parasitics -placement
-
-  # The branches load the tree's upper nets, so the registers' mean moves.
-  lassign [statistics [lmap pin [top_register_pins] {clock_arrival $pin $corner}]] earliest mean latest
-  puts [format "Bank clocks hung: register mean now %.1f ps" $mean]
-  foreach entry $hung {
-    lassign $entry pin tap length
-    set arrival [clock_arrival $pin $corner]
-    puts [format "  %-28s beside %-28s %5.1f um away, %6.1f ps, %5.1f before the mean" \
-      [get_full_name $pin] $tap $length $arrival [expr {$mean - $arrival}]]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Bank clock tuning at both corners
+# Bank clock chains
 # ----------------------------------------------------------------------------
 
 # Offset of a bank clock pin before the registers' mean at one corner
@@ -197,89 +79,153 @@ proc bank_error {pin means plan} {
   return $worst
 }
 
-# The fast corner's offset runs about 38 ps below the slow one's on these
-# branches, whatever the tap, so a tap chosen for the slow corner alone can
-# put the fast offset outside its bound. Each branch is tried here on the
-# tree nets whose arrival comes nearest, in each branch cell, and kept where
-# the larger error of the two corners is least.
-proc tune_bank_clocks {pattern plan cells radius tries} {
-  set block   [ord::get_db_block]
-  set db      [ord::get_db]
-  set corners [dict keys $plan]
-  set means   {}
-  foreach corner $corners {
+# The net that the tree's first buffer drives, which every sink shares
+proc root_net {} {
+  set port [[ord::get_db_block] findNet clk_core]
+  foreach iterm [$port getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "top_skew: no buffer on the clk_core port net"
+}
+
+# Mean arrival of the top's registers at each corner of a plan
+proc register_means {plan} {
+  set means {}
+  foreach corner [dict keys $plan] {
     lassign [statistics [lmap pin [top_register_pins] {clock_arrival $pin $corner}]] low mean high
     dict set means $corner $mean
   }
+  return $means
+}
 
-  # tree nets that may feed a branch, with their slow arrival
-  set first [lindex $corners 0]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL" || ![ungated_tree_net $net]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [string match BUF* [$master getName]] &&
-          ![string match bank_clock_branch* [[$iterm getInst] getName]]} {
-        dict set nets [$net getName] [list $net $iterm [clock_arrival [get_pins [$iterm getName]] $first]]
-        break
+# Each stage's cell of one chain, from the pin back, where the larger error
+# of the two corners is least
+proc tune_chain {pin chain means plan cells} {
+  set db [ord::get_db]
+  foreach stage [lreverse $chain] {
+    set best ""
+    foreach cell $cells {
+      $stage swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set error [bank_error $pin $means $plan]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $cell]
       }
     }
+    $stage swapMaster [$db findMaster [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+}
+
+# Stages of a chain, evenly from the root buffer to the pin, the last at the
+# pin
+proc spread_chain {chain iterm root_x root_y} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set count [llength $chain]
+  for {set i 0} {$i < $count} {incr i} {
+    set share [expr {($i + 1.0) / $count}]
+    [lindex $chain $i] setLocation [expr {int($root_x + ($pin_x - $root_x) * $share)}] \
+      [expr {int($root_y + ($pin_y - $root_y) * $share)}]
+  }
+  estimate_parasitics -placement
+}
+
+# A chain is tried with one stage up to the most allowed, each length with
+# its cells tuned, and cut back to the length whose larger error of the two
+# corners is least.
+proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
+  set db    [ord::get_db]
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  while {1} {
+    spread_chain $chain $iterm $root_x $root_y
+    tune_chain $pin $chain $means $plan $cells
+    set error [bank_error $pin $means $plan]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error [llength $chain] [lmap stage $chain {[$stage getMaster] getName}]]
+    }
+    if {[llength $chain] >= $stages_max} {
+      break
+    }
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name bank_clock_chain -net_name bank_clock_chain
+    lappend chain [[driver_of [$iterm getNet]] getInst]
   }
 
+  # back to the best length
+  lassign $best error length masters
+  while {[llength $chain] > $length} {
+    set stage [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set input [[$stage findITerm A] getNet]
+    set output [$iterm getNet]
+    $iterm disconnect
+    [$stage findITerm A] disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    $iterm connect $input
+  }
+  foreach stage $chain master $masters {
+    $stage swapMaster [$db findMaster $master]
+  }
+  spread_chain $chain $iterm $root_x $root_y
+  return $chain
+}
+
+# Each bank clock pin is driven from the tree's root net through a chain of
+# its own. The tree's upper nets need not pass near every bank, so hanging
+# the pins on the tree itself left some banks 30 to 50 ps short of their
+# offset. Every pin gets its first stage before the registers' mean is
+# taken, since the chains load the root net and delay the registers by about
+# 8 ps. The chains' first stages then move along it as the chains grow, so
+# the mean is taken again and each chain's cells are tuned once more.
+proc chain_bank_clocks {pattern plan cells stages_max} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set root  [root_net]
+  lassign [[[driver_of $root] getInst] getLocation] root_x root_y
+
+  # first stage at each pin
+  set chains {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} {
       continue
     }
     foreach pin [macro_clock_pins_of $inst] {
-      set branch [[driver_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]] getInst]
-      set input  [$branch findITerm A]
-      set here   [[$input getNet] getName]
-      set slow_in [clock_arrival [get_pins [$input getName]] $first]
-      set branch_delay [expr {[clock_arrival $pin $first] - $slow_in}]
-      set wanted [expr {[dict get $means $first] - [dict get $plan $first] - $branch_delay}]
-
-      # nearest arrivals within reach of the branch
-      set ranked {}
-      dict for {name entry} $nets {
-        lassign $entry net tap arrival
-        if {[distance $input $tap] <= $radius} {
-          lappend ranked [list $name [expr {abs($arrival - $wanted)}]]
-        }
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[$iterm getNet] ne "NULL"} {
+        continue
       }
-      set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]]
-      if {[lsearch -index 0 $ranked $here] < 0} {
-        lappend ranked [list $here 0]
-      }
-
-      set best ""
-      foreach entry $ranked {
-        if {[lindex $entry 0] eq $here} {
-          set net [$block findNet $here]
-        } else {
-          set net [lindex [dict get $nets [lindex $entry 0]] 0]
-        }
-        foreach cell $cells {
-          $input disconnect
-          $input connect $net
-          $branch swapMaster [$db findMaster $cell]
-          estimate_parasitics -placement
-          set error [bank_error $pin $means $plan]
-          if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $cell]
-          }
-        }
-      }
-      lassign $best error net cell
-      $input disconnect
-      $input connect $net
-      $branch swapMaster [$db findMaster $cell]
-      estimate_parasitics -placement
-      puts [format "Bank clock %-28s on %-34s through %-20s %s" [get_full_name $pin] [$net getName] $cell \
-        [join [lmap corner $corners {format "%s %.1f ps" $corner [bank_offset $pin $corner $means]}] ", "]]
+      $iterm connect $root
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name bank_clock_chain -net_name bank_clock_chain
+      lappend chains [list $pin $iterm [list [[driver_of [$iterm getNet]] getInst]]]
     }
+  }
+  estimate_parasitics -placement
+  set means [register_means $plan]
+
+  # length and cells of each chain
+  set grown {}
+  foreach entry $chains {
+    lassign $entry pin iterm chain
+    lappend grown [list $pin [grow_chain $pin $iterm $chain $root_x $root_y $means $plan $cells $stages_max]]
+  }
+
+  # cells again on the registers' new mean
+  set means [register_means $plan]
+  foreach entry $grown {
+    lassign $entry pin chain
+    tune_chain $pin $chain $means $plan $cells
+    puts [format "Bank clock %-28s %d stages %-34s %s" [get_full_name $pin] [llength $chain] \
+      [join [lmap stage $chain {string map {_ASAP7_75t_L ""} [[$stage getMaster] getName]}] " "] \
+      [join [lmap corner [dict keys $plan] {format "%s %.1f ps" $corner [bank_offset $pin $corner $means]}] ", "]]
   }
 }
 

@@ -118,23 +118,16 @@ export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CLOCK_WIRE_LAYER       = M5
 
-# The bank clock pins are taken off before the tree is built and hung on it
-# after, 80 ps ahead of the top's registers at the slow corner. The tree's
-# last stage is only about 50 ps here, so each pin hangs one level higher,
-# on the input of a tree buffer, through a branch buffer of its own whose
-# delay is reckoned at 40 ps.
+# The bank clock pins are taken off before the tree is built and driven
+# after it from the tree's root net, each through a chain of its own, 80 ps
+# ahead of the top's registers at the slow corner and 50 ps at the fast one.
+# Each chain is tried at one to five stages of the cells below and kept at
+# the length and cells that come nearest the plan at both corners.
 export BANK_MACROS            = fakeram*
 export BANK_CLOCK_OFFSET      = 80
-export BANK_BRANCH_CELL       = BUFx12_ASAP7_75t_L
-export BANK_BRANCH_DELAY      = 40
-
-# Each branch is then moved to the tree net and branch cell that bring both
-# corners nearest the plan (50 ps at the fast corner), among the five nets
-# nearest in arrival within 60 um.
 export BANK_CLOCK_OFFSET_FAST = 50
-export BANK_BRANCH_CELLS      = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
-export BANK_BRANCH_REACH      = 60
-export BANK_BRANCH_TRIES      = 5
+export BANK_CHAIN_CELLS       = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export BANK_CHAIN_STAGES      = 5
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree stands and the bank clocks hang on it, and timing is
