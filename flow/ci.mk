@@ -9,31 +9,58 @@ LANE_DB        := $(LANE_FLOW)/results/asap7/snap_lane/base/3_6_place_repair_tim
 LANE_CLOCKS    := clk_core rx_clk
 LANE_CHECK_SDC ?= constraints/snap_drivers.sdc constraints/snap_lane_func.sdc
 
-# Mutant runs take 4 to 8 minutes a level.
-CI_MUTANTS     ?= top lane
+# Thread counts of the three groups that run side by side: the sign-off run
+# of each level, and the layout flow followed by the bench with internal
+# assertions. They add up to the 15 cores of the CI machine. Sign-off
+# compiles each bench on four threads, so the top's eight let two of its
+# three benches compile at once, which brings its mutant draw forward.
+CI_TOP_THREADS  ?= 8
+CI_LANE_THREADS ?= 4
+CI_FLOW_THREADS ?= 3
+
+CI_FLOW_STEPS  := synth place-lane placed-lane equivalence-lane early-lane early-top floorplan floorplan-bad \
+                  reset-stages bench-checks bench-misses
 CI_STEPS       := bench-top bench-lane bench-checks bench-misses synth place-lane placed-lane equivalence-lane \
                   early-lane early-top floorplan floorplan-bad reset-stages \
-                  coverage-top coverage-lane $(addprefix mutants-,$(CI_MUTANTS))
+                  coverage-top coverage-lane mutants-top mutants-lane
 
 # ----------------------------------------------------------------------------
 # All steps
 # ----------------------------------------------------------------------------
-# Every step runs, so one failure does not hide the next. Later steps that need
-# a failed step's results fail with it.
+# Every step runs, so one failure does not hide the next, and a step that
+# leaves no row in the summary counts as failed. Later steps that need a
+# failed step's results fail with it. Each step writes its own log, which is
+# printed whole when the step ends, so that the groups do not interleave.
 .PHONY: ci
 ci:
-	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/steps.txt
-	@for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory ci-$$step; then result=pass; else result=FAIL; fi; \
-		printf "%-18s %-5s %5d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(CI_DIR)/steps.txt; \
-	done
+	@rm -rf $(CI_DIR)/steps && mkdir -p $(CI_DIR)/steps $(CI_DIR)/logs
+	@$(MAKE) --no-print-directory ci-signoff-top THREADS=$(CI_TOP_THREADS) & \
+	$(MAKE) --no-print-directory ci-signoff-lane THREADS=$(CI_LANE_THREADS) & \
+	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_FLOW_THREADS) FLOW_CORES=$(CI_FLOW_THREADS) & \
+	wait
 	@echo "=== summary"
+	@for step in $(CI_STEPS); do \
+		cat $(CI_DIR)/steps/$$step.txt 2> /dev/null || $(call ci_row,$$step,FAIL,0); \
+	done > $(CI_DIR)/steps.txt
 	@cat $(CI_DIR)/steps.txt
 	@echo "$$(grep -c ' pass ' $(CI_DIR)/steps.txt) passed, $$(grep -c ' FAIL ' $(CI_DIR)/steps.txt) failed"
 	@! grep -q ' FAIL ' $(CI_DIR)/steps.txt
+
+# $(call ci_row,step,result,seconds) prints a step's row of the summary
+ci_row = printf "%-18s %-5s %5d s\n" $(1) $(2) $(3)
+
+# $(call ci_show,step) prints a step's log, one step at a time
+ci_show = flock $(CI_DIR)/print.lock sh -c 'echo "=== $$1"; cat "$$2"' ci $(1) $(CI_DIR)/logs/$(1).log
+
+# Layout flow and the bench with internal assertions
+.PHONY: ci-flow
+ci-flow:
+	@for step in $(CI_FLOW_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+		$(call ci_row,$$step,$$result,$$(( $$(date +%s) - start ))) > $(CI_DIR)/steps/$$step.txt; \
+		$(call ci_show,$$step); \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
@@ -47,24 +74,31 @@ define signoff_partial
 	@python3 flow/scripts/signoff_verdict.py $(2)/report.json $(4)
 endef
 
-.PHONY: ci-bench-top ci-bench-lane ci-mutants-top ci-mutants-lane ci-coverage-top ci-coverage-lane
-ci-bench-top:
-	$(call signoff_partial,signoff/snap_top.toml,$(CI_DIR)/bench_top,--only lock$(comma)design$(comma)bench,lock design bench)
+# The checks that need only the sources share one run a level, in which
+# sign-off builds a bench for each check and runs the checks side by side.
+# The run's log is printed as signoff-LEVEL, and each group of checks is
+# judged from the run's report as a step of its own. A step's time is when
+# its last check ended, counted from the start of the run.
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-ci-bench-lane:
-	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/bench_lane,--only lock$(comma)design$(comma)bench,lock design bench)
+# $(call ci_signoff_step,step,report,checks)
+define ci_signoff_step
+	@if python3 flow/scripts/signoff_verdict.py --named $(2) $(3) > $(CI_DIR)/logs/$(1).log 2>&1; \
+		then result=pass; else result=FAIL; fi; \
+	seconds=$$(python3 flow/scripts/signoff_verdict.py --seconds $(2) $(3) 2> /dev/null) || seconds=0; \
+	$(call ci_row,$(1),$$result,$$seconds) > $(CI_DIR)/steps/$(1).txt; \
+	$(call ci_show,$(1))
+endef
 
-ci-coverage-top:
-	$(call signoff_partial,signoff/snap_top.toml,$(CI_DIR)/coverage_top,--only coverage,coverage)
-
-ci-coverage-lane:
-	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/coverage_lane,--only coverage,coverage)
-
-ci-mutants-top:
-	$(call signoff_partial,signoff/snap_top.toml,$(CI_DIR)/mutants_top,--only mutants,mutants)
-
-ci-mutants-lane:
-	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/mutants_lane,--only mutants,mutants)
+.PHONY: ci-signoff-top ci-signoff-lane
+ci-signoff-top ci-signoff-lane: ci-signoff-%:
+	@rm -rf $(CI_DIR)/signoff_$* && mkdir -p $(CI_DIR)/steps $(CI_DIR)/logs
+	@signoff run signoff/snap_$*.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_$* \
+		> $(CI_DIR)/logs/signoff-$*.log 2>&1 || true
+	@$(call ci_show,signoff-$*)
+	$(call ci_signoff_step,bench-$*,$(CI_DIR)/signoff_$*/report.json,lock design bench)
+	$(call ci_signoff_step,coverage-$*,$(CI_DIR)/signoff_$*/report.json,coverage)
+	$(call ci_signoff_step,mutants-$*,$(CI_DIR)/signoff_$*/report.json,mutants)
 
 # ----------------------------------------------------------------------------
 # Internal assertions

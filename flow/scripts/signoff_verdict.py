@@ -12,6 +12,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of the run")
     parser.add_argument("checks", nargs="*", help="checks that must have passed")
+    parser.add_argument("--named", action="store_true",
+                        help="judge the named checks alone, in a run that serves several steps")
+    parser.add_argument("--seconds", action="store_true",
+                        help="print when the last named check ended, in seconds from the start of the run")
     arguments = parser.parse_args()
 
     try:
@@ -23,8 +27,21 @@ def main():
 
     verdict = report.get("verdict", "")
     checks = report.get("checks", {})
-    failed = {name: check.get("status", "") for name, check in checks.items()
-              if check.get("status", "") not in ("pass", "n/a")}
+
+    if arguments.seconds:
+        ended = [checks[name].get("seconds") for name in arguments.checks if name in checks]
+        if not ended or None in ended:
+            print(f"no time recorded for {' '.join(arguments.checks)}")
+            return 1
+        print(round(max(ended)))
+        return 0
+
+    judged = arguments.checks if arguments.named else list(checks)
+    if arguments.named and not judged:
+        print("no check named")
+        return 1
+    failed = {name: checks[name].get("status", "") for name in judged
+              if name in checks and checks[name].get("status", "") not in ("pass", "n/a")}
     missing = [name for name in arguments.checks
                if checks.get(name, {}).get("status") != "pass" and name not in failed]
 
@@ -37,11 +54,17 @@ def main():
     for name in missing:
         print(f"{name}: not run")
 
-    passed = sorted(name for name, check in checks.items() if check.get("status") == "pass")
-    if verdict != "PARTIAL" or failed or missing:
+    # Another step's check may have failed the run as a whole, so a run judged
+    # by name may end in FAIL.
+    verdicts = ("PARTIAL", "FAIL") if arguments.named else ("PARTIAL",)
+    if verdict not in verdicts or failed or missing:
         print(f"SIGNOFF {verdict}: {len(failed) + len(missing)} checks failed or missing")
         return 1
-    print(f"SIGNOFF PARTIAL with no failed check: {', '.join(passed)}")
+    passed = sorted(name for name in judged if checks[name].get("status") == "pass")
+    if arguments.named:
+        print(f"passed in a run that ended {verdict}: {', '.join(passed)}")
+    else:
+        print(f"SIGNOFF PARTIAL with no failed check: {', '.join(passed)}")
     return 0
 
 
