@@ -72,10 +72,22 @@ def read_flat(mode, corner, path):
         if not match:
             fail(f"{path} gives no worst {kind}")
         section = text[match.end():]
-        ends = re.search(r"Startpoint: (\S+).*?Endpoint: (\S+)", section, re.DOTALL)
-        if not ends:
-            fail(f"{path} gives no {kind} path")
-        row[kind] = (float(match.group(1)), f"{ends.group(1)} to {ends.group(2)}")
+        following = re.search(r"^\S+ +worst ", section, re.MULTILINE)
+        if following:
+            section = section[:following.start()]
+
+        # The paths come in order of path group, so the worst is found by slack
+        worst = float(match.group(1))
+        found = None
+        for block in re.split(r"\n(?=Startpoint: )", section):
+            ends = re.search(r"Startpoint: (\S+).*?Endpoint: (\S+)", block, re.DOTALL)
+            slack = re.search(r"(-?[0-9.]+) +slack \(", block)
+            if ends and slack and abs(float(slack.group(1)) - worst) < 0.05:
+                found = f"{ends.group(1)} to {ends.group(2)}"
+                break
+        if not found:
+            fail(f"{path} gives no {kind} path with the worst slack of {worst} ps")
+        row[kind] = (worst, found)
     return row
 
 
