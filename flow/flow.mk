@@ -378,3 +378,12 @@ runs/snap_top_routed.png: $(TOP_EXPORT)/final.def
 
 .PHONY: picture-top-routed
 picture-top-routed: runs/snap_top_routed.png
+
+# Global route overflow after repair, the last global route of the flow
+runs/snap_top_congestion.png: $(TOP_EXPORT)/final.def
+	python3 flow/scripts/congestion_image.py --def $< \
+		--lef $(LANE_EXPORT)/snap_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+		--report $(TOP_FLOW)/reports/asap7/snap_top/base/congestion_post_repair.rpt --width 1200 --output $@
+
+.PHONY: picture-top-congestion
+picture-top-congestion: runs/snap_top_congestion.png

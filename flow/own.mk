@@ -248,7 +248,7 @@ DRC_JOBS  ?= 4
 
 drc_gds = $(if $(filter snap_lane,$(1)),$(LANE_EXPORT),$(TOP_EXPORT))/final.gds
 
-$(DRC_DIR)/%/report.json:
+$(DRC_DIR)/%/report.json: FORCE
 	@mkdir -p $(DRC_DIR)
 	@level=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
 	stamp=$$(md5sum < $(call drc_gds,$(firstword $(subst -, ,$*))) | cut -c1-32); \
