@@ -44,3 +44,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 045,both,hand-off views,,,,,,,views of both levels from the routed databases; abstracts on their DEFs and func models within 3 ps of routed port timing
 046,both,make release,49.7,0,5.2,0,0,,clean checkout at 78aea1f: layouts equal to runs 028 and 029; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 47 minutes
 047,both,make release,49.7,0,5.2,0,0,,clean checkout at 0869993 with the directed cases in sign-off's bench: layouts equal to runs 028 and 029; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 48 minutes
+048,both,bench,,,,,,,release_edge failed on the frozen RTL (flits presented six cycles early); fixed at 3dda5b3; model FIX_S6_RELEASE_MARK = 0 finds it; release_halt_again listed as a miss (one late count)
+049,snap_lane,signoff,62.8,0,8.6,0,0,2073.8,new layout from the RTL of 3dda5b3; SIGNOFF PASS with --record; worst setup fab_rx_ready to the skid entry's clock gate
+050,snap_top,signoff,39.7,0,7.9,3746,0,3229.6,new layout with bank clock chains from the root; SIGNOFF PASS with --record; overflow is tracks over capacity at the last global route
+051,both,own checks,82.5,0,7.9,,,,every own check passes on runs 049 and 050; bank offsets within 10.2 ps of plan; hold buffers 3.03% and 5.19%
+052,both,drc draws,,,,,0,,lane seeds 1 and 5 (42 of 42 windows with run 049); top seeds 27 and 30 (128 of 325 with run 050); no marker
+053,both,mutant draws,,,,,,,lane draws 0 to 2 at 96.7% all; top draw 0 at 96.7%; new survivors lane 2 #96 and top 0 #10 reasoned only; top draws 1 and 2 not ended
