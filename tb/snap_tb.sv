@@ -1007,8 +1007,8 @@ module snap_tb;
         end
     endtask
 
-    task automatic ring_access(bit space, int operation, logic [15:0] address, logic [63:0] data,
-                               output int status, output logic [63:0] read_data);
+    task automatic ring_serve(bit space, int operation, logic [15:0] address, logic [63:0] data,
+                              output int status, output logic [63:0] read_data);
         logic [95:0] response;
         bit got;
         ring_frames.delete();
@@ -1031,6 +1031,49 @@ module snap_tb;
         if (operation == OP_WRITE && read_data != data)
             fail($sformatf("ring: write response data %h, written %h", read_data, data));
     endtask
+
+    // Every access is served by the process ring_server, so that the frame's
+    // loops are compiled once and not at each of the many calls. A caller
+    // hands its request over and waits in the same time step, so an access
+    // takes the same ring edges as it would in the caller's own process. Two
+    // accesses at once would drive the ring together, and fail.
+    bit          ring_request_space;
+    int          ring_request_operation;
+    logic [15:0] ring_request_address;
+    logic [63:0] ring_request_data;
+    int          ring_reply_status;
+    logic [63:0] ring_reply_data;
+    bit          ring_serving = 0;
+    event        ring_request, ring_reply;
+
+    task automatic ring_access(bit space, int operation, logic [15:0] address, logic [63:0] data,
+                               output int status, output logic [63:0] read_data);
+        if (ring_serving) begin
+            fail($sformatf("ring: operation %0d at address %h while another access is served", operation, address));
+            status = -1;
+            read_data = '0;
+            return;
+        end
+        ring_serving = 1;
+        ring_request_space = space;
+        ring_request_operation = operation;
+        ring_request_address = address;
+        ring_request_data = data;
+        -> ring_request;
+        @(ring_reply);
+        status = ring_reply_status;
+        read_data = ring_reply_data;
+    endtask
+
+    initial begin : ring_server
+        forever begin
+            @(ring_request);
+            ring_serve(ring_request_space, ring_request_operation, ring_request_address, ring_request_data,
+                       ring_reply_status, ring_reply_data);
+            ring_serving = 0;
+            -> ring_reply;
+        end
+    end
 
     task automatic ring_write(logic [15:0] address, logic [63:0] data);
         int status;
@@ -3706,6 +3749,11 @@ module snap_tb;
 
     // Each test runs in a process of its own, which keeps every process of
     // the compiled bench small enough to build quickly.
+    // A test ends by raising test_done, and its directed cases follow in the
+    // process run_after_test.
+    event  test_done;
+    string first_case = "";
+
     function automatic bit known_test(string name);
         return name == "workload" || name == "backpressure" || name == "deskew" ||
                name == "halt_sync" || name == "resets" || name == "ring" || name == "release" ||
@@ -3751,8 +3799,7 @@ module snap_tb;
         #0;
         if (test_name == "workload") begin
             test_workload();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3761,8 +3808,7 @@ module snap_tb;
         #0;
         if (test_name == "backpressure") begin
             test_backpressure();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3771,8 +3817,7 @@ module snap_tb;
         #0;
         if (test_name == "deskew") begin
             test_deskew();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3781,8 +3826,7 @@ module snap_tb;
         #0;
         if (test_name == "halt_sync") begin
             test_halt_sync();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3791,8 +3835,7 @@ module snap_tb;
         #0;
         if (test_name == "resets") begin
             test_resets();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3801,8 +3844,7 @@ module snap_tb;
         #0;
         if (test_name == "release") begin
             test_release();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3811,8 +3853,7 @@ module snap_tb;
         #0;
         if (test_name == "ring") begin
             test_ring();
-            run_cases();
-            finish_run();
+            -> test_done;
         end
     end
 
@@ -3821,10 +3862,19 @@ module snap_tb;
         #0;
         if (known_case(test_name)) begin
             start_up();
-            run_case(test_name);
-            run_cases();
-            finish_run();
+            first_case = test_name;
+            -> test_done;
         end
+    end
+
+    // The directed cases run after the test in a process of their own, so
+    // that each case is compiled once and not into every test's process.
+    initial begin : run_after_test
+        @(test_done);
+        if (first_case != "")
+            run_case(first_case);
+        run_cases();
+        finish_run();
     end
 
 endmodule
