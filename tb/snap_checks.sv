@@ -60,6 +60,7 @@ module snap_rx_out_checks (
     input logic restoring,
     input logic out_valid,
     input logic out_restored,
+    input logic out_captured,
     input logic rei_in_valid,
     input logic reinject_idle
 );
@@ -69,11 +70,14 @@ module snap_rx_out_checks (
     // A restore from RESTORED under PHY traffic starts with received flits in
     // both the skid buffer and the output register. The output register's
     // flit leaves for the tap in the first cycle, and from then on the
-    // register takes only re-injected flits.
+    // register takes only re-injected flits. A received flit there was loaded
+    // in halt mode, so it carries the capture mark.
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(restoring && restoring_before && out_valid && !out_restored))
                 else $error("%m: received flit in the output register after the first cycle of restore");
+            assert (!(restoring && out_valid && !out_restored && !out_captured))
+                else $error("%m: received flit in the output register during restore without the capture mark");
             assert (!(reinject_idle && rei_in_valid))
                 else $error("%m: re-inject path reported empty with a flit in its input register");
         end
@@ -186,6 +190,7 @@ bind lane_rx_out snap_rx_out_checks u_checks (
     .restoring     (restoring),
     .out_valid     (out_valid),
     .out_restored  (out_restored),
+    .out_captured  (out_captured),
     .rei_in_valid  (rei_in_valid),
     .reinject_idle (reinject_idle)
 );
