@@ -99,7 +99,7 @@
       "+test=workload",
       "+test=resets +seed=1 +cases=release_core_reset",
       "+test=resets +seed=4 +cases=reset_edges",
-      "+test=halt_sync +seed=2",
+      "+test=halt_sync +seed=2 +cases=release_halt_again",
       "+test=halt_sync +seed=8 +cases=release_restored,restore_release",
       "+test=deskew +seed=3 +cases=overflow",
       "+test=deskew +seed=9 +cases=rx_fast",

@@ -274,10 +274,10 @@ report the counterexample, and the run with every fix on, which must pass.
        E_H = E_R+3 with fab_rx_ready low, the flit taken late at E_R+5 is
        presented, not accepted and saved, and is still counted.
      - minor
-     - A take while the halt input is held is no longer counted, which mends
-       the first case. Open for the second: count a late flit when the
-       fabric takes it, or state that a flit taken late is counted even where
-       a halt then saves it.
-     - bench: release_halt_again, which fails until then when it runs after
-       halt_sync with seed 2, and stays out of sign-off's runs as a listed
-       miss that CI requires to fail
+     - A late flit is marked when it leaves the release stage, and the mark
+       travels with it through the skid buffer and the output register. The
+       flit is counted when the fabric takes it, so a flit that a halt saves
+       is never counted, as section 4.3 of the interface specification
+       requires.
+     - bench: release_halt_again, run after halt_sync with seed 2 in
+       sign-off's runs

@@ -251,6 +251,10 @@ With one flit per cycle, a lane whose flits reach the deskew input DESKEW_DEPTH
 cycles ahead of their release cycle loses none. One cycle more drops flits. The
 fabric must accept receive flits at line rate for the lanes to stay aligned.
 
+A flit is counted in LANE_COUNTS.late at the edge at which the fabric takes
+it. A late flit that a halt saves before the fabric has taken it is not
+counted, and its restore delivers it without a count.
+
 4.4 Stamps ahead of the lane view
 ---------------------------------
 

@@ -19,8 +19,8 @@ CI_LANE_THREADS ?= 4
 CI_FLOW_THREADS ?= 3
 
 CI_FLOW_STEPS  := synth place-lane placed-lane equivalence-lane early-lane early-top floorplan floorplan-bad \
-                  reset-stages bench-checks bench-misses
-CI_STEPS       := bench-top bench-lane bench-checks bench-misses synth place-lane placed-lane equivalence-lane \
+                  reset-stages bench-checks
+CI_STEPS       := bench-top bench-lane bench-checks synth place-lane placed-lane equivalence-lane \
                   early-lane early-top floorplan floorplan-bad reset-stages \
                   coverage-top coverage-lane mutants-top mutants-lane
 
@@ -104,27 +104,9 @@ ci-signoff-top ci-signoff-lane: ci-signoff-%:
 # Internal assertions
 # ----------------------------------------------------------------------------
 # Every run passes with the assertions bound into the lane and ring node.
-# A listed miss must still fail with its message, so that a fix is seen and
-# the list is brought up to date. release_halt_again, run after halt_sync
-# with seed 2, counts one late flit that a halt then saves (design review,
-# row T4).
-CI_MISS_NAME    := release_halt_again
-CI_MISS_ARGS    := +test=halt_sync +seed=2 +cases=release_halt_again +period_ns=$(BENCH_PERIOD)
-CI_MISS_MESSAGE := LANE_COUNTS.late
-
-.PHONY: ci-bench-checks ci-bench-misses
+.PHONY: ci-bench-checks
 ci-bench-checks:
 	@$(MAKE) --no-print-directory -j $(THREADS) bench-checks
-
-ci-bench-misses: $(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP)
-	@$(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP) $(CI_MISS_ARGS) > $(CI_DIR)/miss_$(CI_MISS_NAME).log 2>&1 || true
-	@if grep -q '^BENCH PASS' $(CI_DIR)/miss_$(CI_MISS_NAME).log; then \
-		echo "$(CI_MISS_NAME): passes, remove it from the listed misses"; exit 1; \
-	elif grep -q "$(CI_MISS_MESSAGE)" $(CI_DIR)/miss_$(CI_MISS_NAME).log; then \
-		echo "$(CI_MISS_NAME): fails as listed"; grep -m 1 "$(CI_MISS_MESSAGE)" $(CI_DIR)/miss_$(CI_MISS_NAME).log; \
-	else \
-		echo "$(CI_MISS_NAME): fails without its listed message"; tail -5 $(CI_DIR)/miss_$(CI_MISS_NAME).log; exit 1; \
-	fi
 
 # ----------------------------------------------------------------------------
 # Synthesis and lane placement

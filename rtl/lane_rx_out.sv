@@ -48,8 +48,9 @@ module lane_rx_out (
         logic skid_load;
         logic skid_valid;
         logic skid_captured;
+        logic out_late;
+        logic skid_late;
         logic rei_pop;
-        logic late;
     } step_t;
 
     logic        restoring;
@@ -58,6 +59,7 @@ module lane_rx_out (
     logic        out_valid;
     logic        out_restored;
     logic        out_captured;
+    logic        out_late;
     logic        free_if_held;
     logic        out_free;
     logic        out_clk;
@@ -65,6 +67,7 @@ module lane_rx_out (
     logic [79:0] skid_data;
     logic        skid_valid;
     logic        skid_captured;
+    logic        skid_late;
     logic        skid_leaves;
     logic        skid_clk;
 
@@ -129,15 +132,20 @@ module lane_rx_out (
     assign free_if_held = !out_valid || cap_from_out;
     assign out_free     = free_if_held || (fab_rx_valid && fab_rx_ready);
     assign step         = step_case[out_free];
-    assign late         = step.late;
+
+    // A flit is counted late when the fabric takes it, so a late flit that a
+    // halt then saves is not counted.
+    assign late         = fab_rx_valid && fab_rx_ready && out_late;
 
     for (genvar f = 0; f < 2; f++) begin : g_step
         logic free;
         logic to_out;
         logic to_skid;
         logic skid_out;
+        logic take_late;
 
-        assign free     = f == 1 || free_if_held;
+        assign free      = f == 1 || free_if_held;
+        assign take_late = !halt_mode && !restoring && (release_late || to_skid);
         assign to_out   = release_take && !skid_valid && free && !restoring;
         assign to_skid  = release_take && !to_out;
         assign skid_out = skid_valid && ((!restoring && free) || cap_from_skid);
@@ -153,8 +161,10 @@ module lane_rx_out (
         assign step_case[f].skid_load    = to_skid;
         assign step_case[f].skid_valid   = (skid_valid && !skid_out) || to_skid;
         assign step_case[f].skid_captured = to_skid ? halt_mode : skid_captured && !skid_out;
-        assign step_case[f].late         = release_take && !halt_hold && !halt_mode && !restoring
-                                        && (release_late || to_skid);
+        assign step_case[f].out_late     = step_case[f].rei_pop ? 1'b0
+                                         : step_case[f].out_load ? (skid_valid ? skid_late : take_late)
+                                         : out_late && !free;
+        assign step_case[f].skid_late    = to_skid ? take_late : skid_late && !skid_out;
     end
 
     // ------------------------------------------------------------------------
@@ -196,8 +206,10 @@ module lane_rx_out (
             out_valid     <= 1'b0;
             out_restored  <= 1'b0;
             out_captured  <= 1'b0;
+            out_late      <= 1'b0;
             skid_valid    <= 1'b0;
             skid_captured <= 1'b0;
+            skid_late     <= 1'b0;
             cap_valid     <= 1'b0;
             fab_rx_valid  <= 1'b0;
             rei_credit    <= 1'b0;
@@ -205,8 +217,10 @@ module lane_rx_out (
             out_valid     <= step.out_valid;
             out_restored  <= step.out_restored;
             out_captured  <= step.out_captured;
+            out_late      <= step.out_late;
             skid_valid    <= step.skid_valid;
             skid_captured <= step.skid_captured;
+            skid_late     <= step.skid_late;
             cap_valid     <= cap_valid_next;
             fab_rx_valid  <= step.out_valid && !step.out_captured
                           && (restore_hold ? step.out_restored : !halt_hold);
