@@ -126,7 +126,7 @@ export CLOCK_WIRE_LAYER       = M5
 export BANK_MACROS            = fakeram*
 export BANK_CLOCK_OFFSET      = 80
 export BANK_CLOCK_OFFSET_FAST = 50
-export BANK_CHAIN_CELLS       = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export BANK_CHAIN_CELLS       = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export BANK_CHAIN_STAGES      = 5
 
 # Port budgets count from the mean clock arrival, so the constraints are read
