@@ -61,6 +61,9 @@ module snap_rx_out_checks (
     input logic out_valid,
     input logic out_restored,
     input logic out_captured,
+    input logic out_late,
+    input logic skid_valid,
+    input logic skid_late,
     input logic rei_in_valid,
     input logic reinject_idle
 );
@@ -71,13 +74,17 @@ module snap_rx_out_checks (
     // both the skid buffer and the output register. The output register's
     // flit leaves for the tap in the first cycle, and from then on the
     // register takes only re-injected flits. A received flit there was loaded
-    // in halt mode, so it carries the capture mark.
+    // in halt mode, so it carries the capture mark. A late mark is only ever
+    // read with its register's valid, and clears when the register empties.
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(restoring && restoring_before && out_valid && !out_restored))
                 else $error("%m: received flit in the output register after the first cycle of restore");
             assert (!(restoring && out_valid && !out_restored && !out_captured))
                 else $error("%m: received flit in the output register during restore without the capture mark");
+            assert (!(out_late && !out_valid) && !(skid_late && !skid_valid))
+                else $error("%m: late mark on an empty register (output %b/%b, skid %b/%b)",
+                            out_valid, out_late, skid_valid, skid_late);
             assert (!(reinject_idle && rei_in_valid))
                 else $error("%m: re-inject path reported empty with a flit in its input register");
         end
@@ -191,6 +198,9 @@ bind lane_rx_out snap_rx_out_checks u_checks (
     .out_valid     (out_valid),
     .out_restored  (out_restored),
     .out_captured  (out_captured),
+    .out_late      (out_late),
+    .skid_valid    (skid_valid),
+    .skid_late     (skid_late),
     .rei_in_valid  (rei_in_valid),
     .reinject_idle (reinject_idle)
 );
