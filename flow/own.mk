@@ -91,6 +91,14 @@ own-session-flat_timing_shift_%: FORCE
 
 own_script = $(subst _$(lastword $(subst _, ,$(1))),,$(1))
 
+# Register clock arrivals by clock port and the slack of each interface, for
+# the integration notes. This is a report and judges nothing.
+.PHONY: port-report
+port-report:
+	@mkdir -p $(OWN_DIR)
+	@$(MAKE) --no-print-directory -j 2 own-session-ports_slow own-session-ports_fast
+	@cat $(OWN_DIR)/ports_slow.rpt $(OWN_DIR)/ports_fast.rpt
+
 # ----------------------------------------------------------------------------
 # Skew schedule
 # ----------------------------------------------------------------------------
