@@ -50,3 +50,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 051,both,own checks,82.5,0,7.9,,,,every own check passes on runs 049 and 050; bank offsets within 10.2 ps of plan; hold buffers 3.03% and 5.19%
 052,both,drc draws,,,,,0,,lane seeds 1 and 5 (42 of 42 windows with run 049); top seeds 27 and 30 (128 of 325 with run 050); no marker
 053,both,mutant draws,,,,,,,lane draws 0 to 2 at 96.7% all; top draw 0 at 96.7%; new survivors lane 2 #96 and top 0 #10 reasoned only; top draws 1 and 2 not ended
+054,snap_top,mutant draws,,,,,,,top draws 1 and 2 at 2d7bbf2: 96.7% and 100% over all modules; survivors 8 98 and 99 as in run 042
+055,both,make release,39.7,0,7.9,,0,,clean checkout at 2d7bbf2: layouts equal to runs 049 and 050; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 23 minutes alone
+056,both,ci,,,,,,,fresh clone at 2d7bbf2 with an empty environment: 17 passed; make ci 342 s alone; release_halt_again fails as listed
+057,both,bench,,,,,,,late count taken at the fabric transfer (156a5c3); all 12 runs pass with bound assertions; release_halt_again passes and joins sign-off's runs
+058,snap_lane,signoff,110.3,0,8.3,0,0,2081.8,layout from the RTL of 156a5c3; SIGNOFF PASS with --record; worst setup fab_rx_ready to the skid entry's clock gate
+059,snap_top,signoff,59.8,0,8.1,3754,0,3244.6,new layout with BUFx12f and BUFx16f in the bank clock chains; SIGNOFF PASS with --record; overflow is tracks over capacity at the last global route
+060,both,own checks,92.7,0,8.0,,,,every own check passes on runs 058 and 059; bank offsets within 12.5 ps of plan; hold buffers 3.07% and 4.06%
