@@ -15,11 +15,12 @@ and M9. Port and register behaviour is given in the Tojil-SNAP interface
 specification, and structure and budgets in the Tojil-SNAP implementation
 specification. These notes give what the chip needs at the block's edge.
 
-Every figure names the run that made it. The lane partition signed off in run
-031 and the top in run 032, the project's own checks ran on those layouts in
-run 033, and ``make signoff`` rebuilt both unchanged from a clean checkout in
-run 035. Run 044 read both routed levels flat, with sign-off's netlists and
-parasitics, for the clock, port and hold figures below. The hand-off views of
+Every figure names the run that made it. The layouts are those built from the
+RTL of commit 156a5c3. The lane partition signed off in run 058 and the top in
+run 059, and the project's own checks ran on those layouts in run 060, which
+read both routed levels flat, with sign-off's netlists and parasitics, for the
+clock, port and hold figures below. ``make release`` rebuilt both unchanged
+from a clean checkout in run 063. The hand-off views of
 both levels (GDS, abstract, timing models, netlist, parasitics and the
 constraints of each mode) are built by ``make handoff`` and named in the
 hand-off list.
@@ -31,7 +32,7 @@ hand-off list.
 -----------
 
 The die is a 2:1 rectangle with the PHY edge to the south and the fabric edge
-to the north. Its sizes at RTL freeze, as signed off in run 032, are listed
+to the north. Its sizes at RTL freeze, as signed off in run 059, are listed
 below. Coordinates are in um from the die's lower left corner.
 
 ==========================  ==============================  ====================
@@ -106,7 +107,7 @@ M9         supply straps 1.6 um wide, vertical, one VDD and VSS pair every
 
 The block has two supply nets, ``VDD`` and ``VSS``, and no power domain. Its
 supply pins are the M9 straps, 46 of each net across the die. The top's IR
-drop was signed off (run 032) with the block fed only at the bump sites below,
+drop was signed off (run 059) with the block fed only at the bump sites below,
 so the chip's bump map must place a bump of the same net over each site, or
 the IR drop of section 6 must be run again.
 
@@ -133,22 +134,23 @@ sources modelled            the M9 straps of the bump's net under its pad, at
 The block has six clocks, all asynchronous to each other. The table gives the
 arrival of each at the clock pins of its registers, from the port, read flat
 from sign-off's extraction with 5% OCV, midway between early and late
-(run 044). The bank macros and clock gates are not counted.
+(run 060, ``make port-report``). The bank macros and clock gates are not
+counted.
 
 ============  ========  =========  ====================  ====================
 Clock port    Period    Registers  SS: min, mean, max    FF: min, mean, max
 ============  ========  =========  ====================  ====================
-``clk_core``  1.0 ns    4,232 top  238.6, 253.4, 269.5   136.4, 148.7, 162.6
-``clk_core``            13,184     237.4, 247.7, 256.8   139.7, 148.9, 156.8
+``clk_core``  1.0 ns    4,240 top  249.3, 258.1, 269.2   145.7, 153.5, 160.8
+``clk_core``            13,200     250.8, 258.7, 270.3   148.2, 155.0, 162.4
                         partition
-``rx_clkN``   1.0 ns    743 each   88.1, 99.1, 104.6     51.8, 58.6, 62.8
-``ring_clk``  10 ns     217        93.6, 101.2, 104.7    52.6, 58.8, 62.1
+``rx_clkN``   1.0 ns    743 each   101.5, 103.6, 106.8   59.5, 61.4, 63.8
+``ring_clk``  10 ns     217        90.3, 102.8, 109.9    51.1, 60.3, 66.6
 ============  ========  =========  ====================  ====================
 
 Insertion delay is within the specification's limits of 350 ps in a partition
-and 590 ps from the ``clk_core`` port to any sink (151.6 and 269.5 ps at SS,
-run 033). Skew through the hierarchy is 32.1 ps at SS and 26.2 ps at FF
-(run 033).
+and 590 ps from the ``clk_core`` port to any sink (156.9 and 270.3 ps at SS,
+run 060). Skew through the hierarchy is 20.9 ps at SS and 16.7 ps at FF
+(run 060).
 
 2.2 Latency for the chip's clock tree
 -------------------------------------
@@ -157,14 +159,14 @@ Port budgets count from the mean clock arrival at the block's registers, not
 from the clock port. The chip's tree must therefore treat each clock port as a
 sink whose insertion delay is that mean, and clock the chip's registers on the
 other side of each interface at the same time as the block's mean. The values
-to give the tree are listed below (run 044).
+to give the tree are listed below (run 060).
 
 ============  ============  ============
 Clock port    SS            FF
 ============  ============  ============
-``clk_core``  253 ps        149 ps
-``rx_clkN``   99 ps         59 ps
-``ring_clk``  101 ps        59 ps
+``clk_core``  258 ps        154 ps
+``rx_clkN``   104 ps        61 ps
+``ring_clk``  103 ps        60 ps
 ============  ============  ============
 
 2.3 Bank clock offset schedule
@@ -174,23 +176,24 @@ One sink group inside the block is scheduled. The clock pins of the eight bank
 macros arrive early by the offsets below, counted from the mean arrival of the
 top's registers, which gives the SRAM read data more time. The offset needs
 nothing from the chip, and it is listed because the timing models and
-any flat analysis of the chip will show it (run 033).
+any flat analysis of the chip will show it (run 060). Each bank clock pin is
+driven from the root of the block's tree through a buffer chain of its own.
 
 =============================  ========  ========  ========  ========
 Macro clock pin                Plan SS   Routed    Plan FF   Routed
                                          SS                  FF
 =============================  ========  ========  ========  ========
-``u_bank0_payload.u_macro``    80.0      83.4      50.0      52.4
-``u_bank0_stamp.u_macro``      80.0      84.3      50.0      53.2
-``u_bank1_payload.u_macro``    80.0      88.4      50.0      57.3
-``u_bank1_stamp.u_macro``      80.0      70.2      50.0      50.0
-``u_bank2_payload.u_macro``    80.0      77.8      50.0      49.4
-``u_bank2_stamp.u_macro``      80.0      78.7      50.0      50.3
-``u_bank3_payload.u_macro``    80.0      83.4      50.0      48.8
-``u_bank3_stamp.u_macro``      80.0      83.1      50.0      48.4
+``u_bank0_payload.u_macro``    80.0      67.5      50.0      49.1
+``u_bank0_stamp.u_macro``      80.0      70.7      50.0      43.7
+``u_bank1_payload.u_macro``    80.0      71.0      50.0      44.6
+``u_bank1_stamp.u_macro``      80.0      71.0      50.0      45.0
+``u_bank2_payload.u_macro``    80.0      68.5      50.0      44.5
+``u_bank2_stamp.u_macro``      80.0      73.8      50.0      47.2
+``u_bank3_payload.u_macro``    80.0      76.7      50.0      46.9
+``u_bank3_stamp.u_macro``      80.0      74.3      50.0      48.5
 =============================  ========  ========  ========  ========
 
-Every routed offset lies within 9.8 ps of plan, against the specification's
+Every routed offset lies within 12.5 ps of plan, against the specification's
 15 ps, and none exceeds 120 ps.
 
 3 Resets and power-up
@@ -236,22 +239,22 @@ is a scan flop. Each chain stays in one clock domain, so each clock must pulse
 during shift and no lockup latch is needed.
 
 The 20 chains are listed below, with the lengths and output polarity measured
-by the scan shift simulation of the routed netlists (run 033). An inverted
+by the scan shift simulation of the routed netlists (run 060). An inverted
 chain presents the complement of the shifted-in bit at ``scan_out``.
 
-============  =============  ======================  ===========  ==========
-Chains        Clock          Registers               Length       Output
-============  =============  ======================  ===========  ==========
-4N            ``clk_core``   lane N core             1,098        as input
-4N+1, 4N+2    ``clk_core``   lane N core             1,099 each   inverted
-4N+3          ``rx_clkN``    lane N receive          741          inverted
-16, 17, 18    ``clk_core``   top core                1,410 each   as input
-19            ``ring_clk``   register ring node      215          inverted
-============  =============  ======================  ===========  ==========
+============  =============  ======================  ==============  ==========
+Chains        Clock          Registers               Length          Output
+============  =============  ======================  ==============  ==========
+4N to 4N+2    ``clk_core``   lane N core             1,100 each      as input
+4N+3          ``rx_clkN``    lane N receive          741             inverted
+16, 17, 18    ``clk_core``   top core                1,412, 1,413,   as input
+                                                     1,413
+19            ``ring_clk``   register ring node      215             inverted
+============  =============  ======================  ==============  ==========
 
 The longest chain takes 14.1 us to load at 100 MHz. In shift mode every port
 has 30% of the 10 ns period as its input or output delay, and the top closes
-it with 696.3 ps of setup slack at SS (run 032).
+it with 686.6 ps of setup slack at SS (run 059).
 
 5 Port timing
 =============
@@ -263,21 +266,21 @@ The budgets below are the specification's limits, as the block's functional
 constraints implement them. Each is the external delay, counted from the mean
 clock arrival of section 2.2, with a minimum of 0 ps, 30 ps of setup and 8 ps
 of hold uncertainty and 5% OCV. The slack is what the block leaves inside the
-budget, at SS for setup and FF for hold (run 044).
+budget, at SS for setup and FF for hold (run 060, ``make port-report``).
 
 ================  ======================================  ========  =======  =========  =======
 Interface         Ports                                   Clock     Budget   Setup      Hold
                                                                              slack      slack
 ================  ======================================  ========  =======  =========  =======
-PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   288.8 ps   61.7 ps
-PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   266.9 ps   32.0 ps
-fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   115.9 ps   23.5 ps
+PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   309.4 ps   65.0 ps
+PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   313.4 ps   38.4 ps
+fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   129.7 ps   22.1 ps
                   ``fab_rxN_ready``
-fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   164.3 ps   43.0 ps
+fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   162.5 ps   48.4 ps
                   ``fab_txN_ready``
-cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   247.6 ps   31.0 ps
-ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4827.5 ps  13.1 ps
-ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4781.4 ps  29.9 ps
+cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   257.7 ps   30.9 ps
+ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4793.7 ps  13.8 ps
+ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4770.9 ps  32.4 ps
 ================  ======================================  ========  =======  =========  =======
 
 The fabric budget allows for the router standing a partition away from the
@@ -297,15 +300,33 @@ interfaces again with its own drivers and loads.
 6 Power
 =======
 
-The block draws 59.51 mW in the bench's workload at TT (run 032), all four
+The block draws 59.81 mW in the bench's workload at TT (run 059), all four
 lanes at line rate in both directions with capture and restore. At 0.70 V that
-is 85.0 mA on each rail. Sign-off counts 54.40 mW of it in macros: each
-partition at the 1.461 mW of its own run (run 031), 5.84 mW for the four, and
-48.56 mW for the eight bank macros. The banks' share rests on their Liberty
-views and on the power figures given to sign-off, 4.0 mW for each 256x64
-macro and 2.5 mW for each 256x32 macro (26 mW for the eight), and the report
-does not say how the two are combined. The banks' figure is therefore an
-estimate, and it puts most of the block's power into the north band.
+is 85.4 mA on each rail. Sign-off counts 54.52 mW of it in macros: each
+partition at the 1.489 mW of its own run (run 058), 5.96 mW for the four, and
+48.56 mW for the eight bank macros.
+
+Sign-off adds the power figure that it is given for a macro (power.macro_mw)
+to each instance of that macro, on top of the macro's own Liberty power. The
+banks' 48.56 mW is therefore made of two parts, listed below from the
+instance report of run 059.
+
+==================================  ==========  ==========  =========
+Part                                256x64      256x32      Eight
+==================================  ==========  ==========  =========
+Liberty, internal                   2.690 mW    2.690 mW    21.52 mW
+Liberty, leakage                    0.129 mW    0.129 mW    1.03 mW
+Liberty, switching                  under 2 uW  under 1 uW  0.01 mW
+requirements' figure                4.0 mW      2.5 mW      26.00 mW
+total                               6.82 mW     5.32 mW     48.56 mW
+==================================  ==========  ==========  =========
+
+The requirements give 4.0 and 2.5 mW as the banks' whole power for IR
+analysis, and the Liberty part comes on top of it. The drop below was
+therefore computed with 22.56 mW more bank current than the requirements ask
+for, all of it in the north band, so the top's figure is an upper bound. The
+Liberty part is constant in the workload, since nearly all of it is internal
+power per clock and leakage.
 
 The specification's limit of 3% static drop per rail is shared between the
 levels, since their drops add. The results are listed below.
@@ -313,21 +334,21 @@ levels, since their drops add. The results are listed below.
 ==========================  ===========  ===========================  ======
 Level                       Share        Measured                     Run
 ==========================  ===========  ===========================  ======
-top, ``VDD``                2.5%         0.997% (6.98 mV), at         032
+top, ``VDD``                2.5%         0.998% (6.98 mV), at         059
                                          ``u_bank3_stamp``
-top, ``VSS``                2.5%         1.10% (7.7 mV), at           032
+top, ``VSS``                2.5%         1.10% (7.68 mV), at          059
                                          ``u_bank0_payload``
-partition                   0.5%         0.24%                        031
+partition                   0.5%         0.23%                        058
 ==========================  ===========  ===========================  ======
 
-The block's worst drop through both levels is therefore 1.34% of its supply,
+The block's worst drop through both levels is therefore 1.33% of its supply,
 against the limit of 3%.
 
 7 Limits
 ========
 
 The integrator must know the limits below. No item is open in sign-off, and
-both levels passed sign-off as built (runs 036 and 037).
+both levels passed sign-off as built (runs 058 and 059).
 
 7.1 Bank macro views
 --------------------
@@ -346,11 +367,11 @@ chip must merge layouts for them and check them in place.
 The top closes hold for a minimum input delay of 0 ps, and the partitions'
 views ask for about 38 ps of hold at the fast corner on their PHY receive
 inputs (run 020). The top therefore carries hold buffers in front of the
-partitions. Of its 159.1 um2 of hold buffers (4.85% of its cell area against
-the limit of 8%, run 033), run 044 finds 33.9 um2 on the partitions' PHY receive inputs and
-45.8 um2 on the capture path (37.0 um2 at the band registers that take each
-lane's capture tap and 8.8 um2 at the capture registers). Before the outline
-was sized again at freeze, the PHY receive inputs took about 57 um2 (run 026).
+partitions. Of its 131.7 um2 of hold buffers (4.06% of its cell area against
+the limit of 8%, run 060), most stand on the partitions' PHY receive inputs
+and on the capture path. Run 044 measured 33.9 um2 and 45.8 um2 there on the
+frozen layout, and those two figures were not measured again on the new
+layout.
 A PHY whose data can change sooner than the clock at the block's mean arrival
 needs its hold checked again with the chip's own minimum delay.
 
@@ -358,39 +379,38 @@ needs its hold checked again with the chip's own minimum delay.
 ----------------
 
 Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
-Every one of the partition's 42 windows has been checked (runs 036 and 039).
-Eleven draws of the top checked 187 of its 325 windows (runs 037 and 040),
-with no marker in any. The draws favour the band, and 86 of the 138 windows
-left lie wholly over a partition, whose own layers were checked at the
+Every one of the partition's 42 windows has been checked on the layout of run
+058 (runs 058 and 061). Three draws of the top checked 127 of its 325 windows
+(runs 059 and 061), with no marker in any. The draws favour the band, and
+most windows left lie over a partition, whose own layers were checked at the
 partition. The top's M7 wires and the M7 to M9 straps and vias in those
 windows have not been checked. The chip's full-die DRC must cover them.
 
-7.4 Listed miss: flits through the release edge
------------------------------------------------
-
-One directed case of the testbench (``release_edge``) fails on the frozen
-RTL. When PHY flits arrive through the edge at which CTRL.release takes a lane
-out of HALTED, the receive chain still moves them on as in capture while the
-output register already presents to the fabric. In that run two flits a lane
-reached ``fab_rxN_data`` six cycles before their release time, against the
-release rule of the interface specification, section 4.3 (run 042). A remote
-instance that is released first can send such flits. Until the RTL is
-changed, the system must release every instance before any resumes sending.
-Holding ``sync_run`` low across the releases should do that, since a lane
-transmits only at an edge at which its view advances (section 4.2), but this
-has not been run in the testbench.
-
-7.5 Timing models at the outputs
+7.4 Timing models at the outputs
 --------------------------------
 
-The Liberty models leave out the wire between each output's last cell and its
-pin. Their clock-to-output is therefore early by that wire's delay, at most
-8.6 ps in the partition and 18.6 ps at the top (``ring_out_frame``) at SS, and
-4.9 and 10.5 ps at FF (run 045). Setup at the chip's capturing registers is
-optimistic by that amount, and hold is pessimistic. The chip must add it as
-margin on the block's outputs, or time them from the netlist with its
-parasitics, which the hand-off list also holds. Every other port value of the
-models lies within 3 ps of the routed timing at SS and FF (run 045).
+Each output pin of a timing model carries the capacitance of the level's own
+routed net between its last cell and the pin, and the pin's clock-to-output
+tables are indexed by the total load of the net, that wire included. A timer
+that counts a driver pin's capacitance into the load of its net, as OpenSTA
+does, therefore reads the routed clock-to-output with the wire's delay, and no
+margin is needed for it. A timer that leaves that capacitance out reads the
+output early, by up to 8.2 ps in the partition (``status[0]``) and 13.0 ps
+at the top (``ring_out_data[7]``) at SS, as the view check of
+the release run (run 063) reports. The inputs' wires are in the setup and
+hold values of the models, and each input pin carries the capacitance of its
+net.
+
+The view check reads every model so, in func and shift mode at each corner
+delivered. In the views of the frozen layouts (run 045) checked so, every
+clock-to-output lay within 0.6 ps of the routed timing and every port value
+within 2 ps, and the release run (run 063) passed the same check on the
+layouts of release 1.0. Timed in the top with the partition's models of run
+045 at SS, TT
+and FF, the arrivals at the top cells that two lanes' outputs drive lay within
+0.9 ps of flat timing, and the setup and hold slack of the paths from top
+registers into their inputs within 0.4 ps. That comparison was not repeated on
+the new layouts.
 
 8 Hand-off views
 ================

@@ -617,11 +617,13 @@ scan_out        out   4      as scan_in
 10 Status
 =========
 
-The RTL that this specification describes is frozen at commit 3dda5b3. It
+The RTL that this specification describes is frozen at commit 156a5c3. It
 moved from the first freeze (commit 2cee48c) because the directed cases
 ``release_edge`` and ``release_halt_again`` failed: flits that arrived through
 a release reached the fabric before their release edge, and a halt just after
 a release saved a flit out of order (section 6, and rows T1 to T4 of the
-design review). The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
+design review). It moved again from commit 3dda5b3 because
+``release_halt_again`` still counted a late flit that a halt had saved, where
+section 4.3 counts only flits that reach the fabric (row T4). The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
 later change to the RTL needs a reason from a report, a review or a failing
 test.
