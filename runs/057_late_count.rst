@@ -210,7 +210,24 @@ mutants-top               192
 mutants-lane              194
 ========================  ==========
 
-6 Not checked
+6 Halt check
+============
+
+The bench checks the halt at the ports in every run that takes a halt, not
+only in the runs that set its strict flag: each lane whose view advances or
+that holds a received flit at E_H+2 must still have ``fab_txN_ready`` or
+``fab_rxN_valid`` high there, and all four lanes must hold both low from
+E_H+3 on. In run 057 the twelve runs took 42 halts. In 33 of them every lane
+was checked on both sides of E_H+3, so the four lanes were seen to act on
+the same cycle. In the other nine, five in ``backpressure-5`` (the case
+``halt_edges``) and two in each ``halt_sync`` run, the halt falls on a
+paused view, where a lane with no received flit held or due shows no edge at
+its ports, and the bench notes the lanes that it could check on each side.
+For those halts the bound assertion that every lane's halt register follows
+the sequencer two edges later, all four at one edge, holds the cycle in
+every run of ``make bench-checks``. It is not part of sign-off's bench.
+
+7 Not checked
 =============
 
 The messages model leaves out the late count, so the change was checked by
