@@ -368,3 +368,7 @@ static IR drop                   0.5% / 2.5%     0.24%           1.10%
 
 Insertion at the top is from the ``clk_core`` port to the latest register of
 either level, and the top's skew is taken through the hierarchy.
+
+Both levels were laid out again after the RTL changes of runs 048 and 057.
+The figures of the layouts of release 1.0 are those of runs 058 to 060, given
+in section 2.1, Targets, of the repository's introduction.
