@@ -248,8 +248,9 @@ own-bad: own-scan-shift-bad
 # ----------------------------------------------------------------------------
 # Sign-off checks a fifth of the die's 10 um windows per run. Further draws
 # by seed, each in its own folder, are run until every window has been
-# checked or DRC_SEEDS is used up, and the windows of each draw are read back
-# from its clipped GDS. A draw is kept while its level's GDS is unchanged.
+# checked or DRC_SEEDS is used up, and the windows of every draw in the
+# folder are read back from its clipped GDS. A draw is kept while its level's
+# GDS is unchanged.
 DRC_DIR   := build/signoff-drc
 DRC_SEEDS ?= $(shell seq 1 30)
 DRC_JOBS  ?= 4
@@ -274,7 +275,7 @@ drc-draws-%: FORCE
 drc-coverage-%: FORCE
 	$(call own_step,drc_windows_$*,python3 flow/scripts/drc_windows.py --name drc_windows_$* \
 		--draw default=$(OWN_SIGNOFF)/$* \
-		$(foreach seed,$(DRC_SEEDS),$(if $(wildcard $(DRC_DIR)/$*-$(seed)/report.json),--draw $(seed)=$(DRC_DIR)/$*-$(seed))) \
+		$(foreach draw,$(sort $(wildcard $(DRC_DIR)/$*-*/report.json)),--draw $(lastword $(subst -, ,$(patsubst %/report.json,%,$(draw))))=$(patsubst %/report.json,%,$(draw))) \
 		--output runs/drc_windows_$*.txt)
 
 # ----------------------------------------------------------------------------
