@@ -380,7 +380,7 @@ needs its hold checked again with the chip's own minimum delay.
 
 Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
 Every one of the partition's 42 windows has been checked on the layout of run
-058 (runs 058 and 061). Three draws of the top checked 127 of its 325 windows
+058 (runs 058 and 061). Nine draws of the top checked 192 of its 325 windows
 (runs 059 and 061), with no marker in any. The draws favour the band, and
 most windows left lie over a partition, whose own layers were checked at the
 partition. The top's M7 wires and the M7 to M9 straps and vias in those

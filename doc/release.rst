@@ -74,7 +74,7 @@ view check, lane and top         3 ps               pass, pass
 No sign-off item is open. The items below carry a limit that the chip must
 know. The integration notes, section 7, give them in full.
 
-- DRC coverage of the top: 127 of the die's 325 windows have been checked,
+- DRC coverage of the top: 192 of the die's 325 windows have been checked,
   with no marker (runs 059 and 061). Every window of the partition has been
   checked.
 - The top's last global route has 3,754 tracks over capacity over bank pairs 1

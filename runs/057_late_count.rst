@@ -111,10 +111,14 @@ is near its limit. Every func mode setup figure improved.
 
 The GDS of both levels changed, so DRC coverage started again from the
 default draws of runs 058 and 059. Draws by seed (``make drc-draws-LEVEL``)
-then ran with the seeds that had covered most windows of the earlier
-layouts, since a seed draws the same windows of a die of the same size. No
-draw found a marker. The windows are listed in
-runs/drc_windows_snap_lane.txt and runs/drc_windows_snap_top.txt.
+first ran with the seeds that had covered most windows of the earlier
+layouts, since a seed draws the same windows of a die of the same size. Seeds
+1 to 40 of the top were then probed (flow/scripts/drc_probe.py), and the six
+that added the most unchecked windows, taken greedily, were drawn side by
+side at two jobs each, in 25 to 28 minutes. The probes matched the draws
+exactly this time. No draw found a marker. The windows are listed in
+runs/drc_windows_snap_lane.txt and runs/drc_windows_snap_top.txt, counted in
+order of seed.
 
 =========  =======  ========  =======  ===========
 Level      Draw     Windows   New      Checked
@@ -123,8 +127,14 @@ snap_lane  run 058  36        36       36 of 42
 snap_lane  seed 1   36        5        41 of 42
 snap_lane  seed 5   36        1        42 of 42
 snap_top   run 059  65        65       65 of 325
-snap_top   seed 27  65        35       100 of 325
-snap_top   seed 30  65        27       127 of 325
+snap_top   seed 2   65        31       96 of 325
+snap_top   seed 4   65        22       118 of 325
+snap_top   seed 25  65        19       137 of 325
+snap_top   seed 27  65        15       152 of 325
+snap_top   seed 29  65        11       163 of 325
+snap_top   seed 30  65        10       173 of 325
+snap_top   seed 32  65        8        181 of 325
+snap_top   seed 36  65        11       192 of 325
 =========  =======  ========  =======  ===========
 
 Each mutant draw ran ``signoff run signoff/NAME.toml --only mutants --seed N``
@@ -231,5 +241,11 @@ every run of ``make bench-checks``. It is not part of sign-off's bench.
 =============
 
 The messages model leaves out the late count, so the change was checked by
-the bench alone. The top's DRC windows that no draw has reached are listed
-in runs/drc_windows_snap_top.txt.
+the bench alone. Both models ran again at commit 4938c6e (``make -C model
+model counterexamples`` at three threads): the messages model found no error
+in 9,114,321 states in 141 s, and every fix switched off, FIX_S6_RELEASE_MARK
+among them, gave its counterexample.
+
+The 133 windows of the top that no draw has reached are listed in
+runs/drc_windows_snap_top.txt. Most lie over a partition, and the top's M7
+wires and straps there have not been checked.

@@ -57,7 +57,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 058,snap_lane,signoff,110.3,0,8.3,0,0,2081.8,layout from the RTL of 156a5c3; SIGNOFF PASS with --record; worst setup fab_rx_ready to the skid entry's clock gate
 059,snap_top,signoff,59.8,0,8.1,3754,0,3244.6,new layout with BUFx12f and BUFx16f in the bank clock chains; SIGNOFF PASS with --record; overflow is tracks over capacity at the last global route
 060,both,own checks,92.7,0,8.0,,,,every own check passes on runs 058 and 059; bank offsets within 12.5 ps of plan; hold buffers 3.07% and 4.06%
-061,both,drc draws,,,,,0,,lane seeds 1 and 5 (42 of 42 windows with run 058); top seeds 27 and 30 (127 of 325 with run 059); no marker
+061,both,drc draws,,,,,0,,lane seeds 1 and 5 (42 of 42 windows with run 058); top seeds 2 4 25 27 29 30 32 and 36 after probing seeds 1 to 40 (192 of 325 with run 059); no marker
 062,both,mutant draws,,,,,,,draws 1 and 2 of both levels on the RTL of 156a5c3: 93.3% to 100% over all modules; new survivor lane 1 #15 covered by an assertion
 063,both,make release,59.8,0,8.1,,0,,clean checkout at 3e0d23e: layouts equal to runs 058 and 059; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 21 minutes alone; release 1.0
 064,both,ci,,,,,,,fresh clone at 3e0d23e with an empty environment: 16 passed; make ci 265 s alone
