@@ -387,3 +387,18 @@ runs/snap_top_congestion.png: $(TOP_EXPORT)/final.def
 
 .PHONY: picture-top-congestion
 picture-top-congestion: runs/snap_top_congestion.png
+
+# Routing supply and demand across the band at the last global route, by
+# stretch, layer and unit. The bad case reads a database without a route.
+.PHONY: band-count band-count-bad
+band-count: $(TOP_FLOW)/grt.done
+	@BAND_DB=$(abspath $(TOP_RESULTS))/5_1_grt.odb BAND_REPORT=$(abspath $(TOP_EXPORT))/band_count.rpt \
+		$(PNR_RUN) flow/scripts/band_count.tcl > $(TOP_EXPORT)/band_count.log 2>&1; status=$$?; \
+		grep -h "^band_count" $(TOP_EXPORT)/band_count.log || tail -5 $(TOP_EXPORT)/band_count.log; exit $$status
+
+band-count-bad: $(TOP_FLOW)/cts.done
+	@BAND_DB=$(abspath $(TOP_RESULTS))/4_cts.odb BAND_REPORT=$(abspath $(TOP_EXPORT))/band_count_bad.rpt \
+		$(PNR_RUN) flow/scripts/band_count.tcl > $(TOP_EXPORT)/band_count_bad.log 2>&1; \
+		if grep -q "^band_count FAIL" $(TOP_EXPORT)/band_count_bad.log; then \
+			grep -h "^band_count FAIL" $(TOP_EXPORT)/band_count_bad.log; echo "band_count failed on a database without a route, as it must"; \
+		else echo "band_count passed a database without a route"; exit 1; fi
