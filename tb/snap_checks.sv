@@ -173,6 +173,33 @@ module snap_halt_checks (
 
 endmodule
 
+// ============================================================================
+// Sequencer modes
+// ============================================================================
+
+module snap_seq_checks (
+    input logic       clk,
+    input logic       rst,
+    input logic [2:0] state,
+    input logic       capture_mode
+);
+
+    localparam logic [2:0] CAPTURE = 3'd2;
+
+    bit started = 0;
+
+    // Capture mode and the state are both loaded from the next state, or
+    // both cleared in reset, so they agree at every edge after the first reset
+    always @(posedge clk) begin
+        if (started)
+            assert (capture_mode == (state == CAPTURE))
+                else $error("%m: capture mode %b in state %0d", capture_mode, state);
+        if (rst)
+            started <= 1'b1;
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -228,4 +255,11 @@ bind snap_top snap_halt_checks u_halt_checks (
     .seq_halt  (seq_halt),
     .halt_hold ({u_lane3.u_ctrl.halt_hold, u_lane2.u_ctrl.halt_hold,
                  u_lane1.u_ctrl.halt_hold, u_lane0.u_ctrl.halt_hold})
+);
+
+bind snap_seq snap_seq_checks u_checks (
+    .clk          (clk),
+    .rst          (rst),
+    .state        (state),
+    .capture_mode (capture_mode)
 );
