@@ -35,6 +35,40 @@ define synthesize
 	@if grep -h "SDC-002" $(6)/synth.log; then echo "constraints of $(1) did not read cleanly"; rm -f $(6)/synth.v; exit 1; fi
 endef
 
+# Equivalence of two versions of one unit's RTL. The golden is read as RTL,
+# the candidate is synthesized, and both start from a reset held for two
+# cycles, with registers free to differ in number and name.
+# $(call rtl_equivalence,top,golden sources,candidate sources,clock,reset,folder)
+define rtl_equivalence
+	@rm -rf $(6) && mkdir -p $(6)/inputs
+	@echo "equivalence of $(1) in $(3) with $(2) in $(6)"
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) \
+		-o $(6)/inputs/golden.v $(2) > $(6)/golden.log 2>&1 || { tail -20 $(6)/golden.log; exit 1; }
+	@$(SYNTH) --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) --threads $(THREADS) --same-polarity \
+		$(foreach cell,$(CELL_DONT_USE),--dont-use '$(cell)') \
+		-o $(6)/inputs/candidate.v $(3) > $(6)/candidate.log 2>&1 || { tail -20 $(6)/candidate.log; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/golden.v', 'inputs/golden.v.boxes']"; \
+	   echo "  - ['inputs/candidate.v', 'inputs/golden.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: $(call equiv_list,$(SLOW_LIBERTY))"; \
+	   echo "mode: reset"; \
+	   echo "reset: {$(5): 1}"; \
+	   echo "reset_cycles: 2"; \
+	   echo "coarse_cells: true"; \
+	   echo "fine_cells: both"; \
+	   echo "clock: ['$(4)']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'checker.log'"; } > $(6)/job.yaml
+	@cd $$(realpath $(6)) && timeout $$(( $(EQUIV_WALL) + 120 )) $(EQUIV) --config job.yaml > equivalence.log 2>&1; \
+		status=$$?; grep -h "Verdict" equivalence.log || tail -5 equivalence.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
+endef
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
