@@ -304,3 +304,34 @@ risk-paths-bad:
 	$(call own_bad,risk_paths_missing,$(call risk_paths,fast,$(OWN_DIR)/bad/risk_paths_missing.rpt,,$(OWN_DIR)/bad/no_such_run),cannot run: no file)
 
 own-bad: risk-paths-bad
+
+# ----------------------------------------------------------------------------
+# Equivalence of the sliced replay
+# ----------------------------------------------------------------------------
+# The replay was sliced by lane after release 1.0 without a change of
+# function, so its RTL is proven equal to the RTL frozen for 1.0 from a
+# reset on. The bad case makes one copy of the replay cycle count by two.
+REPLAY_FROZEN   := 156a5c3
+REPLAY_EQUIV    := build/equivalence
+REPLAY_SOURCES  := rtl/snap_replay.sv rtl/snap_clock_gate.sv
+
+$(REPLAY_EQUIV)/snap_replay_frozen.sv:
+	@mkdir -p $(@D)
+	@git show $(REPLAY_FROZEN):rtl/snap_replay.sv > $@.new || { rm -f $@.new; echo "no RTL of $(REPLAY_FROZEN) in this checkout"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: equivalence-replay equivalence-replay-bad
+equivalence-replay: $(REPLAY_EQUIV)/snap_replay_frozen.sv
+	$(call rtl_equivalence,snap_replay,$< rtl/snap_clock_gate.sv,$(REPLAY_SOURCES),clk,rst,$(REPLAY_EQUIV)/replay)
+
+equivalence-replay-bad: $(REPLAY_EQUIV)/snap_replay_frozen.sv
+	@mkdir -p $(REPLAY_EQUIV)/bad
+	@sed '0,/replay_cycle <= replay_cycle + 16.d1;/s//replay_cycle <= replay_cycle + 16'"'"'d2;/' rtl/snap_replay.sv > $(REPLAY_EQUIV)/bad/snap_replay.sv
+	@! cmp -s rtl/snap_replay.sv $(REPLAY_EQUIV)/bad/snap_replay.sv || { echo "the bad copy of snap_replay is unchanged"; exit 1; }
+	@if $(MAKE) --no-print-directory equivalence-replay-run REPLAY_CANDIDATE='$(REPLAY_EQUIV)/bad/snap_replay.sv rtl/snap_clock_gate.sv' \
+		REPLAY_RUN=$(REPLAY_EQUIV)/replay_bad; then echo "equivalence passed a replay that counts by two"; exit 1; \
+	else echo "equivalence failed on a replay that counts by two, as it must"; fi
+
+.PHONY: equivalence-replay-run
+equivalence-replay-run: $(REPLAY_EQUIV)/snap_replay_frozen.sv
+	$(call rtl_equivalence,snap_replay,$< rtl/snap_clock_gate.sv,$(REPLAY_CANDIDATE),clk,rst,$(REPLAY_RUN))

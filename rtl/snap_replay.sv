@@ -37,243 +37,241 @@ module snap_replay (
     // Declarations
     // ------------------------------------------------------------------------
 
-    // prefetch FIFO
-    logic [LANES-1:0][8:0]               read_address;
-    logic [LANES-1:0]                    read_more;
-    logic [LANES-1:0]                    in_flight;
-    logic [LANES-1:0][1:0]               occupancy;
-    logic [LANES-1:0][1:0]               write_slot;
-    logic [LANES-1:0][ENTRIES-1:0]       read_slot;
-    logic [LANES-1:0][ENTRIES-1:0]       entry_clk;
-    logic [LANES-1:0][ENTRIES-1:0][63:0] entry_payload;
-    logic [LANES-1:0][ENTRIES-1:0][24:0] entry_check;
-    logic [LANES-1:0]                    room;
-    logic [LANES-1:0]                    head_valid;
-    logic [LANES-1:0][63:0]              head_payload;
-    logic [LANES-1:0][24:0]              head_check;
-    logic [LANES-1:0][15:0]              head_stamp;
-    logic [LANES-1:0][15:0]              next_stamp;
-    logic [LANES-1:0]                    head_bad;
-    logic [LANES-1:0]                    lane_ready;
-    logic [LANES-1:0]                    head_change;
-
-    // credits
-    logic [LANES-1:0][3:0]               credits;
-    logic [LANES-1:0][3:0]               credits_next;
-    logic [LANES-1:0]                    has_credit;
-
-    // replay cycle
-    logic [15:0]                         replay_cycle;
-    logic                               replay_valid;
-    logic [LANES-1:0]                    match;
-    logic [LANES-1:0]                    pop;
-    logic                               all_ready;
-    logic                               any_match;
-    logic                               matches_served;
-    logic                               advance;
-    logic                               jump;
+    // lane flags shared by every slice
+    logic [LANES-1:0]            lane_ready;
+    logic [LANES-1:0]            match;
+    logic [LANES-1:0]            has_credit;
+    logic [LANES-1:0]            pop;
+    logic [LANES-1:0]            head_valid;
+    logic [LANES-1:0]            head_change;
+    logic [LANES-1:0]            lane_idle;
+    logic [LANES-1:0][15:0]      head_stamp;
 
     // oldest head, two stages
-    logic [15:0]                         pivot;
-    logic [LANES-1:0][15:0]              order_stamp;
-    logic [LANES-1:0]                    order_valid;
-    logic [LANES-1:0]                    order_wrapped;
-    logic [LANES-1:0][LANES-1:0]         order_less;
-    logic                               order_fresh;
-    logic [LANES-1:0]                    oldest;
-    logic [15:0]                         oldest_stamp_next;
-    logic [15:0]                         oldest_stamp;
-    logic                               oldest_valid;
-    logic                               oldest_fresh;
+    logic [15:0]                 pivot;
+    logic [LANES-1:0][15:0]      order_stamp;
+    logic [LANES-1:0]            order_valid;
+    logic [LANES-1:0]            order_wrapped;
+    logic [LANES-1:0][LANES-1:0] order_less;
+    logic                        order_fresh;
+    logic [LANES-1:0]            oldest;
+    logic [15:0]                 oldest_stamp_next;
+    logic [15:0]                 oldest_stamp;
+    logic                        oldest_valid;
+    logic                        oldest_fresh;
 
-    // timing and outputs
-    logic [LANES-1:0]                    output_clk;
-    logic [15:0]                         restore_timer;
-    logic [LANES-1:0]                    lane_idle;
+    // restore time
+    logic [15:0]                 restore_timer;
 
     // ------------------------------------------------------------------------
-    // Bank read issue
+    // Lane slices
     // ------------------------------------------------------------------------
 
-    // The macro takes the address at the edge that ends the issue cycle and
-    // the entry loads at the next edge. Room is counted from the registered
-    // occupancy and the read in flight, without this cycle's pop, so the
-    // issue stays off the match path. Three entries still give one pop per
-    // cycle because at most one read is in flight.
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            room[i]         = (occupancy[i] != 2'd3) && !((occupancy[i] == 2'd2) && in_flight[i]);
-            read_request[i] = replay_mode && read_more[i] && room[i];
-            read_index[i]   = read_address[i][7:0];
-        end
-    end
+    // Each slice holds its lane's prefetch, head, credits and output, and its
+    // own copy of the replay cycle. The copies load from the same flags at
+    // the same edges, so they always agree, and the stamp match stays beside
+    // the lane's banks. Only the flags and the head stamps cross the band.
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < LANES; i++) begin
+        logic [8:0]                  read_address;
+        logic                        read_more;
+        logic                        in_flight;
+        logic [1:0]                  occupancy;
+        logic [1:0]                  write_slot;
+        logic [ENTRIES-1:0]          read_slot;
+        logic [ENTRIES-1:0]          entry_clk;
+        logic [ENTRIES-1:0][63:0]    entry_payload;
+        logic [ENTRIES-1:0][24:0]    entry_check;
+        logic                        room;
+        logic [63:0]                 head_payload;
+        logic [24:0]                 head_check;
+        logic [15:0]                 next_stamp;
+        logic                        head_bad;
+        logic [3:0]                  credits;
+        logic [3:0]                  credits_next;
+        logic [15:0]                 replay_cycle;
+        logic                        replay_valid;
+        logic                        all_ready;
+        logic                        any_match;
+        logic                        matches_served;
+        logic                        advance;
+        logic                        jump;
+        logic                        output_clk;
+        logic [79:0]                 data_q;
+        logic [15:0]                 stamp_q;
+        logic                        credit_q;
+        logic                        valid_q;
+        logic                        parity_q;
+
+        // bank read issue
+        // The macro takes the address at the edge that ends the issue cycle
+        // and the entry loads at the next edge. Room is counted from the
+        // registered occupancy and the read in flight, without this cycle's
+        // pop, so the issue stays off the match path. Three entries still
+        // give one pop per cycle because at most one read is in flight.
+        assign room            = (occupancy != 2'd3) && !((occupancy == 2'd2) && in_flight);
+        assign read_request[i] = replay_mode && read_more && room;
+        assign read_index[i]   = read_address[7:0];
+
+        always_ff @(posedge clk) begin
             if (rst) begin
-                read_address[i] <= '0;
-                read_more[i]    <= 1'b0;
-                in_flight[i]    <= 1'b0;
+                read_address <= '0;
+                read_more    <= 1'b0;
+                in_flight    <= 1'b0;
             end else if (replay_start) begin
-                read_address[i] <= '0;
-                read_more[i]    <= capture_count[i] != 9'd0;
-                in_flight[i]    <= 1'b0;
+                read_address <= '0;
+                read_more    <= capture_count[i] != 9'd0;
+                in_flight    <= 1'b0;
             end else begin
                 if (read_request[i]) begin
-                    read_address[i] <= read_address[i] + 9'd1;
-                    read_more[i]    <= (read_address[i] + 9'd1) < capture_count[i];
+                    read_address <= read_address + 9'd1;
+                    read_more    <= (read_address + 9'd1) < capture_count[i];
                 end
-                in_flight[i] <= read_request[i];
+                in_flight <= read_request[i];
             end
         end
-    end
 
-    // ------------------------------------------------------------------------
-    // Prefetch FIFO
-    // ------------------------------------------------------------------------
-
-    // Each entry loads straight from the macro outputs through its own gate,
-    // so the read data path ends at these registers.
-    for (genvar i = 0; i < LANES; i++) begin : g_lane_gates
-        for (genvar k = 0; k < ENTRIES; k++) begin : g_entry_gates
-            snap_clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (in_flight[i] && (write_slot[i] == 2'(k))),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk[i][k])
-            );
-
+        // prefetch entries
+        // Each entry loads straight from the macro outputs through its own
+        // gate, so the read data path ends at these registers.
+        for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
             logic [63:0] payload_q;
             logic [24:0] check_q;
 
-            always_ff @(posedge entry_clk[i][k]) begin
+            snap_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (in_flight && (write_slot == 2'(k))),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk[k])
+            );
+
+            always_ff @(posedge entry_clk[k]) begin
                 payload_q <= payload_read_data[i];
                 check_q   <= stamp_read_data[i][24:0];
             end
 
-            assign entry_payload[i][k] = payload_q;
-            assign entry_check[i][k]   = check_q;
+            assign entry_payload[k] = payload_q;
+            assign entry_check[k]   = check_q;
         end
-    end
 
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            head_payload[i] = '0;
-            head_check[i]   = '0;
+        always_comb begin
+            head_payload = '0;
+            head_check   = '0;
+            next_stamp   = '0;
             for (int k = 0; k < ENTRIES; k++) begin
-                head_payload[i] = head_payload[i] | ({64{read_slot[i][k]}} & entry_payload[i][k]);
-                head_check[i]   = head_check[i] | ({25{read_slot[i][k]}} & entry_check[i][k]);
-            end
-            head_valid[i] = occupancy[i] != 2'd0;
-            lane_ready[i] = head_valid[i] || (!read_more[i] && !in_flight[i]);
-            head_change[i] = pop[i] || (in_flight[i] && !head_valid[i]);
-        end
-    end
-
-    // The head stamp has its own register so that the match loop starts at a
-    // register rather than behind the entry multiplexer.
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            next_stamp[i] = '0;
-            for (int k = 0; k < ENTRIES; k++) begin
-                next_stamp[i] = next_stamp[i] | ({16{read_slot[i][(k + ENTRIES - 1) % ENTRIES]}} & entry_check[i][k][15:0]);
+                head_payload = head_payload | ({64{read_slot[k]}} & entry_payload[k]);
+                head_check   = head_check | ({25{read_slot[k]}} & entry_check[k]);
+                next_stamp   = next_stamp | ({16{read_slot[(k + ENTRIES - 1) % ENTRIES]}} & entry_check[k][15:0]);
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < LANES; i++) begin
+        assign head_valid[i]  = occupancy != 2'd0;
+        assign lane_ready[i]  = head_valid[i] || (!read_more && !in_flight);
+        assign head_change[i] = pop[i] || (in_flight && !head_valid[i]);
+
+        // The head stamp has its own register so that the match starts at a
+        // register rather than behind the entry multiplexer.
+        always_ff @(posedge clk) begin
             if (pop[i]) begin
-                head_stamp[i] <= (occupancy[i][1]) ? next_stamp[i] : stamp_read_data[i][15:0];
+                stamp_q <= occupancy[1] ? next_stamp : stamp_read_data[i][15:0];
             end else if (!head_valid[i]) begin
-                head_stamp[i] <= stamp_read_data[i][15:0];
+                stamp_q <= stamp_read_data[i][15:0];
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < LANES; i++) begin
+        assign head_stamp[i] = stamp_q;
+
+        always_ff @(posedge clk) begin
             if (rst || replay_start) begin
-                occupancy[i]  <= '0;
-                write_slot[i] <= '0;
-                read_slot[i]  <= 3'b001;
+                occupancy  <= '0;
+                write_slot <= '0;
+                read_slot  <= 3'b001;
             end else begin
-                occupancy[i] <= occupancy[i] + {1'b0, in_flight[i]} - {1'b0, pop[i]};
-                if (in_flight[i]) begin
-                    write_slot[i] <= (write_slot[i] == 2'd2) ? 2'd0 : write_slot[i] + 2'd1;
+                occupancy <= occupancy + {1'b0, in_flight} - {1'b0, pop[i]};
+                if (in_flight) begin
+                    write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
                 end
                 if (pop[i]) begin
-                    read_slot[i] <= {read_slot[i][1:0], read_slot[i][2]};
+                    read_slot <= {read_slot[1:0], read_slot[2]};
                 end
             end
         end
-    end
 
-    // ------------------------------------------------------------------------
-    // Parity check
-    // ------------------------------------------------------------------------
-
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            head_bad[i] = ^head_check[i][15:0] != head_check[i][24];
+        // parity
+        always_comb begin
+            head_bad = ^head_check[15:0] != head_check[24];
             for (int b = 0; b < 8; b++) begin
-                head_bad[i] = head_bad[i] || (^head_payload[i][8*b +: 8] != head_check[i][16+b]);
+                head_bad = head_bad || (^head_payload[8*b +: 8] != head_check[16+b]);
             end
         end
-    end
 
-    // ------------------------------------------------------------------------
-    // Credits
-    // ------------------------------------------------------------------------
+        // credits
+        assign credits_next = credits + {3'd0, credit_return[i]} - {3'd0, pop[i]};
 
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            credits_next[i] = credits[i] + {3'd0, credit_return[i]} - {3'd0, pop[i]};
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < LANES; i++) begin
+        always_ff @(posedge clk) begin
             if (rst || replay_start) begin
-                credits[i]    <= 4'd8;
-                has_credit[i] <= 1'b1;
+                credits  <= 4'd8;
+                credit_q <= 1'b1;
             end else begin
-                credits[i]    <= credits_next[i];
-                has_credit[i] <= credits_next[i] != 4'd0;
+                credits  <= credits_next;
+                credit_q <= credits_next != 4'd0;
             end
         end
-    end
 
-    // ------------------------------------------------------------------------
-    // Match, pop and advance
-    // ------------------------------------------------------------------------
+        assign has_credit[i] = credit_q;
 
-    // A lane without a head may still hold the flit due now, so nothing moves
-    // until every lane has a head or has nothing left.
-    assign all_ready = &lane_ready;
+        // match, pop and advance
+        // A lane without a head may still hold the flit due now, so nothing
+        // moves until every lane has a head or has nothing left.
+        assign all_ready      = &lane_ready;
+        assign match[i]       = replay_valid && head_valid[i] && (head_stamp[i] == replay_cycle);
+        assign pop[i]         = all_ready && match[i] && has_credit[i];
+        assign any_match      = |match;
+        assign matches_served = &(~match | has_credit);
+        assign advance        = all_ready && any_match && matches_served;
+        assign jump           = all_ready && !any_match && oldest_valid && oldest_fresh;
 
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            match[i] = replay_valid && head_valid[i] && (head_stamp[i] == replay_cycle);
-            pop[i]   = all_ready && match[i] && has_credit[i];
+        always_ff @(posedge clk) begin
+            if (rst || replay_start) begin
+                replay_cycle <= '0;
+                replay_valid <= 1'b0;
+            end else if (advance) begin
+                replay_cycle <= replay_cycle + 16'd1;
+            end else if (jump) begin
+                replay_cycle <= oldest_stamp;
+                replay_valid <= 1'b1;
+            end
         end
-    end
 
-    assign any_match      = |match;
-    assign matches_served = &(~match | has_credit);
-    assign advance        = all_ready && any_match && matches_served;
-    assign jump           = all_ready && !any_match && oldest_valid && oldest_fresh;
+        // re-inject output
+        snap_clock_gate u_output_gate (
+            .clk         (clk),
+            .enable      (pop[i]),
+            .test_enable (scan_en),
+            .gated_clk   (output_clk)
+        );
 
-    always_ff @(posedge clk) begin
-        if (rst || replay_start) begin
-            replay_cycle <= '0;
-            replay_valid <= 1'b0;
-        end else if (advance) begin
-            replay_cycle <= replay_cycle + 16'd1;
-        end else if (jump) begin
-            replay_cycle <= oldest_stamp;
-            replay_valid <= 1'b1;
+        always_ff @(posedge output_clk) begin
+            data_q <= {head_stamp[i], head_payload};
         end
+
+        assign reinject_data[i] = data_q;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                valid_q  <= 1'b0;
+                parity_q <= 1'b0;
+            end else begin
+                valid_q  <= pop[i];
+                parity_q <= pop[i] && head_bad;
+            end
+        end
+
+        assign reinject_valid[i] = valid_q;
+        assign parity_error[i]   = parity_q;
+
+        assign lane_idle[i] = !read_more && !in_flight && !head_valid[i] &&
+                              !reinject_valid[i] && (credits == 4'd8);
     end
 
     // ------------------------------------------------------------------------
@@ -329,37 +327,6 @@ module snap_replay (
     end
 
     // ------------------------------------------------------------------------
-    // Re-inject output
-    // ------------------------------------------------------------------------
-
-    for (genvar i = 0; i < LANES; i++) begin : g_output_gates
-        snap_clock_gate u_output_gate (
-            .clk         (clk),
-            .enable      (pop[i]),
-            .test_enable (scan_en),
-            .gated_clk   (output_clk[i])
-        );
-
-        logic [79:0] data_q;
-
-        always_ff @(posedge output_clk[i]) begin
-            data_q <= {head_stamp[i], head_payload[i]};
-        end
-
-        assign reinject_data[i] = data_q;
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            reinject_valid <= '0;
-            parity_error   <= '0;
-        end else begin
-            reinject_valid <= pop;
-            parity_error   <= pop & head_bad;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Restore time and completion
     // ------------------------------------------------------------------------
 
@@ -379,13 +346,6 @@ module snap_replay (
             if (|pop) begin
                 restore_time <= restore_timer;
             end
-        end
-    end
-
-    always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            lane_idle[i] = !read_more[i] && !in_flight[i] && !head_valid[i] &&
-                           !reinject_valid[i] && (credits[i] == 4'd8);
         end
     end
 

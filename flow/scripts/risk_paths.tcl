@@ -168,10 +168,10 @@ foreach lane $lanes {
   lappend read_data {*}$pins
   stage "bank read data to registers, lane $lane" [list -through $pins]
 }
-set head_stamp    [named_cells u_replay.head_stamp*]
-set replay_cycle  [named_cells u_replay.replay_cycle*]
-set read_address  [named_cells u_replay.read_address*]
-set issue_state   [named_cells {u_replay.occupancy* u_replay.in_flight* u_replay.read_more* u_replay.read_address*}]
+set head_stamp    [named_cells u_replay.g_lane*.stamp_q*]
+set replay_cycle  [named_cells u_replay.g_lane*.replay_cycle*]
+set read_address  [named_cells u_replay.g_lane*.read_address*]
+set issue_state   [named_cells {u_replay.g_lane*.occupancy* u_replay.g_lane*.in_flight* u_replay.g_lane*.read_more* u_replay.g_lane*.read_address*}]
 set macro_address [get_pins {u_bank*.u_macro/addr_in* u_bank*.u_macro/ce_in}]
 set replay_inputs [data_pins [named_cells u_replay.*]]
 stage "head stamp through the match to the pop" [list -from $head_stamp -to $replay_inputs]
