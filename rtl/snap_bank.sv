@@ -29,7 +29,12 @@ module snap_bank (
     input  logic [7:0]  ring_index,
     input  logic [63:0] ring_write_data,
     output logic        ring_done,
-    output logic [63:0] ring_read_data,
+
+    // ring read chain toward the registers
+    input  logic        chain_done_in,
+    input  logic [63:0] chain_data_in,
+    output logic        chain_done_out,
+    output logic [63:0] chain_data_out,
 
     // payload macro
     output logic        payload_enable,
@@ -53,6 +58,8 @@ module snap_bank (
     logic        ring_stamp_q;
     logic [7:0]  ring_index_q;
     logic [63:0] ring_data_q;
+    logic [63:0] ring_read_data;
+    logic        chain_clk;
     logic        ring_clk;
     logic        read_clk;
     logic        use_capture;
@@ -135,6 +142,33 @@ module snap_bank (
         end else begin
             ring_read_data <= '0;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read chain
+    // ------------------------------------------------------------------------
+
+    // Read data moves one bank pair a cycle toward the registers, with its
+    // done flag beside it, so one 64-bit bus runs along the band. Only one
+    // bank answers a request, so a stage takes either its own data or the
+    // data arriving from the next pair.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            chain_done_out <= 1'b0;
+        end else begin
+            chain_done_out <= chain_done_in || ring_done;
+        end
+    end
+
+    snap_clock_gate u_chain_gate (
+        .clk         (clk),
+        .enable      (chain_done_in || ring_done),
+        .test_enable (scan_en),
+        .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+        chain_data_out <= ring_done ? ring_read_data : chain_data_in;
     end
 
 endmodule

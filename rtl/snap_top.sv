@@ -201,7 +201,8 @@ module snap_top (
     logic [LANES-1:0][31:0] stamp_read_data;
     logic [LANES-1:0]       ring_bank_request;
     logic [LANES-1:0]       ring_bank_done;
-    logic [LANES-1:0][63:0] ring_bank_data;
+    logic [LANES-1:0]       chain_done;
+    logic [LANES-1:0][63:0] chain_data;
 
     // bank access from the registers
     logic                   bank_request;
@@ -635,7 +636,10 @@ module snap_top (
         .ring_index         (bank_index),
         .ring_write_data    (bank_write_data),
         .ring_done          (ring_bank_done[0]),
-        .ring_read_data     (ring_bank_data[0]),
+        .chain_done_in      (1'b0),
+        .chain_data_in      (64'd0),
+        .chain_done_out     (chain_done[0]),
+        .chain_data_out     (chain_data[0]),
         .payload_enable     (payload_enable[0]),
         .payload_write      (payload_write[0]),
         .payload_address    (payload_address[0]),
@@ -687,7 +691,10 @@ module snap_top (
         .ring_index         (bank_index),
         .ring_write_data    (bank_write_data),
         .ring_done          (ring_bank_done[1]),
-        .ring_read_data     (ring_bank_data[1]),
+        .chain_done_in      (chain_done[0]),
+        .chain_data_in      (chain_data[0]),
+        .chain_done_out     (chain_done[1]),
+        .chain_data_out     (chain_data[1]),
         .payload_enable     (payload_enable[1]),
         .payload_write      (payload_write[1]),
         .payload_address    (payload_address[1]),
@@ -739,7 +746,10 @@ module snap_top (
         .ring_index         (bank_index),
         .ring_write_data    (bank_write_data),
         .ring_done          (ring_bank_done[2]),
-        .ring_read_data     (ring_bank_data[2]),
+        .chain_done_in      (chain_done[3]),
+        .chain_data_in      (chain_data[3]),
+        .chain_done_out     (chain_done[2]),
+        .chain_data_out     (chain_data[2]),
         .payload_enable     (payload_enable[2]),
         .payload_write      (payload_write[2]),
         .payload_address    (payload_address[2]),
@@ -791,7 +801,10 @@ module snap_top (
         .ring_index         (bank_index),
         .ring_write_data    (bank_write_data),
         .ring_done          (ring_bank_done[3]),
-        .ring_read_data     (ring_bank_data[3]),
+        .chain_done_in      (1'b0),
+        .chain_data_in      (64'd0),
+        .chain_done_out     (chain_done[3]),
+        .chain_data_out     (chain_data[3]),
         .payload_enable     (payload_enable[3]),
         .payload_write      (payload_write[3]),
         .payload_address    (payload_address[3]),
@@ -822,15 +835,10 @@ module snap_top (
         .read_data  (stamp_read_data[3])
     );
 
-    // Only the addressed bank returns data, and only with its done pulse.
-    always_comb begin
-        bank_read_data = '0;
-        for (int n = 0; n < LANES; n++) begin
-            bank_read_data = bank_read_data | ({64{ring_bank_done[n]}} & ring_bank_data[n]);
-        end
-    end
-
-    assign bank_done = |ring_bank_done;
+    // Read data reaches the registers through lanes 1 and 2 from both ends
+    // of the band.
+    assign bank_done      = chain_done[1] || chain_done[2];
+    assign bank_read_data = chain_done[1] ? chain_data[1] : chain_data[2];
 
     // ------------------------------------------------------------------------
     // Register ring
