@@ -258,6 +258,7 @@ module snap_tb;
     int            ring_first_sent_edge = 0;
     int            ring_sent_core_edge = 0;
     int            ring_response_core_edge = 0;
+    int            ring_response_edge = 0;
     int            ring_release_edge = -100;
     bit            ring_checks = 0;
 
@@ -1002,7 +1003,7 @@ module snap_tb;
         if (ring_frames.size() > 0) begin
             got = 1;
             frame = ring_frames.pop_front();
-            void'(ring_frame_edge.pop_front());
+            ring_response_edge = ring_frame_edge.pop_front();
             ring_response_core_edge = ring_frame_core_edge.pop_front();
         end
     endtask
@@ -3594,6 +3595,336 @@ module snap_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restores of uneven snapshots
+    // ------------------------------------------------------------------------
+
+    // Replay groups of the saved flits, or -1 when their stamps leave a gap
+    function automatic int consecutive_groups();
+        replay_model plan;
+        plan = new();
+        for (int lane = 0; lane < LANES; lane++)
+            foreach (rx_lanes[lane].pending[i])
+                plan.stamps[lane].push_back(rx_lanes[lane].pending[i].flit[79:64]);
+        plan.build(halt_stamp_model);
+        for (int i = 1; i < plan.groups.size(); i++)
+            if (plan.groups[i].stamp != plan.groups[i - 1].stamp + 16'd1)
+                return -1;
+        return plan.groups.size();
+    endfunction
+
+    // Restores the saved flits with the replay groups checked. With one run
+    // of stamps every lane re-injects one flit per cycle, and the restore
+    // takes its groups plus the prefetch start, as 256 groups take 261 cycles.
+    task automatic restore_consecutive();
+        logic [63:0] counts;
+        logic [63:0] restore_time;
+        int          restore_sent;
+        int          groups;
+        ring_read(REG_CAPTURE_COUNT, counts);
+        groups = consecutive_groups();
+        if (groups < 0)
+            fail("bench: the saved stamps leave a gap");
+        start_restore(1);
+        restore_sent = ring_sent_core_edge;
+        finish_restore(2000);
+        ring_read(REG_RESTORE_TIME, restore_time);
+        report_restore(restore_time[15:0], restore_sent, 0);
+        note($sformatf("restore: %0d groups in %0d cycles", groups, restore_time[15:0]));
+        if (groups >= 0 && int'(restore_time[15:0]) > groups + 5)
+            fail($sformatf("restore of %0d groups took %0d cycles, more than %0d", groups, restore_time[15:0],
+                           groups + 5));
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (restore_count[lane] != int'(counts[16 * lane +: 9]))
+                fail($sformatf("lane %0d: %0d flits restored, CAPTURE_COUNT %0d", lane, restore_count[lane],
+                               counts[16 * lane +: 9]));
+            if (restore_count[lane] > 0 && restore_last[lane] - restore_first[lane] + 1 != restore_count[lane])
+                fail($sformatf("lane %0d: %0d flits restored over %0d cycles", lane, restore_count[lane],
+                               restore_last[lane] - restore_first[lane] + 1));
+        end
+    endtask
+
+    // Lanes 1 and 2 run through the halt and send 150 and 40 flits more,
+    // lane 0 starts 20 cycles into capture and lane 3 saves nothing, so
+    // every lane holds its own count and lane 0 begins inside the others' run
+    task automatic case_restore_uneven();
+        logic [63:0] counts;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd200);
+        set_traffic(100, 12, 0);
+        phy_percent[0] = 0;
+        phy_percent[3] = 0;
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        phy_budget[1] = 150;
+        phy_budget[2] = 40;
+        wait_edges(20);
+        phy_budget[0] = 24;
+        phy_percent[0] = 100;
+        wait_budgets(400);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+        ring_read(REG_CAPTURE_COUNT, counts);
+        if (counts[8:0] != 9'd24 || counts[56:48] != 9'd0 || counts[24:16] <= counts[40:32] ||
+            counts[40:32] <= counts[8:0])
+            fail($sformatf("bench: CAPTURE_COUNT %h is not the uneven snapshot planned", counts));
+        restore_consecutive();
+        for (int lane = 0; lane < LANES; lane++)
+            check_counts(lane, 0, 0, -1, -1, 0);
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Parity error in one lane during restore
+    // ------------------------------------------------------------------------
+
+    // Every lane saves 120 flits of one run of stamps, and one payload bit of
+    // lane 2's word 60 is flipped by the ring, so its parity fails while
+    // every lane re-injects one flit per cycle
+    task automatic case_restore_parity();
+        int          ring_status;
+        logic [63:0] data;
+        logic [63:0] payload;
+        logic [63:0] status;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd200);
+        set_traffic(100, 12, 0);
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_budget[lane] = 120 - rx_lanes[lane].pending.size();
+        wait_budgets(400);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+
+        payload = rx_lanes[2].pending[60].flit[63:0] ^ 64'h0000_0200_0000_0000;
+        bank_access(2, 1'b0, 60, OP_WRITE, payload, ring_status, data);
+        if (ring_status != RING_OK)
+            fail($sformatf("lane 2 payload write in HALTED: status %0d", ring_status));
+        rx_lanes[2].pending[60].flit[63:0] = payload;
+        read_status(status);
+        if (status[11:8] != 4'b0000)
+            fail($sformatf("STATUS.parity_error %b before restore", status[11:8]));
+
+        restore_consecutive();
+        read_status(status);
+        if (status[11:8] != 4'b0100)
+            fail($sformatf("STATUS.parity_error %b, expected 0100", status[11:8]));
+        for (int lane = 0; lane < LANES; lane++)
+            check_counts(lane, 0, 0, -1, -1, lane == 2 ? 1 : 0);
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ring words of every bank in HALTED and RESTORED
+    // ------------------------------------------------------------------------
+
+    logic [63:0] ring_words[LANES][2];
+    int          ring_register_latency;
+    int          ring_bank_latency[LANES];
+
+    // A word for each bank, different in both halves
+    function automatic logic [63:0] ring_word(int lane, int bank, int pass);
+        return {8'hC0 + 8'(pass), 8'(lane), 8'(bank), 8'hA5, 8'h30 + 8'(pass), 8'(lane), 8'(bank), 8'h5C};
+    endfunction
+
+    // Ring cycles from the first byte sampled to the first byte of the answer
+    function automatic int ring_latency();
+        return ring_response_edge - ring_first_sent_edge;
+    endfunction
+
+    // Writes the selected banks at one index, then reads all eight there, so
+    // a write that reaches another bank shows
+    task automatic bank_round(int index, int pass, logic [7:0] selected);
+        int          ring_status;
+        logic [63:0] data;
+        logic [63:0] expected;
+        for (int lane = 0; lane < LANES; lane++)
+            for (int bank = 0; bank < 2; bank++)
+                if (selected[2 * lane + bank]) begin
+                    ring_words[lane][bank] = ring_word(lane, bank, pass);
+                    bank_access(lane, 1'(bank), index, OP_WRITE, ring_words[lane][bank], ring_status, data);
+                    if (ring_status != RING_OK)
+                        fail($sformatf("lane %0d bank %0d write: status %0d", lane, bank, ring_status));
+                end
+        for (int lane = 0; lane < LANES; lane++)
+            for (int bank = 0; bank < 2; bank++) begin
+                expected = ring_words[lane][bank];
+                if (bank == 1)
+                    expected[63:32] = '0;
+                bank_access(lane, 1'(bank), index, OP_READ, '0, ring_status, data);
+                if (ring_status != RING_OK || data != expected)
+                    fail($sformatf("lane %0d bank %0d word %0d reads %h (status %0d), expected %h", lane, bank,
+                                   index, data, ring_status, expected));
+                if (ring_latency() > ring_bank_latency[lane])
+                    ring_bank_latency[lane] = ring_latency();
+            end
+    endtask
+
+    // A short snapshot, then the captured words and a word of every bank in
+    // HALTED, and after a restore a word of one bank per lane in RESTORED
+    task automatic case_ring_banks();
+        logic [63:0] data;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd64);
+        set_traffic(100, 12, 0);
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        stop_traffic();
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+
+        // answer times of a register and of each lane's banks
+        ring_read(REG_ID, data);
+        ring_register_latency = ring_latency();
+        for (int lane = 0; lane < LANES; lane++)
+            ring_bank_latency[lane] = 0;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            check_bank_word(lane, 0, rx_lanes[lane].pending[0].flit);
+            if (ring_latency() > ring_bank_latency[lane])
+                ring_bank_latency[lane] = ring_latency();
+        end
+        bank_round(200, 0, 8'hFF);
+
+        restore_consecutive();
+        bank_round(200, 1, 8'b1001_1001);
+
+        note($sformatf("ring answers: register %0d ring cycles, banks of lanes 0 to 3 at most %0d %0d %0d %0d",
+                       ring_register_latency, ring_bank_latency[0], ring_bank_latency[1], ring_bank_latency[2],
+                       ring_bank_latency[3]));
+        // A bank access keeps the core under 10 ns longer than a register
+        // access, so its answer may come one ring cycle later, never two.
+        if (ring_register_latency != 19)
+            fail($sformatf("register access answered after %0d ring cycles, specified 19", ring_register_latency));
+        for (int lane = 0; lane < LANES; lane++)
+            if (ring_bank_latency[lane] > ring_register_latency + 1)
+                fail($sformatf("lane %0d bank access answered after %0d ring cycles, register access after %0d",
+                               lane, ring_bank_latency[lane], ring_register_latency));
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bank accesses refused in capture and restore
+    // ------------------------------------------------------------------------
+
+    task automatic refused_access(int lane, bit stamp_bank, int index, int operation, logic [63:0] data);
+        int          ring_status;
+        logic [63:0] read_data;
+        bank_access(lane, stamp_bank, index, operation, data, ring_status, read_data);
+        if (ring_status != RING_REFUSED_STATE)
+            fail($sformatf("lane %0d bank %0d operation %0d in state %0d: status %0d", lane, stamp_bank, operation,
+                           seq_model, ring_status));
+        if (operation == OP_READ && read_data != 64'd0)
+            fail($sformatf("lane %0d bank %0d refused read returns %h", lane, stamp_bank, read_data));
+    endtask
+
+    task automatic expect_state(int state, string text);
+        logic [63:0] status;
+        read_status(status);
+        if (int'(status[2:0]) != state)
+            fail($sformatf("bench: STATUS %h %s", status, text));
+    endtask
+
+    // Each lane saves 150 flits. In capture, words 0 that capture has
+    // written are targets, and in restore, held by lane 3's fabric, words
+    // 100 that the replay has yet to read. Each word must come out as saved.
+    task automatic case_ring_refused();
+        logic [63:0] counts;
+        flit_t       kept[LANES];
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd2400);
+        set_traffic(100, 12, 0);
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_budget[lane] = 150 - rx_lanes[lane].pending.size();
+
+        // capture
+        seq_model = STATE_CAPTURE;
+        expect_state(STATE_CAPTURE, "before the accesses in capture");
+        refused_access(0, 1'b0, 0, OP_WRITE, 64'hDEAD_BEEF_0000_0001);
+        refused_access(3, 1'b1, 0, OP_WRITE, 64'h0000_0000_0300_0001);
+        refused_access(1, 1'b0, 0, OP_READ, '0);
+        refused_access(2, 1'b1, 0, OP_READ, '0);
+        expect_state(STATE_CAPTURE, "after the accesses in capture");
+        wait_budgets(100);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+        check_bank_word(0, 0, rx_lanes[0].pending[0].flit);
+        check_bank_word(3, 0, rx_lanes[3].pending[0].flit);
+
+        // restore
+        for (int lane = 0; lane < LANES; lane++)
+            kept[lane] = rx_lanes[lane].pending[100].flit;
+        ring_read(REG_CAPTURE_COUNT, counts);
+        rx_hold_low[3] = 1;
+        start_restore(0);
+        expect_state(STATE_RESTORE, "before the accesses in restore");
+        refused_access(1, 1'b0, 100, OP_WRITE, ~kept[1][63:0]);
+        refused_access(2, 1'b1, 100, OP_WRITE, 64'(stamp_word(kept[2]) ^ 32'h0100_0000));
+        refused_access(0, 1'b1, 100, OP_READ, '0);
+        refused_access(3, 1'b0, 100, OP_READ, '0);
+        expect_state(STATE_RESTORE, "after the accesses in restore");
+        note($sformatf("restore held with %0d %0d %0d %0d flits restored on lanes 0 to 3", restore_count[0],
+                       restore_count[1], restore_count[2], restore_count[3]));
+        for (int lane = 0; lane < LANES; lane++)
+            if (restore_count[lane] >= 100)
+                fail($sformatf("bench: lane %0d restored %0d flits while lane 3 was held", lane, restore_count[lane]));
+        rx_hold_low[3] = 0;
+        finish_restore(2000);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (restore_count[lane] != int'(counts[16 * lane +: 9]))
+                fail($sformatf("lane %0d: %0d flits restored, CAPTURE_COUNT %0d", lane, restore_count[lane],
+                               counts[16 * lane +: 9]));
+            check_counts(lane, 0, 0, -1, -1, 0);
+        end
+        check_bank_word(1, 100, kept[1]);
+        check_bank_word(2, 100, kept[2]);
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Restore straight after an overflow
+    // ------------------------------------------------------------------------
+
+    // Lane 0 meets a 257th flit, lane 3 saves exactly 256, lane 2 saves 255
+    // and lane 1 nothing, and CTRL.restore is the first write after capture
+    task automatic case_overflow_restore();
+        logic [63:0] counts;
+        logic [63:0] status;
+        int          target[LANES];
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd320);
+        set_traffic(100, 12, 0);
+        phy_percent[1] = 0;
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        target = '{257, 0, 255, 256};
+        for (int lane = 0; lane < LANES; lane++)
+            if (lane != 1)
+                phy_budget[lane] = target[lane] - rx_lanes[lane].pending.size();
+        wait_budgets(600);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0001);
+        ring_read(REG_CAPTURE_COUNT, counts);
+        if (counts[8:0] != 9'd256 || counts[24:16] != 9'd0 || counts[40:32] != 9'd255 || counts[56:48] != 9'd256)
+            fail($sformatf("CAPTURE_COUNT %h, expected 256, 0, 255 and 256", counts));
+
+        restore_consecutive();
+        read_status(status);
+        if (status[7:4] != 4'b0001)
+            fail($sformatf("STATUS.overflow %b after restore, expected 0001", status[7:4]));
+        for (int lane = 0; lane < LANES; lane++)
+            check_counts(lane, 0, 0, -1, -1, 0);
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Resets at the edges of their rules
     // ------------------------------------------------------------------------
 
@@ -3697,7 +4028,9 @@ module snap_tb;
                name == "rx_fast" || name == "release_traffic" || name == "overflow" ||
                name == "bank_words" || name == "reset_edges" || name == "release_edge" ||
                name == "release_paused" || name == "release_stalled" || name == "release_restored" ||
-               name == "restore_release" || name == "release_core_reset" || name == "release_halt_again";
+               name == "restore_release" || name == "release_core_reset" || name == "release_halt_again" ||
+               name == "restore_uneven" || name == "restore_parity" || name == "ring_banks" ||
+               name == "ring_refused" || name == "overflow_restore";
     endfunction
 
     task automatic run_case(string name);
@@ -3718,6 +4051,11 @@ module snap_tb;
             "restore_release":    case_restore_release();
             "release_core_reset": case_release_core_reset();
             "release_halt_again": case_release_halt_again();
+            "restore_uneven":     case_restore_uneven();
+            "restore_parity":     case_restore_parity();
+            "ring_banks":         case_ring_banks();
+            "ring_refused":       case_ring_refused();
+            "overflow_restore":   case_overflow_restore();
             default:              fail($sformatf("unknown case %s", name));
         endcase
     endtask
