@@ -200,6 +200,32 @@ module snap_seq_checks (
 
 endmodule
 
+// ============================================================================
+// Replay credits
+// ============================================================================
+
+module snap_replay_checks (
+    input logic            clk,
+    input logic            rst,
+    input logic            replay_start,
+    input logic [3:0][3:0] credits
+);
+
+    bit started = 0;
+
+    // A restore starts only in HALTED or RESTORED, and every lane holds all
+    // 8 credits in both, so the reload at replay start never changes them
+    always @(posedge clk) begin
+        if (started && replay_start)
+            for (int lane = 0; lane < 4; lane++)
+                assert (credits[lane] == 4'd8)
+                    else $error("%m: lane %0d holds %0d credits at replay start", lane, credits[lane]);
+        if (rst)
+            started <= 1'b1;
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -262,4 +288,11 @@ bind snap_seq snap_seq_checks u_checks (
     .rst          (rst),
     .state        (state),
     .capture_mode (capture_mode)
+);
+
+bind snap_replay snap_replay_checks u_checks (
+    .clk          (clk),
+    .rst          (rst),
+    .replay_start (replay_start),
+    .credits      ({g_lane[3].credits, g_lane[2].credits, g_lane[1].credits, g_lane[0].credits})
 );

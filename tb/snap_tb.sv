@@ -3674,6 +3674,43 @@ module snap_tb;
         release_halt();
     endtask
 
+    // Lane 2 is quiet through two halts. At the first it sends one flit 10
+    // cycles into capture, inside the other lanes' run, and at the second it
+    // saves nothing, so its word 0 still holds the flit already restored.
+    // Reading one word too few loses that flit, and one word too many
+    // re-injects it again.
+    task automatic case_restore_single();
+        logic [63:0] counts;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd200);
+        for (int pass = 0; pass < 2; pass++) begin
+            set_traffic(100, 12, 0);
+            phy_percent[2] = 0;
+            arm_halt(count_now() + 1000);
+            wait_halt(2000);
+            for (int lane = 0; lane < LANES; lane++)
+                if (lane != 2)
+                    phy_budget[lane] = 40;
+            if (pass == 0) begin
+                wait_edges(10);
+                phy_budget[2] = 1;
+                phy_percent[2] = 100;
+            end
+            wait_budgets(400);
+            wait_state(STATE_HALTED, 8);
+            seq_model = STATE_HALTED;
+            check_capture(4'b0000);
+            ring_read(REG_CAPTURE_COUNT, counts);
+            if (counts[40:32] != 9'(1 - pass))
+                fail($sformatf("bench: lane 2 CAPTURE_COUNT %0d at halt %0d, planned %0d", counts[40:32], pass + 1,
+                               1 - pass));
+            restore_consecutive();
+            for (int lane = 0; lane < LANES; lane++)
+                check_counts(lane, 0, 0, -1, -1, 0);
+            release_halt();
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Parity error in one lane during restore
     // ------------------------------------------------------------------------
@@ -4030,7 +4067,7 @@ module snap_tb;
                name == "release_paused" || name == "release_stalled" || name == "release_restored" ||
                name == "restore_release" || name == "release_core_reset" || name == "release_halt_again" ||
                name == "restore_uneven" || name == "restore_parity" || name == "ring_banks" ||
-               name == "ring_refused" || name == "overflow_restore";
+               name == "ring_refused" || name == "overflow_restore" || name == "restore_single";
     endfunction
 
     task automatic run_case(string name);
@@ -4056,6 +4093,7 @@ module snap_tb;
             "ring_banks":         case_ring_banks();
             "ring_refused":       case_ring_refused();
             "overflow_restore":   case_overflow_restore();
+            "restore_single":     case_restore_single();
             default:              fail($sformatf("unknown case %s", name));
         endcase
     endtask
