@@ -145,10 +145,22 @@ A band about 45 um high runs along the north edge. Above each partition the band
 holds that lane's bank pair and its capture and replay logic. The payload macro
 is mirrored so that the pins of the two macros face each other across the logic,
 and the lane's fabric buses run north through the same gap. Each capture bus runs
-about 20 um straight up into its own banks. The counter and sequencer sit in the
-band between the slices of lanes 1 and 2, so the halt and cycle wires to the
-four slices are of similar length. The ring node and the sync, reset and test
-pins sit at the west end of the band.
+about 20 um up into its own banks. The sync, reset, test and ring pins sit at
+the west end of the band.
+
+The 42 um macros leave only M6 free for east-west wires over them, so the band
+is arranged to keep wires from crossing them. The pairs stand near the ends of
+the core and 8 um from their neighbours, which leaves a gap of about 41 um
+between the pairs of lanes 1 and 2. That gap holds the ring node, the
+registers, the counter, the sequencer and the replay's cross-lane order, so
+the halt and cycle wires to the four slices are of similar length and the
+wires between these units never cross a macro. The ring node is joined to its
+west pins by about 20 wires. The strip between the partitions and the macros
+has no rows under a macro, so its M2 and M4 tracks carry each lane's capture
+and re-inject buses to the lane's slice gap. In release 1.0 the pairs stood centred over their
+partitions with 16 um between them, the ring node stood at the west end, and
+the global route was 3,754 tracks over capacity over the pairs of lanes 1
+and 2 (run 065).
 
 4.3 Routing layers
 ------------------
@@ -222,7 +234,8 @@ the ring node.
 The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top has rails in the band and the strip, M5 straps over the macros' M4
 supply stripes, and an M7, M8 and M9 mesh that drops onto the partitions' M6
-straps, densest over the band.
+straps, densest over the band. M6 straps run every 5.4 um, except over the
+macros, where a pair every 21.6 um leaves M6 to the band's signals.
 
 The band carries 26 mW of macro power (4 x 4.0 mW + 4 x 2.5 mW) in about
 11,000 um2, over 2 W/mm2 before any logic. The static drop limit of 3% per rail

@@ -9,6 +9,11 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc snap_up {value grid} {
+  set nm [expr {round($grid * 1000)}]
+  return [expr {int(ceil(round($value * 1000) / double($nm))) * $nm / 1000.0}]
+}
+
 proc snap_down {value grid} {
   set nm [expr {round($grid * 1000)}]
   return [expr {int(floor(round($value * 1000) / double($nm))) * $nm / 1000.0}]
@@ -48,42 +53,15 @@ foreach lane {0 1 2 3} {
 set payload_w  [microns [[[dict get $payload 0] getMaster] getWidth]]
 set payload_h  [microns [[[dict get $payload 0] getMaster] getHeight]]
 set stamp_w    [microns [[[dict get $stamp 0] getMaster] getWidth]]
-set lane0_x    [microns [[[dict get $lane_inst 0] getBBox] xMin]]
-set lane_pitch [expr {[microns [[[dict get $lane_inst 1] getBBox] xMin]] - $lane0_x}]
 set lane_top   [microns [[[dict get $lane_inst 0] getBBox] yMax]]
-
-# ----------------------------------------------------------------------------
-# Slice gap
-# ----------------------------------------------------------------------------
-
-# Each lane's gap holds its capture and replay logic and passes its fabric
-# buses, so it is centred over the partition's fabric pins.
-set fab_sum   0.0
-set fab_count 0
-foreach iterm [[dict get $lane_inst 0] getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match fab_* [$bterm getName]]} {
-      set box [$iterm getBBox]
-      set fab_sum [expr {$fab_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      incr fab_count
-    }
-  }
-}
-if {$fab_count == 0} {
-  error "top_macros: u_lane0 has no pin that reaches a fabric port"
-}
-set gap_centre [expr {$fab_sum / $fab_count - $lane0_x}]
 
 # ----------------------------------------------------------------------------
 # Bank pairs
 # ----------------------------------------------------------------------------
 
 # Macro origins are multiples of 0.048 um, the M4 and M5 pitch, and the pairs
-# stand flush with the core's north edge.
+# stand flush with the core's north edge. Each lane's gap between its two
+# macros holds its capture and replay logic and passes its fabric buses.
 set slice_gap  20.0
 set track_grid 0.048
 
@@ -92,23 +70,31 @@ if {$macro_y < $lane_top} {
   error "top_macros: the band is too low for the bank macros"
 }
 
-# whole set moved only as far as the core needs
-set first_payload [expr {$lane0_x + $gap_centre - $slice_gap / 2 - $payload_w}]
-set last_stamp    [expr {$lane0_x + 3 * $lane_pitch + $gap_centre + $slice_gap / 2 + $stamp_w}]
-set shift 0.0
-if {$first_payload < $core_lx} {
-  set shift [expr {$core_lx - $first_payload}]
-} elseif {$last_stamp > $core_ux} {
-  set shift [expr {$core_ux - $last_stamp}]
+# The pairs stand at the ends of the core and 8 um from their neighbours,
+# which leaves about 41 um between lanes 1 and 2 for the ring node, the
+# registers, the counter, the sequencer and the replay's cross-lane order.
+# With the 16 um gap of release 1.0 that logic spread over the pairs beside
+# it, and its wires crossed the macros on M6. At the east end a strip of
+# 0.5 um left the grid's V6 cuts too close together, so that end keeps 2 um.
+set west_margin 0.5
+set east_margin 2.0
+set side_gap    8.0
+set pair_width  [expr {$payload_w + $slice_gap + $stamp_w}]
+set pair_x      [list [expr {$core_lx + $west_margin}] \
+                      [expr {$core_lx + $west_margin + $pair_width + $side_gap}] \
+                      [expr {$core_ux - $east_margin - 2 * $pair_width - $side_gap}] \
+                      [expr {$core_ux - $east_margin - $pair_width}]]
+set hub_width   [expr {[lindex $pair_x 2] - [lindex $pair_x 1] - $pair_width}]
+if {$hub_width < 30.0} {
+  error "top_macros: [format %.3f $hub_width] um between the pairs of lanes 1 and 2, 30 um needed"
 }
 
 # The payload macro is mirrored, so that the pins of both macros, all on the
 # left edge of the master, face each other across the gap.
 set gaps {}
 foreach lane {0 1 2 3} {
-  set lane_x       [microns [[[dict get $lane_inst $lane] getBBox] xMin]]
-  set stamp_x      [snap_down [expr {$lane_x + $gap_centre + $slice_gap / 2 + $shift}] $track_grid]
-  set payload_x    [snap_down [expr {$stamp_x - $slice_gap - $payload_w}] $track_grid]
+  set payload_x    [snap_up [lindex $pair_x $lane] $track_grid]
+  set stamp_x      [snap_up [expr {$payload_x + $payload_w + $slice_gap}] $track_grid]
   set payload_inst [dict get $payload $lane]
   set stamp_inst   [dict get $stamp $lane]
   place_macro -macro_name [$payload_inst getName] -location [list $payload_x $macro_y] \

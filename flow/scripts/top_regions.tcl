@@ -1,8 +1,8 @@
 # ============================================================================
-# top_regions.tcl  placement regions of the band's control logic
+# top_regions.tcl  placement region of the band's control logic
 # ============================================================================
 
-# The regions are made after the scan swap, which creates the flops anew.
+# The region is made after the scan swap, which creates the flops anew.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  0.5
@@ -11,7 +11,6 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-set core_lx [microns [[$block getCoreArea] xMin]]
 set core_uy [microns [[$block getCoreArea] yMax]]
 
 # partition top and bank macros
@@ -25,38 +24,48 @@ foreach inst [$block getInsts] {
     dict set bank $lane $kind [$inst getBBox]
   }
 }
-
-proc control_region {name lx ly ux uy pattern} {
-  set block [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
-    [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr count
+foreach lane {1 2} {
+  foreach kind {payload stamp} {
+    if {![dict exists $bank $lane $kind]} {
+      error "top_regions: no $kind macro for lane $lane"
     }
   }
-  if {$count == 0} {
-    error "top_regions: no cell matches $pattern for region $name"
-  }
-  puts [format "Region %-14s (%.3f, %.3f) to (%.3f, %.3f), %d cells" $name $lx $ly $ux $uy $count]
 }
 
 set band_ly [expr {$lane_top + $halo}]
 
-# The counter and sequencer sit between the slices of lanes 1 and 2, so that
-# the halt and cycle wires to the four slices have similar lengths.
-control_region core_control \
-  [expr {[microns [[dict get $bank 1 stamp] xMax]] + $halo}] $band_ly \
-  [expr {[microns [[dict get $bank 2 payload] xMin]] - $halo}] $core_uy \
-  {^u_(cycle|seq)[./]}
+# ----------------------------------------------------------------------------
+# Control
+# ----------------------------------------------------------------------------
 
-# ring node at the west end of the band, by its pins
-control_region ring_control \
-  $core_lx $band_ly \
-  [expr {[microns [[dict get $bank 0 payload] xMin]] - $halo}] $core_uy \
-  {^u_ring[./]}
+# The ring node, the registers, the counter, the sequencer and the replay's
+# cross-lane order stand between the pairs of lanes 1 and 2. The placer keeps
+# every other cell out of a region, so the region holds only their registers
+# and stops short of the gap's sides and ends, where their logic goes.
+set side_margin 7.0
+set end_margin  6.0
+set region_lx   [expr {[microns [[dict get $bank 1 stamp] xMax]] + $side_margin}]
+set region_ux   [expr {[microns [[dict get $bank 2 payload] xMin]] - $side_margin}]
+set region_ly   [expr {$band_ly + $end_margin}]
+set region_uy   [expr {$core_uy - $end_margin}]
+if {$region_ux - $region_lx < 10.0} {
+  error "top_regions: the gap between lanes 1 and 2 leaves no room for the control region"
+}
+
+set pattern {^u_(ring|regs|cycle|seq)[./]|^u_replay[./](done|oldest_|order_|restore_)}
+set region  [odb::dbRegion_create $block core_control]
+odb::dbBox_create $region [expr {round($region_lx * $dbu)}] [expr {round($region_ly * $dbu)}] \
+  [expr {round($region_ux * $dbu)}] [expr {round($region_uy * $dbu)}]
+set group [odb::dbGroup_create $region core_control]
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  error "top_regions: no cell matches $pattern"
+}
+puts [format "Region core_control (%.3f, %.3f) to (%.3f, %.3f), %d cells" \
+  $region_lx $region_ly $region_ux $region_uy $count]
