@@ -446,7 +446,9 @@ NO_OPERATION, REFUSED_RESET, BAD_ADDRESS and REFUSED_STATE is given, and OVERRUN
 replaces only OK. A write to a read-only register returns OK and changes
 nothing. A register access is answered 19 ``ring_clk`` cycles after its first
 byte is sampled, and a bank access later by one cycle for each 10 ns that the
-core takes.
+core takes. Read data of the banks of lanes 0 and 3 takes one core cycle more
+than that of lanes 1 and 2 to reach the registers, so their answer can come
+one ``ring_clk`` cycle later.
 
 ======  ===============  ======================================================
 Code    Status           Meaning
@@ -617,13 +619,20 @@ scan_out        out   4      as scan_in
 10 Status
 =========
 
-The RTL that this specification describes is frozen at commit 156a5c3. It
+The RTL that this specification describes is frozen at commit ac29e4d. It
 moved from the first freeze (commit 2cee48c) because the directed cases
 ``release_edge`` and ``release_halt_again`` failed: flits that arrived through
 a release reached the fabric before their release edge, and a halt just after
 a release saved a flit out of order (section 6, and rows T1 to T4 of the
 design review). It moved again from commit 3dda5b3 because
 ``release_halt_again`` still counted a late flit that a halt had saved, where
-section 4.3 counts only flits that reach the fabric (row T4). The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
+section 4.3 counts only flits that reach the fabric (row T4). Release 1.0 was
+built from commit 156a5c3. The RTL moved from it for the count of the band's
+routing supply and demand in run 065, which found the top's global route
+over capacity where the replay's cross-lane match and the four ring read
+buses drew wires across the bank pairs of lanes 1 and 2. The replay is now
+sliced by lane with no change of function, proven equal from reset to that
+of 156a5c3 (run 067), and ring read data reaches the registers through the
+bank pairs (section 7.1). The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
 later change to the RTL needs a reason from a report, a review or a failing
 test.
