@@ -9,8 +9,11 @@
 #     straps and the router's reserve take, the tracks that the routes use
 #     and the tracks over capacity;
 #   - the gcell edges and tracks over capacity in the stretch;
+#   - M6 over each bank macro at its busiest column;
 #   - the nets that cross the stretch's worst column on a horizontal layer,
 #     and every congested gcell of the band, by the unit that they serve.
+# A stretch's worst column has the most tracks over capacity and, among
+# columns with as many, the most routes on horizontal layers.
 # A net's unit is that of its driver. Cells that keep an RTL name get the
 # unit of their name; the others take the unit most common among their
 # named neighbours, in three rounds, so the split is approximate.
@@ -323,8 +326,10 @@ foreach stretch $stretches {
   set tracks 0
   set worst_column $col_low
   set worst_over -1
+  set worst_routes -1
   for {set column $col_low} {$column <= $col_high} {incr column} {
     set over_column 0
+    set routes_column 0
     foreach layer [dict keys $layers] {
       foreach row $band_rows {
         set capacity [map_value capacity $layer $column $row]
@@ -337,10 +342,15 @@ foreach stretch $stretches {
             dict set congested_cells $column,$row 1
           }
         }
+        if {[lsearch -exact $horizontal $layer] >= 0 && [dict exists $demand $layer,$column,$row]} {
+          incr routes_column [dict get $demand $layer,$column,$row]
+        }
       }
     }
-    if {$over_column > $worst_over} {
+    # the most tracks over capacity, then the most routes on horizontal layers
+    if {$over_column > $worst_over || ($over_column == $worst_over && $routes_column > $worst_routes)} {
       set worst_over $over_column
+      set worst_routes $routes_column
       set worst_column $column
     }
   }
@@ -432,6 +442,41 @@ foreach pair $pairs {
   append line [format " %12d" [expr {[dict exists $total_column $pair] ? [dict get $total_column $pair] : 0}]]
 }
 puts $report $line
+puts $report ""
+
+# M6 over each macro, at its busiest column over the macro's rows
+puts $report "M6 over each bank macro, at its busiest column, summed over the rows beside the macro"
+puts $report [format "  %-26s %9s %9s %9s %9s" macro column capacity usage routes]
+foreach lane {0 1 2 3} {
+  foreach kind {payload stamp} {
+    set box      [dict get $bank $lane $kind]
+    set col_low  [column_of [expr {[$box xMin] + 1}]]
+    set col_high [column_of [expr {[$box xMax] - 1}]]
+    set row_low  [row_of [expr {[$box yMin] + 1}]]
+    set best_column $col_low
+    set best_routes -1
+    for {set column $col_low} {$column <= $col_high} {incr column} {
+      set routes 0
+      for {set row $row_low} {$row <= $band_last} {incr row} {
+        if {[dict exists $demand M6,$column,$row]} {
+          incr routes [dict get $demand M6,$column,$row]
+        }
+      }
+      if {$routes > $best_routes} {
+        set best_routes $routes
+        set best_column $column
+      }
+    }
+    set capacity 0
+    set usage 0
+    for {set row $row_low} {$row <= $band_last} {incr row} {
+      set capacity [expr {$capacity + [map_value capacity M6 $best_column $row]}]
+      set usage    [expr {$usage + [map_value usage M6 $best_column $row]}]
+    }
+    puts $report [format "  %-26s %9.2f %9.0f %9.0f %9d" "lane $lane $kind" \
+      [um [lindex $grid_x $best_column]] $capacity $usage $best_routes]
+  }
+}
 puts $report ""
 
 set crossings 0
