@@ -234,8 +234,7 @@ the ring node.
 The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top has rails in the band and the strip, M5 straps over the macros' M4
 supply stripes, and an M7, M8 and M9 mesh that drops onto the partitions' M6
-straps, densest over the band. M6 straps run every 5.4 um, except over the
-macros, where a pair every 21.6 um leaves M6 to the band's signals.
+straps, densest over the band.
 
 The band carries 26 mW of macro power (4 x 4.0 mW + 4 x 2.5 mW) in about
 11,000 um2, over 2 W/mm2 before any logic. The static drop limit of 3% per rail

@@ -68,15 +68,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The core M5 straps cross each macro's M4 supply stripes and are tied to them.
-# Over the macros M6 is the band's only free horizontal layer, so their own
-# grid replaces the core's M6 pairs every 5.4 um with a pair every 21.6 um,
-# and the tracks between go to the signals that cross the macros.
 define_pdn_grid -name banks -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x32}
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
 # Partitions
