@@ -70,20 +70,18 @@ foreach inst [$block getInsts] {
 # Fabric pins, north edge
 # ----------------------------------------------------------------------------
 
-# Each lane's fabric pins sit above the gap between its bank macros, in the
-# order of the partition pins that they reach. They keep the partition's own
-# positions where those lie under the gap, and are spread over it otherwise.
-set gap_of {}
+# Each lane's fabric pins stand in line with the partition pins that they
+# reach, straight above them, as in release 1.0. The bank pairs no longer sit
+# centred over their partitions, so the wires from these pins cross a macro
+# of their lane on M5 or M7 where the gap has moved.
+set lanes {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {u_bank([0-9]+)_payload} $name -> lane]} {
-    dict set gap_of $lane lx [microns [[$inst getBBox] xMax]]
-  } elseif {[regexp {u_bank([0-9]+)_stamp} $name -> lane]} {
-    dict set gap_of $lane ux [microns [[$inst getBBox] xMin]]
+  if {[regexp {^u_lane([0-9]+)$} [$inst getName] -> lane]} {
+    lappend lanes $lane
   }
 }
 
-foreach lane [lsort [dict keys $gap_of]] {
+foreach lane [lsort -integer $lanes] {
   set inst    [$block findInst u_lane$lane]
   set lane_uy [[$inst getBBox] yMax]
   set ports   {}
@@ -102,28 +100,13 @@ foreach lane [lsort [dict keys $gap_of]] {
   if {$count == 0} {
     continue
   }
-  set ports  [lsort -real -index 0 $ports]
-  set gap_lx [expr {[dict get $gap_of $lane lx] + 1.0}]
-  set gap_ux [expr {[dict get $gap_of $lane ux] - 1.0}]
-
-  if {[lindex $ports 0 0] >= $gap_lx && [lindex $ports end 0] <= $gap_ux} {
-    set positions [lmap entry $ports {lindex $entry 0}]
-    set mode "in line with the partition"
-  } else {
-    set step [expr {($gap_ux - $gap_lx) / max(1, $count - 1)}]
-    set positions {}
-    for {set i 0} {$i < $count} {incr i} {
-      lappend positions [on_track [expr {$gap_lx + $i * $step}]]
-    }
-    set mode "spread over the gap"
-  }
-  foreach entry $ports x $positions {
-    set port [lindex $entry 1]
+  foreach entry [lsort -real -index 0 $ports] {
+    lassign $entry x port
     place_pin -pin_name [$port getName] -layer $vertical_layer -location [list $x $die_uy] \
       -pin_size $vertical_size -force_to_die_boundary
     dict set placed [$port getName] north
   }
-  puts "Lane $lane fabric pins: $count, $mode"
+  puts "Lane $lane fabric pins: $count, in line with the partition"
 }
 
 # ----------------------------------------------------------------------------
