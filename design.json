@@ -103,7 +103,7 @@
       "+test=halt_sync +seed=8 +cases=release_restored,restore_release",
       "+test=deskew +seed=3 +cases=overflow,overflow_restore",
       "+test=deskew +seed=9 +cases=rx_fast",
-      "+test=backpressure +seed=5 +cases=halt_edges,restore_uneven,restore_parity,restore_single",
+      "+test=backpressure +seed=5 +cases=halt_edges,restore_uneven,restore_parity,restore_single,restore_behind",
       "+test=backpressure +seed=6 +cases=release_traffic",
       "+test=ring +seed=7 +cases=bank_words,ring_banks,ring_refused",
       "+test=release +seed=11 +cases=release_edge,release_paused,release_stalled",

@@ -226,6 +226,59 @@ module snap_replay_checks (
 
 endmodule
 
+// ============================================================================
+// Replay cycle copies
+// ============================================================================
+
+module snap_replay_cycle_checks (
+    input logic             clk,
+    input logic             rst,
+    input logic [3:0][15:0] replay_cycle,
+    input logic [3:0]       replay_valid
+);
+
+    bit started = 0;
+
+    // Every lane slice loads its own copy from the same flags at the same
+    // edges, so a copy that differs from lane 0's has taken another branch
+    always @(posedge clk) begin
+        if (started)
+            for (int lane = 1; lane < 4; lane++)
+                assert (replay_cycle[lane] == replay_cycle[0] && replay_valid[lane] == replay_valid[0])
+                    else $error("%m: lane %0d replay cycle %h valid %b, lane 0 %h valid %b", lane,
+                                replay_cycle[lane], replay_valid[lane], replay_cycle[0], replay_valid[0]);
+        if (rst)
+            started <= 1'b1;
+    end
+
+endmodule
+
+// ============================================================================
+// Bank ring read data
+// ============================================================================
+
+module snap_bank_checks (
+    input logic        clk,
+    input logic        rst,
+    input logic        ring_done,
+    input logic        ring_write_q,
+    input logic [63:0] ring_read_data
+);
+
+    bit started = 0;
+
+    // The register block drops read data on a write, so only this check sees
+    // a write that loads the macro outputs into the read chain
+    always @(posedge clk) begin
+        if (started && ring_done && ring_write_q)
+            assert (ring_read_data == 64'd0)
+                else $error("%m: ring write completed with read data %h", ring_read_data);
+        if (rst)
+            started <= 1'b1;
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -295,4 +348,19 @@ bind snap_replay snap_replay_checks u_checks (
     .rst          (rst),
     .replay_start (replay_start),
     .credits      ({g_lane[3].credits, g_lane[2].credits, g_lane[1].credits, g_lane[0].credits})
+);
+
+bind snap_replay snap_replay_cycle_checks u_cycle_checks (
+    .clk          (clk),
+    .rst          (rst),
+    .replay_cycle ({g_lane[3].replay_cycle, g_lane[2].replay_cycle, g_lane[1].replay_cycle, g_lane[0].replay_cycle}),
+    .replay_valid ({g_lane[3].replay_valid, g_lane[2].replay_valid, g_lane[1].replay_valid, g_lane[0].replay_valid})
+);
+
+bind snap_bank snap_bank_checks u_checks (
+    .clk            (clk),
+    .rst            (rst),
+    .ring_done      (ring_done),
+    .ring_write_q   (ring_write_q),
+    .ring_read_data (ring_read_data)
 );

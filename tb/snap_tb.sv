@@ -3754,6 +3754,56 @@ module snap_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restore with an older head while lanes wait for credit
+    // ------------------------------------------------------------------------
+
+    // The ring gives lane 0's word 3 the stamp of its word 0, and the fabric
+    // stalls from the start of the restore. Lanes 1 to 3 then run out of
+    // credit on a matching head while lane 0 holds a head older than the
+    // replay cycle, and every slice's replay cycle must wait there, not jump.
+    task automatic case_restore_behind();
+        int          ring_status;
+        logic [63:0] data;
+        logic [63:0] counts;
+        flit_t       flit;
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd200);
+        set_traffic(100, 12, 0);
+        arm_halt(count_now() + 1000);
+        wait_halt(2000);
+        for (int lane = 0; lane < LANES; lane++)
+            phy_budget[lane] = 60 - rx_lanes[lane].pending.size();
+        wait_budgets(400);
+        wait_state(STATE_HALTED, 8);
+        seq_model = STATE_HALTED;
+        check_capture(4'b0000);
+
+        flit = rx_lanes[0].pending[3].flit;
+        flit[79:64] = rx_lanes[0].pending[0].flit[79:64];
+        bank_access(0, 1'b1, 3, OP_WRITE, 64'(stamp_word(flit)), ring_status, data);
+        if (ring_status != RING_OK)
+            fail($sformatf("lane 0 stamp write in HALTED: status %0d", ring_status));
+        rx_lanes[0].pending[3].flit = flit;
+
+        // stall long enough for lanes 1 to 3 to spend all 8 credits
+        ring_read(REG_CAPTURE_COUNT, counts);
+        for (int lane = 0; lane < LANES; lane++)
+            rx_ready_percent[lane] = 0;
+        start_restore(1);
+        wait_edges(60);
+        for (int lane = 0; lane < LANES; lane++)
+            rx_ready_percent[lane] = 100;
+        finish_restore(2000);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (restore_count[lane] != int'(counts[16 * lane +: 9]))
+                fail($sformatf("lane %0d: %0d flits restored, CAPTURE_COUNT %0d", lane, restore_count[lane],
+                               counts[16 * lane +: 9]));
+            check_counts(lane, 0, 0, -1, -1, 0);
+        end
+        release_halt();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Ring words of every bank in HALTED and RESTORED
     // ------------------------------------------------------------------------
 
@@ -4067,7 +4117,8 @@ module snap_tb;
                name == "release_paused" || name == "release_stalled" || name == "release_restored" ||
                name == "restore_release" || name == "release_core_reset" || name == "release_halt_again" ||
                name == "restore_uneven" || name == "restore_parity" || name == "ring_banks" ||
-               name == "ring_refused" || name == "overflow_restore" || name == "restore_single";
+               name == "ring_refused" || name == "overflow_restore" || name == "restore_single" ||
+               name == "restore_behind";
     endfunction
 
     task automatic run_case(string name);
@@ -4094,6 +4145,7 @@ module snap_tb;
             "ring_refused":       case_ring_refused();
             "overflow_restore":   case_overflow_restore();
             "restore_single":     case_restore_single();
+            "restore_behind":     case_restore_behind();
             default:              fail($sformatf("unknown case %s", name));
         endcase
     endtask
