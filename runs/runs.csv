@@ -61,3 +61,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 062,both,mutant draws,,,,,,,draws 1 and 2 of both levels on the RTL of 156a5c3: 93.3% to 100% over all modules; new survivor lane 1 #15 covered by an assertion
 063,both,make release,59.8,0,8.1,,0,,clean checkout at 3e0d23e: layouts equal to runs 058 and 059; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 21 minutes alone; release 1.0
 064,both,ci,,,,,,,fresh clone at 3e0d23e with an empty environment: 16 passed; make ci 265 s alone
+065,snap_top,band count,,,,3754,,,make band-count on the global route of release 1.0 (run 059): 3902 tracks over the gcell map in the band; 3472 over the pairs of lanes 1 and 2; M6 the only free horizontal layer over the macros
+066,snap_top,global route candidates,,,,13,,,grid; RTL and floorplan candidates to the top's global route with the router settings of 1.0 (record of run 065; rows A to M); best 13 tracks
+067,snap_top,equivalence,,,,,,,make equivalence-replay: sliced replay equal to that of 156a5c3 from a reset of two cycles with registers free; bad case (replay cycle by two) fails
+068,both,bench checks,,,,,,,all 12 runs with bound assertions pass at 89e3bf5 in 104 s; restore_cycles 261
+069,snap_lane,signoff --record,110.3,0,8.3,,0,2081.8,SIGNOFF PASS; layout equal to release 1.0 (DEF ddbe0ccb); IR 0.23%
+070,snap_top,signoff --record,84.8,0,5.5,13,0,3373.9,SIGNOFF FAIL on ir only: 3.31% VDD and 6.29% VSS with the banks' own M6 straps every 21.6 um; grid reverted
+071,snap_top,signoff --record,81.3,0,6.5,15,0,3373.0,SIGNOFF PASS but the pin script had moved the 656 fabric pins over the new gaps; superseded by run 074
+072,both,own checks,111.3,0,6.5,,,,every own check passes on runs 069 and 071; superseded by run 075
+073,snap_top,mutant draws,,,,,,,draws 1 (at 89e3bf5) and 2 (at 2c7788c): 96.7% and 100% over all modules; 90% and 95% in control; survivor 107 with assertion evidence
+074,snap_top,signoff --record,71.3,0,5.8,60,0,3353.3,SIGNOFF PASS with every pin of release 1.0; control gap 40.4 um; IR 0.98% VDD and 1.19% VSS; wire length 234350 um; draw 0 survivors 10 28 95
+075,both,own checks,117.3,0,5.8,,,,every own check passes on runs 069 and 074; bank offsets within 8.1 ps of plan; hold buffers 3.07% and 3.60%; fabric in 117.3 ps and ring out 4670.2 ps setup
+076,both,bench checks,,,,,,,all 12 runs with bound assertions pass at f28e3aa in 89 s; restore_behind kills draw 0 survivor 95; read-data check fires on survivor 28

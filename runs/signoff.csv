@@ -24,16 +24,16 @@ snap_top,bench_restore_cycles,261
 snap_top,bench_restore_rate,1
 snap_top,bench_rx_rate,1
 snap_top,bench_tx_rate,1
-snap_top,cell_area_um2,3244.62
+snap_top,cell_area_um2,3353.25
 snap_top,core_area_um2,28354.7
 snap_top,die_area_um2,29132.2
 snap_top,excepted_endpoints,656
 snap_top,exceptions,16
-snap_top,hold_slack_ns,0.008051
+snap_top,hold_slack_ns,0.005814
 snap_top,max_delays_ns,1
 snap_top,period_ns,1
-snap_top,power_mw,59.8086
-snap_top,setup_slack_ns,0.05978
-snap_top,synth_cells,12307
-snap_top,timed_endpoints,22276
-snap_top,wire_length_um,264112
+snap_top,power_mw,59.8083
+snap_top,setup_slack_ns,0.071286
+snap_top,synth_cells,13018
+snap_top,timed_endpoints,23528
+snap_top,wire_length_um,234352

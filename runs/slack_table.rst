@@ -9,16 +9,16 @@ snap_lane  func   FF          210.0       8.3
 snap_lane  shift  SS          341.2      23.4
 snap_lane  shift  TT          542.1      12.8
 snap_lane  shift  FF          650.0       8.3
-snap_top   func   SS           59.8      23.4
-snap_top   func   TT          167.1      14.2
-snap_top   func   FF          228.1       8.1
-snap_top   shift  SS          686.6      23.4
-snap_top   shift  TT          772.9      14.2
-snap_top   shift  FF          818.9       8.1
-flat       func   SS           92.7      23.4
-flat       func   FF          255.2       8.0
-flat       shift  SS          340.7      23.4
-flat       shift  FF          649.8       8.0
+snap_top   func   SS           71.3      20.9
+snap_top   func   TT          177.5      11.5
+snap_top   func   FF          237.6       5.8
+snap_top   shift  SS          806.1      20.9
+snap_top   shift  TT          866.8      11.5
+snap_top   shift  FF          898.2       5.8
+flat       func   SS          117.3      20.9
+flat       func   FF          248.9       5.8
+flat       shift  SS          340.7      20.9
+flat       shift  FF          649.8       5.8
 =========  =====  ======  =========  ========
 
 Worst paths:
@@ -36,22 +36,22 @@ Worst paths:
 - snap_lane shift FF setup: u_rx_fifo.g_entry[4].stored[67]$_DFF_P_/QN to u_deskew.age_reached$_DFF_P_/D
 - snap_lane shift FF hold: u_deskew.g_entry[2].stored[40]$_DFF_P_/QN to u_deskew.g_entry[2].stored[61]$_DFF_P_/SI
 - snap_top func SS setup: u_lane3/scan_out[3] to scan_out[15]
-- snap_top func SS hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
+- snap_top func SS hold: u_ring.frame_data[41]$_DFFE_PP_/QN to u_ring.frame_data[33]$_DFFE_PP_/SI
 - snap_top func TT setup: u_lane3/scan_out[3] to scan_out[15]
-- snap_top func TT hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
+- snap_top func TT hold: u_ring.frame_data[41]$_DFFE_PP_/QN to u_ring.frame_data[33]$_DFFE_PP_/SI
 - snap_top func FF setup: u_lane3/scan_out[3] to scan_out[15]
-- snap_top func FF hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
-- snap_top shift SS setup: u_ring.req_address[6]$_DFFE_PP_/QN to u_regs.held_address[6]$_SDFFE_PP0P_/D
-- snap_top shift SS hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
-- snap_top shift TT setup: u_ring.req_address[6]$_DFFE_PP_/QN to u_regs.held_address[6]$_SDFFE_PP0P_/D
-- snap_top shift TT hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
-- snap_top shift FF setup: u_ring.req_address[6]$_DFFE_PP_/QN to u_regs.held_address[6]$_SDFFE_PP0P_/D
-- snap_top shift FF hold: u_ring.frame_data[6]$_DFFE_PP_/QN to u_ring.frame_data[11]$_DFFE_PP_/SI
-- flat func SS setup: u_cycle.count[2]$_SDFFE_PP0P_ to u_cycle.count[47]$_SDFFE_PP0P_
-- flat func SS hold: u_ring.frame_data[6]$_DFFE_PP_ to u_ring.frame_data[11]$_DFFE_PP_
-- flat func FF setup: fab_rx0_ready to u_lane0/u_rx_out.fab_rx_valid$_DFF_P_
-- flat func FF hold: u_ring.frame_data[6]$_DFFE_PP_ to u_ring.frame_data[11]$_DFFE_PP_
+- snap_top func FF hold: u_ring.out_frame$_DFF_P_/QN to u_ring.out_data[4]$_DFF_P_/SI
+- snap_top shift SS setup: u_regs.ack_read_data[58]$_DFFE_PP_/QN to u_ring.frame_data[58]$_DFFE_PP_/D
+- snap_top shift SS hold: u_ring.frame_data[41]$_DFFE_PP_/QN to u_ring.frame_data[33]$_DFFE_PP_/SI
+- snap_top shift TT setup: u_regs.ack_read_data[9]$_DFFE_PP_/QN to u_ring.frame_data[9]$_DFFE_PP_/D
+- snap_top shift TT hold: u_ring.frame_data[41]$_DFFE_PP_/QN to u_ring.frame_data[33]$_DFFE_PP_/SI
+- snap_top shift FF setup: u_regs.ack_read_data[9]$_DFFE_PP_/QN to u_ring.frame_data[9]$_DFFE_PP_/D
+- snap_top shift FF hold: u_ring.out_frame$_DFF_P_/QN to u_ring.out_data[4]$_DFF_P_/SI
+- flat func SS setup: fab_rx0_ready to u_lane0/u_rx_out.u_skid_gate.u_icg
+- flat func SS hold: u_ring.frame_data[41]$_DFFE_PP_ to u_ring.frame_data[33]$_DFFE_PP_
+- flat func FF setup: fab_rx1_ready to u_lane1/u_rx_out.fab_rx_valid$_DFF_P_
+- flat func FF hold: u_ring.out_frame$_DFF_P_ to u_ring.out_data[4]$_DFF_P_
 - flat shift SS setup: u_lane0/u_rx_fifo.g_entry[4].stored[67]$_DFF_P_ to u_lane0/u_deskew.age_reached$_DFF_P_
-- flat shift SS hold: u_ring.frame_data[6]$_DFFE_PP_ to u_ring.frame_data[11]$_DFFE_PP_
+- flat shift SS hold: u_ring.frame_data[41]$_DFFE_PP_ to u_ring.frame_data[33]$_DFFE_PP_
 - flat shift FF setup: u_lane0/u_rx_fifo.g_entry[4].stored[67]$_DFF_P_ to u_lane0/u_deskew.age_reached$_DFF_P_
-- flat shift FF hold: u_ring.frame_data[6]$_DFFE_PP_ to u_ring.frame_data[11]$_DFFE_PP_
+- flat shift FF hold: u_ring.out_frame$_DFF_P_ to u_ring.out_data[4]$_DFF_P_
