@@ -16,14 +16,20 @@ specification, and structure and budgets in the Tojil-SNAP implementation
 specification. These notes give what the chip needs at the block's edge.
 
 Every figure names the run that made it. The layouts are those built from the
-RTL of commit 156a5c3. The lane partition signed off in run 058 and the top in
-run 059, and the project's own checks ran on those layouts in run 060, which
-read both routed levels flat, with sign-off's netlists and parasitics, for the
-clock, port and hold figures below. ``make release`` rebuilt both unchanged
-from a clean checkout in run 063. The hand-off views of
-both levels (GDS, abstract, timing models, netlist, parasitics and the
-constraints of each mode) are built by ``make handoff`` and named in the
-hand-off list.
+RTL of commit ac29e4d. The lane partition signed off in run 069 on a layout
+equal to that of release 1.0 (run 058), and the top signed off in run 074. The
+project's own checks ran on those layouts in run 075, which read both routed
+levels flat, with sign-off's netlists and parasitics, for the clock, port and
+hold figures below. ``make release`` rebuilt both unchanged from a clean
+checkout of commit 1dfa83e in run 077. The hand-off views of both
+levels (GDS, abstract, timing models, netlist, parasitics and the constraints
+of each mode) are built by ``make handoff`` and named in the hand-off list.
+
+Release 1.1 changes the top's floorplan and part of its RTL. The bank macros
+stand in new positions, and the top's control logic is gathered between lanes
+1 and 2. The die, the core, the partitions, all 1,378 signal pins, the supply
+pins, the bump sites and the power grid are those of release 1.0, and so is
+the layout of the lane partition.
 
 1 Outline and placement
 =======================
@@ -32,7 +38,7 @@ hand-off list.
 -----------
 
 The die is a 2:1 rectangle with the PHY edge to the south and the fabric edge
-to the north. Its sizes at RTL freeze, as signed off in run 059, are listed
+to the north. Its sizes at RTL freeze, as signed off in run 074, are listed
 below. Coordinates are in um from the die's lower left corner.
 
 ==========================  ==============================  ====================
@@ -45,11 +51,28 @@ partitions ``u_laneN``      52.704 x 68.040 each            x 3.024 + 60.912 N,
 south strip                 239.220 x 3.240                 y 1.080
 north band                  239.220 x 47.250                y 72.360
 channels                    8.208 wide                      between partitions
-payload macros              16.72 x 42.0, mirrored (FN)     x 5.376 + 60.912 N,
-                                                            y 77.568
-stamp macros                8.36 x 42.0 (N)                 x 42.096 + 60.912 N,
-                                                            y 77.568
+payload macros              16.72 x 42.0, mirrored (FN)     y 77.568
+stamp macros                8.36 x 42.0 (N)                 y 77.568
 ==========================  ==============================  ====================
+
+Each lane's two bank macros stand 20 um apart in the band, the payload macro
+to the west. The payload macro is mirrored, so the pins of both macros face
+the gap between them, which holds the lane's capture and replay logic. The
+pairs of lanes 0 and 3 stand at the ends of the core, and those of lanes 1
+and 2 stand 8 um from them. The 40.408 um between the pairs of lanes 1 and 2
+holds the ring node, the registers, the counter, the sequencer and the
+replay's cross-lane order. The 5.208 um strip of band between the partitions
+and the macros has no cell rows under a macro. The x positions of the macros'
+lower left corners are listed below (run 074).
+
+====  ==============  ==============  ======================
+Lane  Payload macro   Stamp macro     Gap between them
+====  ==============  ==============  ======================
+0     x 1.584         x 38.304        x 18.304 to 38.304
+1     x 54.672        x 91.392        x 71.392 to 91.392
+2     x 140.160       x 176.880       x 156.880 to 176.880
+3     x 193.248       x 229.968       x 209.968 to 229.968
+====  ==============  ==============  ======================
 
 1.2 Pins
 --------
@@ -81,6 +104,9 @@ west    M4     ``scan_in``, ``scan_out``                        y 100.96 to 73.3
 
 Each PHY group lies directly below its partition, and each fabric group above
 its bank pair, so the chip's PHY and router should face the same columns.
+Because the pairs no longer stand centred over their partitions, each fabric
+group also stands partly over one of its lane's macros (lanes 0 and 1 over the
+stamp macro, lanes 2 and 3 over the payload macro).
 
 1.3 Routing layers
 ------------------
@@ -107,7 +133,7 @@ M9         supply straps 1.6 um wide, vertical, one VDD and VSS pair every
 
 The block has two supply nets, ``VDD`` and ``VSS``, and no power domain. Its
 supply pins are the M9 straps, 46 of each net across the die. The top's IR
-drop was signed off (run 059) with the block fed only at the bump sites below,
+drop was signed off (run 074) with the block fed only at the bump sites below,
 so the chip's bump map must place a bump of the same net over each site, or
 the IR drop of section 6 must be run again.
 
@@ -134,23 +160,26 @@ sources modelled            the M9 straps of the bump's net under its pad, at
 The block has six clocks, all asynchronous to each other. The table gives the
 arrival of each at the clock pins of its registers, from the port, read flat
 from sign-off's extraction with 5% OCV, midway between early and late
-(run 060, ``make port-report``). The bank macros and clock gates are not
+(run 075, ``make port-report``). The bank macros and clock gates are not
 counted.
 
 ============  ========  =========  ====================  ====================
 Clock port    Period    Registers  SS: min, mean, max    FF: min, mean, max
 ============  ========  =========  ====================  ====================
-``clk_core``  1.0 ns    4,240 top  249.3, 258.1, 269.2   145.7, 153.5, 160.8
-``clk_core``            13,200     250.8, 258.7, 270.3   148.2, 155.0, 162.4
+``clk_core``  1.0 ns    4,551 top  242.3, 254.2, 271.8   134.2, 146.3, 158.6
+``clk_core``            13,200     241.4, 258.0, 273.8   139.9, 154.9, 166.3
                         partition
-``rx_clkN``   1.0 ns    743 each   101.5, 103.6, 106.8   59.5, 61.4, 63.8
-``ring_clk``  10 ns     217        90.3, 102.8, 109.9    51.1, 60.3, 66.6
+``rx_clk0``   1.0 ns    743        101.5, 103.5, 106.5   59.5, 61.3, 63.7
+``rx_clk1``   1.0 ns    743        101.8, 103.8, 106.8   59.7, 61.5, 63.8
+``rx_clk2``   1.0 ns    743        101.5, 103.5, 106.5   59.5, 61.3, 63.6
+``rx_clk3``   1.0 ns    743        101.9, 103.8, 106.8   59.7, 61.5, 63.8
+``ring_clk``  10 ns     217        125.7, 131.3, 133.4   73.9, 77.4, 79.5
 ============  ========  =========  ====================  ====================
 
 Insertion delay is within the specification's limits of 350 ps in a partition
-and 590 ps from the ``clk_core`` port to any sink (156.9 and 270.3 ps at SS,
-run 060). Skew through the hierarchy is 20.9 ps at SS and 16.7 ps at FF
-(run 060).
+and 590 ps from the ``clk_core`` port to any sink (154.2 and 273.8 ps at SS,
+run 075). Skew through the hierarchy is 32.4 ps at SS and 32.1 ps at FF,
+against the specification's 100 ps (run 075).
 
 2.2 Latency for the chip's clock tree
 -------------------------------------
@@ -159,14 +188,14 @@ Port budgets count from the mean clock arrival at the block's registers, not
 from the clock port. The chip's tree must therefore treat each clock port as a
 sink whose insertion delay is that mean, and clock the chip's registers on the
 other side of each interface at the same time as the block's mean. The values
-to give the tree are listed below (run 060).
+to give the tree are listed below (run 075).
 
 ============  ============  ============
 Clock port    SS            FF
 ============  ============  ============
-``clk_core``  258 ps        154 ps
+``clk_core``  254 ps        146 ps
 ``rx_clkN``   104 ps        61 ps
-``ring_clk``  103 ps        60 ps
+``ring_clk``  131 ps        77 ps
 ============  ============  ============
 
 2.3 Bank clock offset schedule
@@ -176,24 +205,24 @@ One sink group inside the block is scheduled. The clock pins of the eight bank
 macros arrive early by the offsets below, counted from the mean arrival of the
 top's registers, which gives the SRAM read data more time. The offset needs
 nothing from the chip, and it is listed because the timing models and
-any flat analysis of the chip will show it (run 060). Each bank clock pin is
+any flat analysis of the chip will show it (run 075). Each bank clock pin is
 driven from the root of the block's tree through a buffer chain of its own.
 
 =============================  ========  ========  ========  ========
 Macro clock pin                Plan SS   Routed    Plan FF   Routed
                                          SS                  FF
 =============================  ========  ========  ========  ========
-``u_bank0_payload.u_macro``    80.0      67.5      50.0      49.1
-``u_bank0_stamp.u_macro``      80.0      70.7      50.0      43.7
-``u_bank1_payload.u_macro``    80.0      71.0      50.0      44.6
-``u_bank1_stamp.u_macro``      80.0      71.0      50.0      45.0
-``u_bank2_payload.u_macro``    80.0      68.5      50.0      44.5
-``u_bank2_stamp.u_macro``      80.0      73.8      50.0      47.2
-``u_bank3_payload.u_macro``    80.0      76.7      50.0      46.9
-``u_bank3_stamp.u_macro``      80.0      74.3      50.0      48.5
+``u_bank0_payload.u_macro``    80.0      71.9      50.0      42.9
+``u_bank0_stamp.u_macro``      80.0      72.5      50.0      43.4
+``u_bank1_payload.u_macro``    80.0      72.1      50.0      43.5
+``u_bank1_stamp.u_macro``      80.0      72.9      50.0      43.4
+``u_bank2_payload.u_macro``    80.0      81.1      50.0      53.6
+``u_bank2_stamp.u_macro``      80.0      77.7      50.0      49.1
+``u_bank3_payload.u_macro``    80.0      80.9      50.0      46.0
+``u_bank3_stamp.u_macro``      80.0      80.2      50.0      48.6
 =============================  ========  ========  ========  ========
 
-Every routed offset lies within 12.5 ps of plan, against the specification's
+Every routed offset lies within 8.1 ps of plan, against the specification's
 15 ps, and none exceeds 120 ps.
 
 3 Resets and power-up
@@ -239,7 +268,7 @@ is a scan flop. Each chain stays in one clock domain, so each clock must pulse
 during shift and no lockup latch is needed.
 
 The 20 chains are listed below, with the lengths and output polarity measured
-by the scan shift simulation of the routed netlists (run 060). An inverted
+by the scan shift simulation of the routed netlists (run 075). An inverted
 chain presents the complement of the shifted-in bit at ``scan_out``.
 
 ============  =============  ======================  ==============  ==========
@@ -247,14 +276,14 @@ Chains        Clock          Registers               Length          Output
 ============  =============  ======================  ==============  ==========
 4N to 4N+2    ``clk_core``   lane N core             1,100 each      as input
 4N+3          ``rx_clkN``    lane N receive          741             inverted
-16, 17, 18    ``clk_core``   top core                1,412, 1,413,   as input
-                                                     1,413
+16, 17        ``clk_core``   top core                1,516 each      as input
+18            ``clk_core``   top core                1,517           inverted
 19            ``ring_clk``   register ring node      215             inverted
 ============  =============  ======================  ==============  ==========
 
-The longest chain takes 14.1 us to load at 100 MHz. In shift mode every port
+The longest chain takes 15.2 us to load at 100 MHz. In shift mode every port
 has 30% of the 10 ns period as its input or output delay, and the top closes
-it with 686.6 ps of setup slack at SS (run 059).
+it with 806.1 ps of setup slack at SS (run 074).
 
 5 Port timing
 =============
@@ -266,21 +295,21 @@ The budgets below are the specification's limits, as the block's functional
 constraints implement them. Each is the external delay, counted from the mean
 clock arrival of section 2.2, with a minimum of 0 ps, 30 ps of setup and 8 ps
 of hold uncertainty and 5% OCV. The slack is what the block leaves inside the
-budget, at SS for setup and FF for hold (run 060, ``make port-report``).
+budget, at SS for setup and FF for hold (run 075, ``make port-report``).
 
 ================  ======================================  ========  =======  =========  =======
 Interface         Ports                                   Clock     Budget   Setup      Hold
                                                                              slack      slack
 ================  ======================================  ========  =======  =========  =======
-PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   309.4 ps   65.0 ps
-PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   313.4 ps   38.4 ps
-fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   129.7 ps   22.1 ps
+PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   309.7 ps   65.0 ps
+PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   304.9 ps   30.7 ps
+fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   117.3 ps   18.3 ps
                   ``fab_rxN_ready``
-fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   162.5 ps   48.4 ps
+fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   163.3 ps   40.8 ps
                   ``fab_txN_ready``
-cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   257.7 ps   30.9 ps
-ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4793.7 ps  13.8 ps
-ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4770.9 ps  32.4 ps
+cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   250.1 ps   42.7 ps
+ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4787.8 ps  29.2 ps
+ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4670.2 ps  79.9 ps
 ================  ======================================  ========  =======  =========  =======
 
 The fabric budget allows for the router standing a partition away from the
@@ -300,23 +329,23 @@ interfaces again with its own drivers and loads.
 6 Power
 =======
 
-The block draws 59.81 mW in the bench's workload at TT (run 059), all four
+The block draws 59.81 mW in the bench's workload at TT (run 074), all four
 lanes at line rate in both directions with capture and restore. At 0.70 V that
-is 85.4 mA on each rail. Sign-off counts 54.52 mW of it in macros: each
-partition at the 1.489 mW of its own run (run 058), 5.96 mW for the four, and
+is 85.4 mA on each rail. Sign-off counts 54.51 mW of it in macros: each
+partition at the 1.489 mW of its own run (run 069), 5.96 mW for the four, and
 48.56 mW for the eight bank macros.
 
 Sign-off adds the power figure that it is given for a macro (power.macro_mw)
 to each instance of that macro, on top of the macro's own Liberty power. The
 banks' 48.56 mW is therefore made of two parts, listed below from the
-instance report of run 059.
+instance report of run 074.
 
 ==================================  ==========  ==========  =========
 Part                                256x64      256x32      Eight
 ==================================  ==========  ==========  =========
 Liberty, internal                   2.690 mW    2.690 mW    21.52 mW
 Liberty, leakage                    0.129 mW    0.129 mW    1.03 mW
-Liberty, switching                  under 2 uW  under 1 uW  0.01 mW
+Liberty, switching                  under 2 uW  under 1 uW  0.004 mW
 requirements' figure                4.0 mW      2.5 mW      26.00 mW
 total                               6.82 mW     5.32 mW     48.56 mW
 ==================================  ==========  ==========  =========
@@ -334,21 +363,21 @@ levels, since their drops add. The results are listed below.
 ==========================  ===========  ===========================  ======
 Level                       Share        Measured                     Run
 ==========================  ===========  ===========================  ======
-top, ``VDD``                2.5%         0.998% (6.98 mV), at         059
+top, ``VDD``                2.5%         0.98% (6.84 mV), at          074
                                          ``u_bank3_stamp``
-top, ``VSS``                2.5%         1.10% (7.68 mV), at          059
+top, ``VSS``                2.5%         1.19% (8.36 mV), at          074
                                          ``u_bank0_payload``
-partition                   0.5%         0.23%                        058
+partition                   0.5%         0.23%                        069
 ==========================  ===========  ===========================  ======
 
-The block's worst drop through both levels is therefore 1.33% of its supply,
+The block's worst drop through both levels is therefore 1.42% of its supply,
 against the limit of 3%.
 
 7 Limits
 ========
 
 The integrator must know the limits below. No item is open in sign-off, and
-both levels passed sign-off as built (runs 058 and 059).
+both levels passed sign-off as built (runs 069 and 074).
 
 7.1 Bank macro views
 --------------------
@@ -367,11 +396,11 @@ chip must merge layouts for them and check them in place.
 The top closes hold for a minimum input delay of 0 ps, and the partitions'
 views ask for about 38 ps of hold at the fast corner on their PHY receive
 inputs (run 020). The top therefore carries hold buffers in front of the
-partitions. Of its 131.7 um2 of hold buffers (4.06% of its cell area against
-the limit of 8%, run 060), most stand on the partitions' PHY receive inputs
+partitions. Of its 120.6 um2 of hold buffers (3.60% of its cell area against
+the limit of 8%, run 075), most stand on the partitions' PHY receive inputs
 and on the capture path. Run 044 measured 33.9 um2 and 45.8 um2 there on the
-frozen layout, and those two figures were not measured again on the new
-layout.
+frozen layout, and those two figures were not measured again on the later
+layouts.
 A PHY whose data can change sooner than the clock at the block's mean arrival
 needs its hold checked again with the chip's own minimum delay.
 
@@ -380,11 +409,12 @@ needs its hold checked again with the chip's own minimum delay.
 
 Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
 Every one of the partition's 42 windows has been checked on the layout of run
-058 (runs 058 and 061). Nine draws of the top checked 192 of its 325 windows
-(runs 059 and 061), with no marker in any. The draws favour the band, and
-most windows left lie over a partition, whose own layers were checked at the
-partition. The top's M7 wires and the M7 to M9 straps and vias in those
-windows have not been checked. The chip's full-die DRC must cover them.
+058 (runs 058 and 061), which run 069 rebuilt unchanged. Coverage of the top
+started again on the layout of release 1.1. Its default draw in run 074
+checked 65 of the top's 325 windows, with no marker. The partitions' own layers were
+checked at the partition, but the top's layers in the windows left, its M7
+wires and the M7 to M9 straps and vias included, have not been checked. The
+chip's full-die DRC must cover them.
 
 7.4 Timing models at the outputs
 --------------------------------
@@ -395,29 +425,28 @@ tables are indexed by the total load of the net, that wire included. A timer
 that counts a driver pin's capacitance into the load of its net, as OpenSTA
 does, therefore reads the routed clock-to-output with the wire's delay, and no
 margin is needed for it. A timer that leaves that capacitance out reads the
-output early, by up to 8.2 ps in the partition (``status[0]``) and 13.0 ps
-at the top (``ring_out_data[7]``) at SS, as the view check of
-the release run (run 063) reports. The inputs' wires are in the setup and
-hold values of the models, and each input pin carries the capacitance of its
-net.
+output early, by up to 8.2 ps in the partition (``status[0]``) and 8.7 ps
+at the top (``fab_rx3_data[26]``) at SS, as the view check of the release run
+(run 077) reports. The inputs' wires are in the setup and hold
+values of the models, and each input pin carries the capacitance of its net.
 
 The view check reads every model so, in func and shift mode at each corner
 delivered. In the views of the frozen layouts (run 045) checked so, every
 clock-to-output lay within 0.6 ps of the routed timing and every port value
-within 2 ps, and the release run (run 063) passed the same check on the
-layouts of release 1.0. Timed in the top with the partition's models of run
-045 at SS, TT
-and FF, the arrivals at the top cells that two lanes' outputs drive lay within
-0.9 ps of flat timing, and the setup and hold slack of the paths from top
-registers into their inputs within 0.4 ps. That comparison was not repeated on
-the new layouts.
+within 2 ps, and the release run (run 077) passed the same check on the
+layouts of release 1.1, with every port value within 2 ps (-1.99 ps in the
+partition, -1.74 ps at the top). Timed in the top with the partition's
+models of run 045 at SS, TT and FF, the arrivals at the top cells that two
+lanes' outputs drive lay within 0.9 ps of flat timing, and the setup and hold
+slack of the paths from top registers into their inputs within 0.4 ps. That
+comparison was not repeated on the later layouts.
 
 8 Hand-off views
 ================
 
 ``make handoff`` writes the views of each level from its routed database into
 build/handoff/snap_lane/ and build/handoff/snap_top/, with a manifest of every
-file's size, checksum, run and commit. The views of release 1.0 are listed
+file's size, checksum, run and commit. The views of release 1.1 are listed
 below, with LEVEL for ``snap_lane`` or ``snap_top`` and CORNER for SS, TT or
 FF.
 

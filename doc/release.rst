@@ -11,7 +11,7 @@ Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz: the lane partition
 ``snap_lane``, placed four times, and the top ``snap_top`` with its eight
 bank macros. It is declared on the release run of section 3 (run 077), made
-from a clean checkout of commit RELEASE_COMMIT. Its outline, partitions, pins,
+from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
@@ -82,11 +82,14 @@ records (runs 048 to 064) stay in runs/.
 3 Results
 =========
 
-``make release`` was run from a clean checkout of commit RELEASE_COMMIT (run
+``make release`` was run from a clean checkout of commit 1dfa83e (run
 077), with every directed case of the review in sign-off's bench. It built
 both levels from RTL to GDS, equal to the layouts of runs 069 and 074, passed
 the sign-off command under its release bars at both levels, passed every own
-check and built and checked the hand-off views, in RELEASE_MINUTES minutes.
+check and built and checked the hand-off views, in 25 minutes on 15 cores,
+beside DRC draws and a CI run. The record check held every main figure within
+2% of runs/signoff.csv as runs 069 and 074 wrote it, and the view check's
+worst port value was -1.99 ps in the partition and -1.74 ps at the top.
 The table gives its main figures.
 
 ===============================  =================  ==================
@@ -115,7 +118,8 @@ know. The integration notes, section 7, give them in full.
   at the pin edges of lane 1's stamp macro and lane 2's payload macro, where
   the fabric pins of 1.0 now stand over the pairs (run 074). Detailed routing
   ends clean.
-- DRC coverage of the top: DRC_COVERAGE_RELEASE. Every window of the
+- DRC coverage of the top started again on the layout of release 1.1: 65 of
+  the die's 325 windows have been checked (run 074), with no marker. Every window of the
   partition has been checked on its layout, unchanged since release 1.0.
 - The bank macros have typical timing views only, and the top's IR drop
   counts their Liberty power on top of the requirements' figure.

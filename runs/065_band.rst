@@ -4,7 +4,7 @@
    ===========================================================================
 
 ==========================================================
-Runs 065 to 077: the band without overflow and release 1.1
+Runs 065 to 079: the band without overflow and release 1.1
 ==========================================================
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
@@ -31,6 +31,9 @@ Run     Level      What                                              Commit
 074     snap_top   ``signoff run signoff/snap_top.toml --record``    6384e3f
 075     both       ``make check-own`` and ``make port-report``       6384e3f
 076     both       bench with bound assertions, all runs and cases   f28e3aa
+077     both       ``make release`` from a clean checkout            1dfa83e
+078     snap_top   DRC draws of the new GDS                          note 4
+079     both       ``.ci/run`` on a fresh clone, empty HOME          6066ce4
 ======  =========  ================================================  =======
 
 Note 1: each candidate ran in a clone of the working tree with its change,
@@ -38,6 +41,8 @@ at 8 threads, from synthesis to the top's global route.
 
 Note 2: draw 1 ran at commit 2c7788c and again at 89e3bf5 with the new case
 and assertion, draw 2 at 2c7788c.
+
+Note 4: the draws read the GDS of run 074, which run 077 rebuilt equal.
 
 1 The cause, measured
 =====================
@@ -360,8 +365,39 @@ Items that stay open:
   1.0. What limits it is local: the gcell columns at the pin edges of lane 1's
   stamp macro and lane 2's payload macro, where the fabric wires of 1.0's pins
   come down beside the macro pins. The detailed router ends with no violation.
-- DRC coverage of the new top GDS: DRC_COVERAGE.
+- DRC coverage of the new top GDS: the default draw of run 074 checked 65 of
+  the die's 325 windows, with no marker.
 - The checks of this record that were not run: the replay's equivalence
   covers the replay alone, from reset, with scan enable low; the read chain
   has no proof, since it moves answers by one or two core cycles, and rests
   on the bench. The bench runs the ring and core clocks at one phase only.
+
+6 Release and CI
+================
+
+``make release RELEASE_RUN=077`` ran from a fresh clone of commit 1dfa83e
+with the specification's lock beside it and an empty build folder, beside
+DRC draws and a CI run. It rebuilt both levels equal to the layouts of runs
+069 and 074 (DEF checksums ddbe0ccb for the partition and 110777b9 for the
+top), passed the whole sign-off of each under the release bars, every own
+check and the check of the hand-off views, in 25 minutes::
+
+   SIGNOFF PASS snap_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snap_top: 31 passed; not applicable: frozen, antenna, faults
+   own_bad_inputs PASS  every bad input failed with its expected message
+   build/handoff/manifest.txt: 37 files, run 077, commit 1dfa83eb3f179911c4b57489d1232ccd4c91a0bc
+   check_views_snap_lane      PASS  snap_lane LEF pins on the DEF and Liberty within 3 ps of routed timing in func_SS func_TT func_FF shift_SS shift_FF
+   check_views_snap_top       PASS  snap_top LEF pins on the DEF and Liberty within 3 ps of routed timing in func_SS func_TT func_FF shift_SS shift_FF
+   release built from 1dfa83e
+
+The record check held every main figure within 2% of runs/signoff.csv as
+runs 069 and 074 wrote it. The view check's worst port value was -1.99 ps in
+the partition and -1.74 ps at the top, and the output wires add up to 8.2 ps
+of clock-to-output in the partition (``status[0]``) and 8.7 ps at the top
+(``fab_rx3_data[26]``) at SS. Release 1.1 is declared on this run. Commits
+after 1dfa83e change records, documents and the tool list only.
+
+``env -i PATH=$PATH HOME=... bash .ci/run`` ran in a fresh clone of 6066ce4
+with the specification's lock beside it (run 079). All 16 steps passed and
+``make ci`` took 253 s. A first try without the lock beside the clone failed
+the bench steps of both levels on the lock check, as it must.

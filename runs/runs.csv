@@ -73,3 +73,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 074,snap_top,signoff --record,71.3,0,5.8,60,0,3353.3,SIGNOFF PASS with every pin of release 1.0; control gap 40.4 um; IR 0.98% VDD and 1.19% VSS; wire length 234350 um; draw 0 survivors 10 28 95
 075,both,own checks,117.3,0,5.8,,,,every own check passes on runs 069 and 074; bank offsets within 8.1 ps of plan; hold buffers 3.07% and 3.60%; fabric in 117.3 ps and ring out 4670.2 ps setup
 076,both,bench checks,,,,,,,all 12 runs with bound assertions pass at f28e3aa in 89 s; restore_behind kills draw 0 survivor 95; read-data check fires on survivor 28
+077,both,make release,71.3,0,5.8,60,0,,clean checkout at 1dfa83e: layouts equal to runs 069 and 074; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 25 minutes beside other runs; release 1.1
+079,both,ci,,,,,,,fresh clone at 6066ce4 with the lock beside it and an empty environment: 16 passed; make ci 253 s
