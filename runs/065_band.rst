@@ -299,15 +299,17 @@ The bench passed all twelve runs with the bound assertions at commit
 ``restore_cycles`` 261 and every rate 1.0. The directed cases
 ``restore_uneven``, ``restore_parity``, ``ring_banks``, ``ring_refused``,
 ``overflow_restore``, ``restore_single`` and ``restore_behind`` joined the
-deskew-3, backpressure-5 and ring-7 runs. Each was run on the RTL before and
-after the change, and each failed on a bad copy of the RTL. Working the
+deskew-3, backpressure-5 and ring-7 runs. The first five were run on the RTL
+before and after the change, and each of the seven failed on a bad copy of
+the RTL. Working the
 restructured units through the cases of a restore with uneven and empty
 lanes, a parity error mid-restore, ring reads and writes of every lane's
 banks, ring accesses refused in CAPTURE and RESTORE and a restore straight
 after an overflow found no fault, so the design review gains no row.
 
 The bound assertions of release 1.0 are bound to the partition, the ring
-node and the top, none of which was restructured, so each stays as it was.
+node and the top's halt path, which the change did not touch, so each stays
+as it was.
 Four were added: capture mode agrees with the sequencer state (commit
 f43d58d), every lane holds 8 credits whenever a replay starts (89e3bf5), the
 four copies of the replay cycle and its valid flag agree at every edge, and a
