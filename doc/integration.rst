@@ -411,7 +411,9 @@ Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
 Every one of the partition's 42 windows has been checked on the layout of run
 058 (runs 058 and 061), which run 069 rebuilt unchanged. Coverage of the top
 started again on the layout of release 1.1. Its default draw in run 074
-checked 65 of the top's 325 windows, with no marker. The partitions' own layers were
+checked 65 of the top's 325 windows, and ten draws by seed (run 078) brought
+the count to 198, with no marker. Of the 127 windows left, 15 lie in the band
+and 112 below it, mostly over the partitions. The partitions' own layers were
 checked at the partition, but the top's layers in the windows left, its M7
 wires and the M7 to M9 straps and vias included, have not been checked. The
 chip's full-die DRC must cover them.

@@ -118,8 +118,10 @@ know. The integration notes, section 7, give them in full.
   at the pin edges of lane 1's stamp macro and lane 2's payload macro, where
   the fabric pins of 1.0 now stand over the pairs (run 074). Detailed routing
   ends clean.
-- DRC coverage of the top started again on the layout of release 1.1: 65 of
-  the die's 325 windows have been checked (run 074), with no marker. Every window of the
+- DRC coverage of the top started again on the layout of release 1.1: 198 of
+  the die's 325 windows have been checked (runs 074 and 078), with no
+  marker. Of the 127 left, 15 lie in the band and the rest below it, mostly
+  over the partitions. Every window of the
   partition has been checked on its layout, unchanged since release 1.0.
 - The bank macros have typical timing views only, and the top's IR drop
   counts their Liberty power on top of the requirements' figure.

@@ -367,8 +367,10 @@ Items that stay open:
   1.0. What limits it is local: the gcell columns at the pin edges of lane 1's
   stamp macro and lane 2's payload macro, where the fabric wires of 1.0's pins
   come down beside the macro pins. The detailed router ends with no violation.
-- DRC coverage of the new top GDS: the default draw of run 074 checked 65 of
-  the die's 325 windows, with no marker.
+- DRC coverage of the new top GDS: 198 of the die's 325 windows (section 7),
+  against 192 on the layout of 1.0. Windows 199, 200, 206, 215, 229, 256,
+  262, 270, 276, 281, 299, 300, 306, 320 and 323 of the band and 112 below it
+  are unchecked.
 - The checks of this record that were not run: the replay's equivalence
   covers the replay alone, from reset, with scan enable low; the read chain
   has no proof, since it moves answers by one or two core cycles, and rests
@@ -403,3 +405,21 @@ after 1dfa83e change records, documents and the tool list only.
 with the specification's lock beside it (run 079). All 16 steps passed and
 ``make ci`` took 253 s. A first try without the lock beside the clone failed
 the bench steps of both levels on the lock check, as it must.
+
+7 DRC draws
+===========
+
+The windows that a seed draws depend on the GDS, so the probes of release
+1.0 did not carry over, and a probe of seed 2 on an intermediate layout drew
+18 of its 65 windows elsewhere. Seeds 1 to 33 were probed on the GDS of run
+074 (flow/scripts/drc_probe.py), and ten were drawn, greedily by the unchecked
+windows that they add in the band, the strip and the channels, two to six at
+a time at two jobs each, in 18 to 20 minutes each (run 078). Every draw's
+probe matched its draw, and no draw found a marker::
+
+   drc_windows_snap_top FAIL  11 draws, 198 of 325 windows checked; 127 windows never checked
+
+The check fails by design while a window is unchecked. The windows are listed
+in runs/drc_windows_snap_top.txt. The band has 135 of its 150 windows
+checked, the south strip 24 of 25, the channels and die edges 16 of 42 and
+the partitions' interiors 23 of 108.

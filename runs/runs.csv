@@ -74,4 +74,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 075,both,own checks,117.3,0,5.8,,,,every own check passes on runs 069 and 074; bank offsets within 8.1 ps of plan; hold buffers 3.07% and 3.60%; fabric in 117.3 ps and ring out 4670.2 ps setup
 076,both,bench checks,,,,,,,all 12 runs with bound assertions pass at f28e3aa in 89 s; restore_behind kills draw 0 survivor 95; read-data check fires on survivor 28
 077,both,make release,71.3,0,5.8,60,0,,clean checkout at 1dfa83e: layouts equal to runs 069 and 074; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 25 minutes beside other runs; release 1.1
+078,snap_top,drc draws,,,,,0,,seeds 1 2 7 10 11 18 19 22 27 32 after probing seeds 1 to 33 on the GDS of run 074: 198 of 325 windows with the default draw; no marker
 079,both,ci,,,,,,,fresh clone at 6066ce4 with the lock beside it and an empty environment: 16 passed; make ci 253 s
