@@ -155,7 +155,9 @@ rx_rstN_n       Lane N ignores ``phy_rxN_valid``. Its receive FIFO's write
                 the reset is seen in the core domain.
 rst_core_n      All core logic resets, with configuration, status, counters
                 and the snapshot state (banks keep their contents but
-                CAPTURE_COUNT is cleared). ``fab_txN_ready``,
+                CAPTURE_COUNT and RESTORE_MASK are cleared). A restore under
+                way ends, and the sequencer leaves reset in RUN.
+                ``fab_txN_ready``,
                 ``fab_rxN_valid`` and ``phy_txN_valid`` are low. Each receive
                 FIFO's write side drops PHY flits, uncounted, until the read
                 side is out of reset, and the read side steps its pointer to
@@ -370,13 +372,28 @@ edge on every lane, and no flit appears before a flit of smaller distance on
 any lane. A word whose parity does not match is re-injected as read and sets
 STATUS.parity_error[N] and increments LANE_COUNTS.parity.
 
-The sequencer enters RESTORED at the first edge at which every saved flit has
-been popped, the prefetch FIFOs are empty, every lane holds all eight of its
+The sequencer enters RESTORED at the first edge at which every saved flit of
+the lanes not masked has been popped, the prefetch FIFOs are empty, every lane holds all eight of its
 credits again, and every lane reports its re-inject FIFO empty and its last
 restored flit accepted by the fabric. The credit loop is seven cycles long, so a
 credit used by a pop at edge t allows a pop at edge t+7. RESTORE_TIME holds the number of cycles
 from entry into RESTORE to the edge of the last pop. A full snapshot of 256
 flits per lane with consecutive stamps restores in 261 cycles or fewer.
+
+RESTORE_MASK leaves lanes out of a restore, for example a lane whose far end
+has been reset and must not see its saved flits again. The replay takes the
+register's value at the edge at which the sequencer enters RESTORE. A lane
+whose bit is set is restored as a lane with no saved flits. None of its words
+is read, nothing is re-injected on its ``fab_rxN_data``, and it reports no
+parity error. It takes no part in the start, the jumps or the advance of the
+replay cycle, so the other lanes restore exactly as they would if that lane
+had saved nothing, and RESTORE_TIME counts their pops alone. The lane's banks
+and its CAPTURE_COUNT field keep their values, so a later restore with the bit
+clear restores the lane in full. With every bit set, or with every unmasked
+lane empty, the restore ends as one of a snapshot with no flits, and
+RESTORE_TIME reads zero. A masked lane still drops and counts the flits that
+reach its tap during RESTORE (section 5.2). With RESTORE_MASK at zero the block
+behaves as it did before the register was added.
 
 CTRL.release in HALTED or RESTORED returns the sequencer to RUN at an edge
 E_R and the lanes to normal operation at edge E_R+3, three edges later as for
@@ -497,6 +514,7 @@ Address  Name            Type  Fields
 0x0008   HALT_STAMP      RO    [15:0] H[15:0] at the last halt
 0x0009   CAPTURE_COUNT   RO    [16N+8:16N] flits saved by lane N
 0x000A   RESTORE_TIME    RO    [15:0] cycles of the last restore
+0x000B   RESTORE_MASK    RW    [3:0] lanes left out of a restore
 0x0010   LANE_COUNTS0    RO    [15:0] lost, [31:16] dropped, [47:32] late,
                                [63:48] parity, each saturating
 0x0011   LANE_COUNTS1    RO    lane 1, as above
@@ -574,6 +592,18 @@ overflow (257th flit)                          flit dropped; STATUS.overflow
 late flit                                      delivered at once; counted
 parity error at restore                        re-injected as read; flagged and
                                                counted
+RESTORE_MASK write during RESTORE              the register changes at the
+                                               edge at which the core serves
+                                               the write; the restore under
+                                               way keeps the mask taken at its
+                                               start, and the next restore
+                                               takes the new value
+RESTORE_MASK write and CTRL.restore            the two are separate requests;
+                                               a mask write served before the
+                                               CTRL write applies to that
+                                               restore
+ring bank access to a masked lane in RESTORED  served as for any lane; the
+                                               words are those saved
 reset of one domain in mid-traffic             section 3.2
 core reset during a ring access                the response carries
                                                REFUSED_RESET, or OK if the core
@@ -633,6 +663,9 @@ over capacity where the replay's cross-lane match and the four ring read
 buses drew wires across the bank pairs of lanes 1 and 2. The replay is now
 sliced by lane with no change of function, proven equal from reset to that
 of 156a5c3 (run 067), and ring read data reaches the registers through the
-bank pairs (section 7.1). The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
+bank pairs (section 7.1). Release 1.1 was built from commit 1dfa83e. RESTORE_MASK
+(sections 6 and 7.3) was added for release 1.2 as a functional change on the
+routed top of release 1.1. The RTL files keep their 1.1 content, and the
+change stands as a patch to them that the build applies to a copy. The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
 later change to the RTL needs a reason from a report, a review or a failing
 test.

@@ -384,3 +384,36 @@ either level, and the top's skew is taken through the hierarchy.
 Both levels were laid out again after the RTL changes of runs 048 and 057.
 The figures of the layouts of release 1.0 are those of runs 058 to 060, given
 in section 2.1, Targets, of the repository's introduction.
+
+10 Restore lane mask
+====================
+
+Release 1.2 adds RESTORE_MASK (interface specification, sections 6 and 7.3)
+to the routed top of release 1.1 as a functional change. The lane partition,
+the outline, the pins, the ports, the clocks, the constraints and every limit
+stay as in release 1.1, and the RTL files keep their 1.1 content.
+
+10.1 Function
+-------------
+
+The register sits in ``snap_regs`` at address 0x000B and goes to
+``snap_replay`` as a 4-bit vector. At the start of a restore each lane slice
+loads its read-enable flop from its CAPTURE_COUNT field, and with the mask it
+loads zero for a masked lane. Such a lane then issues no bank read, holds no
+head and counts as ready with nothing left, which is the state of a lane that
+saved no flits. The replay cycle's start, jumps and advance, the parity check
+and the completion all follow from that state, so they need no change. The
+replay model's lanes gain the mask before the patch is written (its notes give
+the start states).
+
+10.2 Change on the routed top
+-----------------------------
+
+The change is made on the routed database of release 1.1 without a new layout.
+The patched RTL is synthesized with the release's synthesis script. The fan-in
+cones of the registers whose next state changes are copied from that netlist
+into the database, the gates that then drive nothing are removed, and the new
+cells are placed beside the logic that they join while every other cell stays
+where it is. The touched nets are routed again, and fill and GDS follow. The
+four mask flops are scan flops on the ``clk_core`` leaf net of their
+neighbours and join the ``clk_core`` chain that passes nearest them.
