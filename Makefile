@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/ci.mk
 include flow/own.mk
 include flow/handoff.mk
+include eco/restore_mask/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
