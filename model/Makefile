@@ -25,7 +25,8 @@ COUNTEREXAMPLES := \
 	snap_replay:FIX_R6_CREDITS=0 \
 	snap_replay:RESTORED_RULE=0 \
 	snap_replay:RESTORED_RULE=1 \
-	snap_replay:REINJECT_DEPTH=6
+	snap_replay:REINJECT_DEPTH=6 \
+	snap_replay:MASK_READS=0
 
 .PHONY: model counterexamples clean FORCE
 

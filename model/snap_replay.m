@@ -26,6 +26,9 @@ const
 -- re-inject empty report is also high (1), or when every credit is back (2).
   RESTORED_RULE       : 2;
 
+-- A masked lane issues no bank read (1), or restores as any lane does (0).
+  MASK_READS          : 1;
+
 -- ============================================================================
 -- Types
 -- ============================================================================
@@ -41,6 +44,8 @@ type
   lane_record : record
     bank          : array [0..FLITS-1] of stamp_t;
     count         : index_t;
+    masked        : boolean;
+    read_enable   : boolean;
     read_address  : index_t;
     in_flight     : stamp_t;
     prefetch      : array [0..PREFETCH_DEPTH-1] of stamp_t;
@@ -102,9 +107,17 @@ begin
   end;
 end;
 
+-- Flits left as the slice sees them, without the lane's count or mask, so a
+-- masked lane looks like a lane that saved nothing.
 function remaining(l : lane_t) : boolean;
 begin
-  return lanes[l].popped < lanes[l].count;
+  return lanes[l].read_enable | !isundefined(lanes[l].in_flight)
+       | lanes[l].prefetch_count > 0;
+end;
+
+function restore_count(l : lane_t) : index_t;
+begin
+  return lanes[l].masked ? 0 : lanes[l].count;
 end;
 
 -- ============================================================================
@@ -130,8 +143,19 @@ begin
   undefine last_popped;
 end;
 
--- Three flits a lane on both sides of H, any gaps, any fabric stalls.
-ruleset first0 : -3..1; gaps0 : 0..3; first1 : -3..1; gaps1 : 0..3 do
+-- mask and read enable, loaded at entry into RESTORE
+procedure load_mask(mask : 0..(1 << LANES) - 1);
+begin
+  for l : lane_t do
+    lanes[l].masked := ((mask >> l) & 1) = 1;
+    lanes[l].read_enable := lanes[l].count != 0
+                          & (!lanes[l].masked | MASK_READS = 0);
+  end;
+end;
+
+-- Three flits a lane on both sides of H, any gaps, mask and fabric stalls.
+ruleset first0 : -3..1; gaps0 : 0..3; first1 : -3..1; gaps1 : 0..3;
+        mask : 0..(1 << LANES) - 1 do
   startstate "short snapshot with stalls"
   var d : distance_t;
   begin
@@ -152,22 +176,26 @@ ruleset first0 : -3..1; gaps0 : 0..3; first1 : -3..1; gaps1 : 0..3 do
         end;
       end;
     end;
+    load_mask(mask);
   end;
 end;
 
 -- Full lanes of consecutive stamps with the fabric always ready, for the rate.
-startstate "full snapshot at line rate"
-begin
-  clear_lanes();
-  depth := REINJECT_DEPTH;
-  stalls_allowed := false;
-  cycles := 0;
-  for l : lane_t do
-    lanes[l].count := FLITS;
-    lanes[l].credits := REINJECT_DEPTH;
-    for i : 0..FLITS-1 do
-      lanes[l].bank[i] := (HALT_STAMP - 4 + i + STAMPS) % STAMPS;
+ruleset mask : 0..(1 << LANES) - 1 do
+  startstate "full snapshot at line rate"
+  begin
+    clear_lanes();
+    depth := REINJECT_DEPTH;
+    stalls_allowed := false;
+    cycles := 0;
+    for l : lane_t do
+      lanes[l].count := FLITS;
+      lanes[l].credits := REINJECT_DEPTH;
+      for i : 0..FLITS-1 do
+        lanes[l].bank[i] := (HALT_STAMP - 4 + i + STAMPS) % STAMPS;
+      end;
     end;
+    load_mask(mask);
   end;
 end;
 
@@ -235,7 +263,7 @@ ruleset ready : 0..3 do
 
     -- bank read issue on registered occupancy and the read in flight
     for l : lane_t do
-      issue[l] := lanes[l].read_address < lanes[l].count
+      issue[l] := lanes[l].read_enable
                 & lanes[l].prefetch_count + (isundefined(lanes[l].in_flight) ? 0 : 1) < PREFETCH_DEPTH;
     end;
 
@@ -267,6 +295,7 @@ ruleset ready : 0..3 do
         end;
         undefine lanes[l].fifo[REINJECT_DEPTH-1];
         lanes[l].fifo_count := lanes[l].fifo_count - 1;
+        assert !lanes[l].masked "flit of a masked lane at the fabric";
         if !isundefined(lanes[l].last_accepted) then
           assert true_distance(flit) > lanes[l].last_accepted "lane order broken at restore";
         end;
@@ -311,7 +340,7 @@ ruleset ready : 0..3 do
           lanes[l].credits := lanes[l].credits - 1;
         end;
         lanes[l].popped := lanes[l].popped + 1;
-        if !isundefined(cycles) & lanes[l].popped = lanes[l].count then
+        if !isundefined(cycles) & lanes[l].popped = restore_count(l) then
           assert cycles + 1 <= FLITS + START_CYCLES "restore slower than one flit per cycle";
         end;
       end;
@@ -328,6 +357,7 @@ ruleset ready : 0..3 do
       if issue[l] then
         lanes[l].in_flight := lanes[l].bank[lanes[l].read_address];
         lanes[l].read_address := lanes[l].read_address + 1;
+        lanes[l].read_enable := lanes[l].read_address < lanes[l].count;
       end;
     end;
 
@@ -346,7 +376,7 @@ ruleset ready : 0..3 do
            | !isundefined(lanes[l].reinject[1]) | !isundefined(lanes[l].reinject[2]) then
           error "RESTORED with re-inject flits left";
         end;
-        if lanes[l].accepted != lanes[l].count then
+        if lanes[l].accepted != restore_count(l) then
           error "RESTORED before every saved flit was accepted";
         end;
       end;
@@ -373,6 +403,28 @@ invariant "credits account for every flit on its way"
       + (isundefined(lanes[l].reinject[2]) ? 0 : 1)
       + (lanes[l].credit_return[0] ? 1 : 0)
       + (lanes[l].credit_return[1] ? 1 : 0) = depth
+  end;
+
+invariant "masked lane issues no bank read"
+  forall l : lane_t do
+    !lanes[l].masked |
+    (lanes[l].read_address = 0 & isundefined(lanes[l].in_flight)
+     & lanes[l].prefetch_count = 0)
+  end;
+
+invariant "masked lane pops nothing"
+  forall l : lane_t do
+    !lanes[l].masked |
+    (lanes[l].popped = 0 & lanes[l].credits = depth
+     & !lanes[l].credit_return[0] & !lanes[l].credit_return[1])
+  end;
+
+invariant "masked lane re-injects nothing"
+  forall l : lane_t do
+    !lanes[l].masked |
+    (isundefined(lanes[l].reinject[0]) & isundefined(lanes[l].reinject[1])
+     & isundefined(lanes[l].reinject[2]) & lanes[l].fifo_count = 0
+     & lanes[l].accepted = 0)
   end;
 
 liveness "restore ends"
