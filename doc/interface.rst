@@ -376,7 +376,10 @@ The sequencer enters RESTORED at the first edge at which every saved flit of
 the lanes not masked has been popped, the prefetch FIFOs are empty, every lane holds all eight of its
 credits again, and every lane reports its re-inject FIFO empty and its last
 restored flit accepted by the fabric. The credit loop is seven cycles long, so a
-credit used by a pop at edge t allows a pop at edge t+7. RESTORE_TIME holds the number of cycles
+credit used by a pop at edge t allows a pop at edge t+7. The sequencer enters
+RESTORED four edges after the fabric takes the last restored flit, and two
+edges after it entered RESTORE when no lane that is not masked holds flits.
+RESTORE_TIME holds the number of cycles
 from entry into RESTORE to the edge of the last pop. A full snapshot of 256
 flits per lane with consecutive stamps restores in 261 cycles or fewer.
 
@@ -392,8 +395,12 @@ and its CAPTURE_COUNT field keep their values, so a later restore with the bit
 clear restores the lane in full. With every bit set, or with every unmasked
 lane empty, the restore ends as one of a snapshot with no flits, and
 RESTORE_TIME reads zero. A masked lane still drops and counts the flits that
-reach its tap during RESTORE (section 5.2). With RESTORE_MASK at zero the block
-behaves as it did before the register was added.
+reach its tap during RESTORE (section 5.2). The register keeps its value
+through release, halt and capture, so it applies to every later restore
+until it is written again. With RESTORE_MASK at zero the block behaves as it
+did before the register was added, except that a ring access to address
+0x000B reaches the register with status OK, where it was answered with
+BAD_ADDRESS.
 
 CTRL.release in HALTED or RESTORED returns the sequencer to RUN at an edge
 E_R and the lanes to normal operation at edge E_R+3, three edges later as for
@@ -514,7 +521,8 @@ Address  Name            Type  Fields
 0x0008   HALT_STAMP      RO    [15:0] H[15:0] at the last halt
 0x0009   CAPTURE_COUNT   RO    [16N+8:16N] flits saved by lane N
 0x000A   RESTORE_TIME    RO    [15:0] cycles of the last restore
-0x000B   RESTORE_MASK    RW    [3:0] lanes left out of a restore
+0x000B   RESTORE_MASK    RW    [N] leaves lane N out of a restore,
+                               N = 0 to 3
 0x0010   LANE_COUNTS0    RO    [15:0] lost, [31:16] dropped, [47:32] late,
                                [63:48] parity, each saturating
 0x0011   LANE_COUNTS1    RO    lane 1, as above
@@ -624,7 +632,8 @@ Port            Dir   Width  Function
 ==============  ====  =====  ==================================================
 core_rst        in    1      synchronous core reset, active high
 halt            in    1      high from HALT to release
-restore         in    1      high in RESTORE until the lane reports drained
+restore         in    1      follows RESTORE two edges late, and stays high
+                             until the lane reports drained
 cycle           in    16     counter's low bits, two registers from the counter
 cycle_run       in    1      counter advanced by run, same depth
 cycle_load      in    1      counter loaded, same depth

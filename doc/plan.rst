@@ -415,5 +415,7 @@ cones of the registers whose next state changes are copied from that netlist
 into the database, the gates that then drive nothing are removed, and the new
 cells are placed beside the logic that they join while every other cell stays
 where it is. The touched nets are routed again, and fill and GDS follow. The
-four mask flops are scan flops on the ``clk_core`` leaf net of their
-neighbours and join the ``clk_core`` chain that passes nearest them.
+change adds six flops, the four mask flops and the two decode flops of address
+0x000B, which release 1.1 did not need. They are scan flops on a ``clk_core``
+leaf net of their unit and join the nearest of the shortest ``clk_core``
+chains, so that the three chains stay within one flop of each other.
