@@ -37,8 +37,11 @@ endef
 
 # Equivalence of two versions of one unit's RTL. The golden is read as RTL,
 # the candidate is synthesized, and both start from a reset held for two
-# cycles, with registers free to differ in number and name.
-# $(call rtl_equivalence,top,golden sources,candidate sources,clock,reset,folder)
+# cycles, with registers free to differ in number and name. With golden_free
+# the golden's registers that the reset leaves unset start in whatever state
+# serves (mode replace), which a unit needs where synthesis drops such a
+# register as constant.
+# $(call rtl_equivalence,top,golden sources,candidate sources,clock,reset,folder[,golden_free])
 define rtl_equivalence
 	@rm -rf $(6) && mkdir -p $(6)/inputs
 	@echo "equivalence of $(1) in $(3) with $(2) in $(6)"
@@ -53,7 +56,7 @@ define rtl_equivalence
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: $(call equiv_list,$(SLOW_LIBERTY))"; \
-	   echo "mode: reset"; \
+	   echo "mode: $(if $(filter golden_free,$(7)),replace,reset)"; \
 	   echo "reset: {$(5): 1}"; \
 	   echo "reset_cycles: 2"; \
 	   echo "coarse_cells: true"; \
