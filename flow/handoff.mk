@@ -21,10 +21,19 @@ HANDOFF_VIEWS   := func_SS func_TT func_FF shift_SS shift_FF
 # The partition's abstract is the one that the top was built and signed off
 # with. The top's own abstract is written from its DEF, since the supply pins
 # of the placed abstract span every layer of the grid.
+# A changed top hands off its own layout, database, sign-off run and skew
+# schedule in place of the release's.
+HANDOFF_TOP_EXPORT  ?= $(TOP_EXPORT)
+HANDOFF_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/snap_top
+HANDOFF_SKEW_FILE   ?= runs/skew_schedule.txt
+
 HANDOFF_EXPORT_snap_lane  := $(LANE_EXPORT)
-HANDOFF_EXPORT_snap_top   := $(TOP_EXPORT)
+HANDOFF_EXPORT_snap_top   := $(HANDOFF_TOP_EXPORT)
 HANDOFF_DB_snap_lane      := $(LANE_RESULTS)/6_final.odb
-HANDOFF_DB_snap_top       := $(TOP_RESULTS)/6_final.odb
+HANDOFF_DB_snap_top       := $(HANDOFF_TOP_DB)
+HANDOFF_RUN_snap_lane     := $(HANDOFF_SIGNOFF)/snap_lane
+HANDOFF_RUN_snap_top      := $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_SUPPLY_snap_lane  := M6
 HANDOFF_SUPPLY_snap_top   := M8 M9
 HANDOFF_LAYER_snap_lane   := M6
@@ -45,13 +54,13 @@ handoff_sdc     = constraints/snap_drivers.sdc $(foreach part,func shift crossin
 $(HANDOFF_WORK)/%/layout.md5: FORCE
 	$(call content_stamp,$(HANDOFF_EXPORT_$*)/final.def $(HANDOFF_EXPORT_$*)/final.gds \
 		$(if $(filter snap_lane,$*),$(LANE_EXPORT)/snap_lane.lef) \
-		$(HANDOFF_SIGNOFF)/$*/report.json $(call handoff_sdc,$*) \
+		$(HANDOFF_RUN_$*)/report.json $(call handoff_sdc,$*) \
 		flow/scripts/handoff_signoff.py flow/scripts/handoff_lef.py,$(HANDOFF_SUPPLY_$*))
 
 $(HANDOFF_WORK)/%/layout.done: $$(HANDOFF_EXPORT_$$*)/final.def $(HANDOFF_WORK)/%/layout.md5
 	@echo "hand-off layout of $* in $(HANDOFF_DIR)/$*"
 	@mkdir -p $(HANDOFF_DIR)/$*
-	@python3 flow/scripts/handoff_signoff.py --design $* --signoff $(HANDOFF_SIGNOFF)/$* \
+	@python3 flow/scripts/handoff_signoff.py --design $* --signoff $(HANDOFF_RUN_$*) \
 		--layout $(HANDOFF_EXPORT_$*)/final.def $(HANDOFF_EXPORT_$*)/final.gds \
 		--corners $(HANDOFF_CORNERS) --output $(HANDOFF_DIR)/$*
 	@cp $(HANDOFF_EXPORT_$*)/final.gds $(HANDOFF_DIR)/$*/$*.gds
@@ -123,7 +132,7 @@ $(HANDOFF_DIR)/%/hold_buffers.txt: $$(HANDOFF_EXPORT_$$*)/final.def flow/scripts
 	@mv $@.new $@
 	@cat $@
 
-$(TOP_HANDOFF)/skew_schedule.txt: runs/skew_schedule.txt $(HANDOFF_WORK)/snap_top/layout.done
+$(TOP_HANDOFF)/skew_schedule.txt: $(HANDOFF_SKEW_FILE) $(HANDOFF_WORK)/snap_top/layout.done
 	@cp $< $@
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,11 @@
 
 OWN_DIR       := build/own
 OWN_SIGNOFF   := build/signoff
+# The top's sign-off configuration and the files written to runs/, which a
+# changed top of its own replaces
+OWN_TOP_NAME  := snap_top
+OWN_SKEW_FILE := runs/skew_schedule.txt
+OWN_SLACK_FILE := runs/slack_table.rst
 OWN_JOBS      ?= 4
 OWN_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 OWN_LEF       := $(CELL_LEF) $(OWN_MACRO_LEF)
@@ -59,7 +64,7 @@ own-cells:
 # Both levels are read from sign-off's own netlists and parasitics, each
 # partition's by its instance path, one corner a session.
 OWN_CORNER_FILE = $(if $(filter slow,$(1)),SS,FF)
-OWN_FLAT_SPEF = {} $(2)/snap_top/parasitics/$(call OWN_CORNER_FILE,$(1)).spef \
+OWN_FLAT_SPEF = {} $(2)/$(OWN_TOP_NAME)/parasitics/$(call OWN_CORNER_FILE,$(1)).spef \
 	$(foreach lane,0 1 2 3,u_lane$(lane) $(2)/snap_lane/parasitics/$(call OWN_CORNER_FILE,$(1)).spef)
 OWN_FUNC_SDC  := constraints/snap_drivers.sdc constraints/snap_top_flat.sdc
 OWN_SHIFT_SDC := constraints/snap_drivers.sdc constraints/snap_top_flat_shift.sdc
@@ -67,7 +72,7 @@ OWN_SHIFT_SDC := constraints/snap_drivers.sdc constraints/snap_top_flat_shift.sd
 # $(call own_flat,script,corner,report,hook,sign-off folder,mode)
 own_flat = FLAT_LEF='$(OWN_LEF)' \
 	FLAT_LIBERTY='$(if $(filter slow,$(2)),$(SLOW_LIBERTY),$(FAST_LIBERTY)) $(MACRO_LIBERTY)' \
-	FLAT_NETLISTS='$(or $(5),$(OWN_SIGNOFF))/snap_lane/layout/final.v $(or $(5),$(OWN_SIGNOFF))/snap_top/layout/final.v' \
+	FLAT_NETLISTS='$(or $(5),$(OWN_SIGNOFF))/snap_lane/layout/final.v $(or $(5),$(OWN_SIGNOFF))/$(OWN_TOP_NAME)/layout/final.v' \
 	FLAT_SPEF='$(call OWN_FLAT_SPEF,$(2),$(or $(5),$(OWN_SIGNOFF)))' \
 	FLAT_SDC='$(if $(filter shift,$(6)),$(OWN_SHIFT_SDC),$(OWN_FUNC_SDC))' \
 	FLAT_MODE=$(or $(6),func) \
@@ -106,7 +111,7 @@ port-report:
 .PHONY: own-skew-schedule
 own-skew-schedule:
 	$(call own_step,own_skew_schedule,python3 flow/scripts/own_skew_schedule.py \
-		--measured $(OWN_DIR)/skew_offsets_slow.rpt $(OWN_DIR)/skew_offsets_fast.rpt --output runs/skew_schedule.txt)
+		--measured $(OWN_DIR)/skew_offsets_slow.rpt $(OWN_DIR)/skew_offsets_fast.rpt --output $(OWN_SKEW_FILE))
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -142,8 +147,8 @@ OWN_FLAT_REPORTS := $(foreach corner,slow fast,func:$(corner)=$(OWN_DIR)/flat_ti
 .PHONY: slack-table
 slack-table:
 	$(call own_step,slack_table,python3 flow/scripts/slack_table.py \
-		--signoff snap_lane=$(OWN_SIGNOFF)/snap_lane/report.json --signoff snap_top=$(OWN_SIGNOFF)/snap_top/report.json \
-		$(addprefix --flat ,$(OWN_FLAT_REPORTS)) --output runs/slack_table.rst)
+		--signoff snap_lane=$(OWN_SIGNOFF)/snap_lane/report.json --signoff snap_top=$(OWN_SIGNOFF)/$(OWN_TOP_NAME)/report.json \
+		$(addprefix --flat ,$(OWN_FLAT_REPORTS)) --output $(OWN_SLACK_FILE))
 
 own-bad: slack-table-bad
 slack-table-bad:
@@ -286,7 +291,7 @@ drc-coverage-%: FORCE
 RISK_ROUTE_REPORTS := $(TOP_FLOW)/reports/asap7/snap_top/base
 
 # $(call risk_paths,corner,report,hook,sign-off folder)
-risk_paths = RISK_TOP_DEF=$(or $(4),$(OWN_SIGNOFF))/snap_top/layout/final.def \
+risk_paths = RISK_TOP_DEF=$(or $(4),$(OWN_SIGNOFF))/$(OWN_TOP_NAME)/layout/final.def \
 	RISK_LANE_DEF=$(or $(4),$(OWN_SIGNOFF))/snap_lane/layout/final.def \
 	RISK_CONGESTION='$(RISK_ROUTE_REPORTS)/congestion.rpt $(RISK_ROUTE_REPORTS)/congestion_post_repair.rpt' \
 	$(call own_flat,risk_paths.tcl,$(1),$(2),$(3),$(4),func)

@@ -533,6 +533,9 @@ def check_top(findings, layout, masters, settings, lane_cell_area, lane_lengths)
         if master_name == LANE_MASTER:
             match = re.fullmatch(r"u_lane(\d+)", bare)
             lanes[int(match.group(1)) if match else bare] = name
+        elif master_name.startswith(("FILLER", "DECAP")):
+            # fill and decap of a routed level, which a placed one lacks
+            continue
         elif master.kind.startswith("BLOCK"):
             macro_area += area
             match = re.match(r"u_bank(\d+)_(payload|stamp)", bare)

@@ -342,6 +342,11 @@ def main():
     lines.append(f"cone cells             {len(gates)}")
     lines.append(f"cone nets              {len(net_names)}")
     lines.append(f"boundary nets          {len(boundary_nets)}")
+    old_nets = []
+    for base in changed:
+        cell, pins = old.instances[old.registers[base]]
+        old_nets.extend(net for pin, net in pins.items() if old.direction(cell, pin) != "output" and pin != "CLK")
+    lines.append(f"old cone cells         {len(old.cone(old_nets))} (changed registers, netlist of the layout)")
     lines.append("")
     lines.append(f"{'register':48s} {'kind':8s} {'cone cells':>10s}")
     for base in targets:

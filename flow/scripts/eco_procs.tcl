@@ -420,8 +420,9 @@ proc eco_connect_clock {inst} {
     puts "ECO: $name clocked from net [[[eco_iterm $best CLK] getNet] getName] of [$best getName]"
 }
 
-# Each new register joins the chain of its clock at the flop nearest to it,
-# between that flop and the next one, with the scan enable of that flop.
+# Each new register joins a chain of its clock at the flop nearest to it,
+# between that flop and the next one, with the scan enable of that flop. Only
+# the shortest chains of the domain are open to it, so that they stay even.
 proc eco_join_chains {chain_file output_file domains} {
     set block [ord::get_db_block]
     set chains [dict create]
@@ -444,7 +445,11 @@ proc eco_join_chains {chain_file output_file domains} {
         set best_chain ""
         set best_index -1
         set nearest 1e12
+        set shortest [lindex [lsort -integer [lmap chain $domains {llength [dict get $chains $chain]}]] 0]
         foreach chain $domains {
+            if {[llength [dict get $chains $chain]] > $shortest} {
+                continue
+            }
             set names [dict get $chains $chain]
             for {set index 0} {$index < [llength $names] - 1} {incr index} {
                 set other [$block findInst [lindex $names $index]]
