@@ -7,6 +7,7 @@ OWN_SIGNOFF   := build/signoff
 # The top's sign-off configuration and the files written to runs/, which a
 # changed top of its own replaces
 OWN_TOP_NAME  := snap_top
+OWN_TOP_EXPORT = $(TOP_EXPORT)
 OWN_SKEW_FILE := runs/skew_schedule.txt
 OWN_SLACK_FILE := runs/slack_table.rst
 OWN_JOBS      ?= 4
@@ -44,7 +45,7 @@ endef
 # ----------------------------------------------------------------------------
 # Cells of each routed level
 # ----------------------------------------------------------------------------
-OWN_LEVEL_DEF = $(if $(filter lane,$(1)),$(LANE_EXPORT),$(TOP_EXPORT))/final.def
+OWN_LEVEL_DEF = $(if $(filter lane,$(1)),$(LANE_EXPORT),$(OWN_TOP_EXPORT))/final.def
 OWN_LEVEL_ARGS = --def $(OWN_LEVEL_DEF) --lef $(OWN_LEF) $(if $(filter top,$(1)),--block snap_lane)
 
 .PHONY: own-cells
@@ -56,7 +57,7 @@ own-cells:
 	$(call own_step,own_utilization_lane,python3 flow/scripts/own_utilization.py --name own_utilization_lane \
 		--def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) --plan 62)
 	$(call own_step,own_utilization_top,python3 flow/scripts/own_utilization.py --name own_utilization_top \
-		--def $(TOP_EXPORT)/final.def --partition-def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) --plan 56)
+		--def $(OWN_TOP_EXPORT)/final.def --partition-def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) --plan 56)
 
 # ----------------------------------------------------------------------------
 # Flat sessions
@@ -233,8 +234,8 @@ OWN_SCAN_BENCH := $(OWN_SCAN_CELLS)/*.v tb/models/fakeram_256x64.sv tb/models/fa
 
 # $(call own_scan,folder,lane netlist,options)
 own_scan = ( $(call sim4_cells,$(OWN_SCAN_CELLS)) && python3 flow/scripts/own_scan_shift.py --name own_scan_shift \
-	--lane-netlist $(2) --top-netlist $(TOP_EXPORT)/snap_top.v \
-	--lane-chains $(LANE_EXPORT)/scan_chains.txt --top-chains $(TOP_EXPORT)/scan_chains.txt \
+	--lane-netlist $(2) --top-netlist $(OWN_TOP_EXPORT)/snap_top.v \
+	--lane-chains $(LANE_EXPORT)/scan_chains.txt --top-chains $(OWN_TOP_EXPORT)/scan_chains.txt \
 	--work $(1) --simulate '$(call sim4_scan,snap_scan_tb,$(OWN_SCAN_BENCH))' $(3) )
 
 .PHONY: own-scan-shift own-scan-shift-bad

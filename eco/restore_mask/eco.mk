@@ -48,6 +48,7 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.md5
 eco-synth: $(ECO_NETLIST)
 
 include $(ECO_SOURCE)/equivalence.mk
+include $(ECO_SOURCE)/bench.mk
 
 # ----------------------------------------------------------------------------
 # Start: the routed top of release 1.1
@@ -161,7 +162,7 @@ ECO_OWN_DIR := build/own-restore_mask
 
 .PHONY: check-own-eco
 check-own-eco:
-	@$(MAKE) --no-print-directory check-own OWN_DIR=$(ECO_OWN_DIR) TOP_EXPORT=$(ECO_EXPORT) \
+	@$(MAKE) --no-print-directory check-own OWN_DIR=$(ECO_OWN_DIR) OWN_TOP_EXPORT=$(ECO_EXPORT) \
 		OWN_TOP_NAME=snap_top-restore_mask OWN_SKEW_FILE=runs/skew_schedule_restore_mask.txt \
 		OWN_SLACK_FILE=runs/slack_table_restore_mask.rst \
 		BENCH_RTL='$(ECO_BENCH_RTL)' TOP_NETLIST=$(ECO_NETLIST) \
@@ -186,3 +187,33 @@ handoff-eco: $(ECO_EXPORT)/final.def
 		HANDOFF_TOP_EXPORT=$(ECO_EXPORT) HANDOFF_TOP_DB=$(ECO_RESULTS)/6_final.odb \
 		HANDOFF_TOP_SIGNOFF=build/signoff/snap_top-restore_mask \
 		HANDOFF_SKEW_FILE=runs/skew_schedule_restore_mask.txt HANDOFF_RUN=$(HANDOFF_RUN)
+
+# ----------------------------------------------------------------------------
+# DRC draws of the changed top
+# ----------------------------------------------------------------------------
+# Further seeds of sign-off's DRC, each in its own folder. The seeds that
+# reach the windows holding the new cells come first (22 and 1, found from
+# the draws of release 1.1), and the coverage is read back from each draw's
+# clipped GDS. A draw is kept while the GDS is unchanged.
+ECO_DRC_DIR   := build/signoff-drc-restore_mask
+ECO_DRC_SEEDS ?= 22 1 2 7 10 11 18 19 27 32
+
+$(ECO_DRC_DIR)/%/report.json: FORCE
+	@mkdir -p $(ECO_DRC_DIR)
+	@stamp=$$(md5sum < $(ECO_EXPORT)/final.gds | cut -c1-32); \
+	if [ -f $@ ] && [ "$$(cat $(ECO_DRC_DIR)/$*.gds.md5 2> /dev/null)" = "$$stamp" ]; then \
+		echo "draw $* kept"; exit 0; fi; \
+	signoff run $(ECO_SIGNOFF) --only drc --seed $* -j $(DRC_JOBS) --out $(ECO_DRC_DIR)/$* \
+		> $(ECO_DRC_DIR)/$*.log 2>&1; \
+	tail -1 $(ECO_DRC_DIR)/$*.log; \
+	if [ -f $@ ]; then echo $$stamp > $(ECO_DRC_DIR)/$*.gds.md5; else exit 1; fi
+
+.PHONY: eco-drc-draws eco-drc-coverage
+eco-drc-draws:
+	@$(MAKE) --no-print-directory -k $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_DIR)/$(seed)/report.json)
+
+eco-drc-coverage:
+	$(call own_step,drc_windows_snap_top-restore_mask,python3 flow/scripts/drc_windows.py --name drc_windows_snap_top-restore_mask \
+		--draw default=$(OWN_SIGNOFF)/snap_top-restore_mask \
+		$(foreach draw,$(sort $(wildcard $(ECO_DRC_DIR)/*/report.json)),--draw $(notdir $(patsubst %/report.json,%,$(draw)))=$(patsubst %/report.json,%,$(draw))) \
+		--output runs/drc_windows_snap_top-restore_mask.txt)
