@@ -15,7 +15,10 @@ plan covered halt, reset and restore in more detail, and its faults carry the
 identifiers S1 to S5. The rows T1 to T4 come from a directed test of the
 frozen RTL, which found T1, and from a check of the fix for T1 in which
 concrete cases of release were worked through the RTL and then run as directed
-cases.
+cases. The rows M1 to M4 come from the review of the restore mask change of
+release 1.2, in which the requirements, the plan, the interface specification
+and the patch were worked through ten cases of masked restores. It found no
+fault in the patched RTL, and the four faults below are in the text.
 
 1 Severity
 ==========
@@ -281,3 +284,36 @@ report the counterexample, and the run with every fix on, which must pass.
        requires.
      - bench: release_halt_again, run after halt_sync with seed 2 in
        sign-off's runs
+   * - M1
+     - A ring read or write of address 0x000B with RESTORE_MASK at zero. The
+       text said that the block then behaves as before the register was
+       added, but release 1.1 answered BAD_ADDRESS there and the change
+       answers OK.
+     - minor
+     - Section 6 of the interface specification names the exception.
+     - bench: mask_register; the proof of the registers against release
+       1.1 for every other address (make eco-equivalence)
+   * - M2
+     - RESTORE_MASK written with one bit set. The register table gave the
+       field as the lanes left out of a restore without saying which bit
+       leaves out which lane.
+     - minor
+     - Section 7.3 of the interface specification gives bit N for lane N.
+     - bench: mask_oldest (lane 0), mask_parity (lane 1), mask_core_reset
+       (lane 2), mask_ring_banks (lane 3)
+   * - M3
+     - A restore with every lane masked. The sequencer enters RESTORED two
+       edges after it entered RESTORE, before the partitions' restore input
+       has risen, and the text gave neither that edge nor the edge after
+       the last restored flit.
+     - minor
+     - Section 6 gives both edges, and section 9 says that the restore input
+       follows RESTORE two edges late.
+     - bench: mask_all
+   * - M4
+     - The plan counted four new flops, but the change also needs the two
+       decode flops of address 0x000B, which release 1.1 did not have.
+     - minor
+     - Section 10.2 of the plan counts six, and all six are scan flops in
+       the top's clk_core chains.
+     - scan shift simulation of the changed top (make check-own-eco)

@@ -377,8 +377,9 @@ the lanes not masked has been popped, the prefetch FIFOs are empty, every lane h
 credits again, and every lane reports its re-inject FIFO empty and its last
 restored flit accepted by the fabric. The credit loop is seven cycles long, so a
 credit used by a pop at edge t allows a pop at edge t+7. The sequencer enters
-RESTORED four edges after the fabric takes the last restored flit, and two
-edges after it entered RESTORE when no lane that is not masked holds flits.
+RESTORED three edges after the edge at which the fabric takes the last
+restored flit, and two edges after it entered RESTORE when no lane that is
+not masked holds flits.
 RESTORE_TIME holds the number of cycles
 from entry into RESTORE to the edge of the last pop. A full snapshot of 256
 flits per lane with consecutive stamps restores in 261 cycles or fewer.

@@ -100,7 +100,7 @@
       "+test=resets +seed=1 +cases=release_core_reset,mask_core_reset",
       "+test=resets +seed=4 +cases=reset_edges",
       "+test=halt_sync +seed=2 +cases=release_halt_again,mask_halt_again",
-      "+test=halt_sync +seed=8 +cases=release_restored,restore_release,mask_write_restore",
+      "+test=halt_sync +seed=8 +cases=release_restored,restore_release,mask_write_restore,mask_restore_end",
       "+test=deskew +seed=3 +cases=overflow,overflow_restore,mask_oldest,mask_younger",
       "+test=deskew +seed=9 +cases=rx_fast,mask_all,mask_empty",
       "+test=backpressure +seed=5 +cases=halt_edges,restore_uneven,restore_parity,restore_single,restore_behind,mask_parity",

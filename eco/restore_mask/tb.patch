@@ -233,7 +233,7 @@
              if (restore_count[lane] > 0 && restore_last[lane] - restore_first[lane] + 1 != restore_count[lane])
                  fail($sformatf("lane %0d: %0d flits restored over %0d cycles", lane, restore_count[lane],
                                 restore_last[lane] - restore_first[lane] + 1));
-@@ -4107,6 +4127,381 @@
+@@ -4107,6 +4127,550 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -612,10 +612,179 @@
 +    endtask
 +
 +    // ------------------------------------------------------------------------
++    // End of a masked restore, and drops on the masked lane
++    // ------------------------------------------------------------------------
++
++    int mask_dropped[LANES];
++
++    // Writes CTRL.release from the next ring clock edge and reads the answer
++    // at the ports, where the lanes leave halt at E_R+3. E_R is found at
++    // fab_tx_ready while the offset from that ring edge is not yet known,
++    // and planned from the offset after. With a gap given, the last restored
++    // flit of every lane is held at the fabric and taken at E_R-gap.
++    task automatic mask_release(int gap, output bit acted, output int release_edge);
++        int         start_edge;
++        logic [3:0] ready_before;
++        logic [3:0] ready;
++        release_pending = 1;
++        @(negedge ring_clk);
++        start_edge = edge_count;
++        release_edge = release_offset < 0 ? -1 : start_edge + release_offset;
++        if (gap > 0 && release_edge < 0)
++            fail("bench: release planned before its offset is known");
++        fork
++            ring_write(REG_CTRL, CTRL_RELEASE);
++            begin
++                ready_before = '0;
++                if (release_edge < 0) begin
++                    for (int i = 0; i < 1000 && fab_tx_ready[0] !== 1'b1; i++) begin
++                        for (int lane = 0; lane < LANES; lane++)
++                            ready_before[lane] = fab_tx_ready[lane] === 1'b1;
++                        @(negedge clk_core);
++                    end
++                    release_edge = edge_count - 3;
++                    release_offset = release_edge - start_edge;
++                    note($sformatf("release: E_R %0d, %0d edges after the ring clock edge that started the write",
++                                   release_edge, release_offset));
++                end else begin
++                    if (gap > 0) begin
++                        while (edge_count < release_edge - gap - 2)
++                            @(negedge clk_core);
++                        #(0.1 * period_ns);
++                        for (int lane = 0; lane < LANES; lane++) begin
++                            rx_hold_left[lane] = -1;
++                            rx_hold_low[lane] = 0;
++                        end
++                        while (edge_count < release_edge - gap)
++                            @(negedge clk_core);
++                        #(0.1 * period_ns);
++                        for (int lane = 0; lane < LANES; lane++)
++                            if (rx_lanes[lane].required_count() != 0)
++                                fail($sformatf("bench: lane %0d holds %0d restored flits after edge %0d", lane,
++                                               rx_lanes[lane].required_count(), release_edge - gap));
++                        if (replay.groups.size() != 0)
++                            fail($sformatf("restore: %0d replay groups never appeared", replay.groups.size()));
++                        group_check = 0;
++                    end
++                    while (edge_count < release_edge + 2)
++                        @(negedge clk_core);
++                    for (int lane = 0; lane < LANES; lane++)
++                        ready_before[lane] = fab_tx_ready[lane] === 1'b1;
++                    @(negedge clk_core);
++                end
++                for (int lane = 0; lane < LANES; lane++)
++                    ready[lane] = fab_tx_ready[lane] === 1'b1;
++            end
++        join
++        if (!counter.view_advanced(release_edge + 3))
++            fail($sformatf("bench: view paused at E_R+3 (E_R %0d)", release_edge));
++        if (ready_before != 4'b0000)
++            fail($sformatf("release: fab_tx_ready %b at E_R+2 (E_R %0d)", ready_before, release_edge));
++        if (ready != 4'b0000 && ready != 4'b1111)
++            fail($sformatf("release: fab_tx_ready %b at E_R+3 (E_R %0d)", ready, release_edge));
++        acted = ready == 4'b1111;
++        for (int lane = 0; lane < LANES; lane++) begin
++            rx_exact[lane] = 1;
++            rx_mode[lane] = acted ? MODE_NORMAL : MODE_HALTED;
++        end
++        if (acted) begin
++            ports_halted = 0;
++            halt_edge = -1;
++            seq_model = STATE_RUN;
++        end else begin
++            seq_model = STATE_RESTORED;
++        end
++        release_pending = 0;
++    endtask
++
++    // Lane 2 masked. PHY flits reach every lane while the restore is held
++    // open at the fabric, and each lane drops and counts them, the masked
++    // lane as the others, with none on its fab_rx port. The last restored flit of every lane is then
++    // taken at edge T and a release planned at T+gap, the gap growing from
++    // 3. A release that finds RESTORE is ignored and the restore is run
++    // again from RESTORED, so the first gap that acts places RESTORED at
++    // T+gap-1, which must be T+3.
++    task automatic case_mask_restore_end();
++        logic [63:0] counts;
++        bit          acted;
++        int          release_edge;
++        int          first_gap;
++        int          sent[LANES];
++        if (release_offset < 0) begin
++            mask_halt(4'b1111, '{20, 20, 20, 20}, '{0, 0, 0, 0});
++            ring_read(REG_CAPTURE_COUNT, counts);
++            ring_write(REG_RESTORE_MASK, 64'h4);
++            restore_consecutive();
++            mask_restored(counts, 4'b0000);
++            mask_release(0, acted, release_edge);
++            if (!acted)
++                fail("release from RESTORED not seen at the ports");
++        end
++
++        mask_halt(4'b1111, '{60, 60, 60, 60}, '{0, 0, 0, 0});
++        ring_read(REG_CAPTURE_COUNT, counts);
++        ring_write(REG_RESTORE_MASK, 64'h4);
++        for (int lane = 0; lane < LANES; lane++)
++            mask_dropped[lane] = 0;
++        first_gap = 3;
++        acted = 0;
++        for (int gap = first_gap; gap <= 8 && !acted; gap++) begin
++            if (gap > first_gap)
++                mask_resave();
++            for (int lane = 0; lane < LANES; lane++) begin
++                rx_exact[lane] = 0;
++                rx_hold_left[lane] = 1;
++            end
++            start_restore(1);
++            for (int i = 0; i < 2000 && !last_restored_held(); i++)
++                @(negedge clk_core);
++
++            // PHY flits into the restore held open
++            for (int lane = 0; lane < LANES; lane++) begin
++                sent[lane] = phy_ignored[lane];
++                phy_discard[lane] = 1;
++                phy_percent[lane] = 50 + 10 * lane;
++            end
++            wait_edges(120);
++            for (int lane = 0; lane < LANES; lane++)
++                phy_percent[lane] = 0;
++            wait_edges(40);
++            for (int lane = 0; lane < LANES; lane++) begin
++                sent[lane] = phy_ignored[lane] - sent[lane];
++                mask_dropped[lane] += sent[lane];
++                phy_discard[lane] = 0;
++                if (sent[lane] < 40)
++                    fail($sformatf("bench: lane %0d sent %0d flits into the restore", lane, sent[lane]));
++                check_counts(lane, 0, mask_dropped[lane], -1, -1, 0);
++            end
++            expect_state(STATE_RESTORE, "with the last restored flits held at the fabric");
++            note($sformatf("restore with RESTORE_MASK 0100: %0d %0d %0d %0d PHY flits dropped on lanes 0 to 3",
++                           sent[0], sent[1], sent[2], sent[3]));
++
++            mask_release(gap, acted, release_edge);
++            if (acted)
++                note($sformatf("release at E_R %0d, %0d edges after the last restored flit, acted", release_edge, gap));
++            else
++                note($sformatf("release at E_R %0d, %0d edges after the last restored flit, ignored", release_edge, gap));
++            if (acted && gap == first_gap)
++                fail($sformatf("restore with RESTORE_MASK 0100: RESTORED at T+%0d or earlier (T the edge at which the fabric took the last restored flit), expected T+3",
++                               gap - 1));
++            else if (acted && gap != 4)
++                fail($sformatf("restore with RESTORE_MASK 0100: RESTORED at T+%0d (T the edge at which the fabric took the last restored flit), expected T+3",
++                               gap - 1));
++        end
++        if (!acted)
++            fail("restore with RESTORE_MASK 0100: RESTORED at T+8 or later, expected T+3");
++        ring_write(REG_RESTORE_MASK, 64'h0);
++        for (int lane = 0; lane < LANES; lane++)
++            check_counts(lane, 0, mask_dropped[lane], -1, -1, 0);
++    endtask
++
++    // ------------------------------------------------------------------------
      // Case list
      // ------------------------------------------------------------------------
  
-@@ -4118,7 +4513,10 @@
+@@ -4118,7 +4682,11 @@
                 name == "restore_release" || name == "release_core_reset" || name == "release_halt_again" ||
                 name == "restore_uneven" || name == "restore_parity" || name == "ring_banks" ||
                 name == "ring_refused" || name == "overflow_restore" || name == "restore_single" ||
@@ -623,11 +792,12 @@
 +               name == "restore_behind" || name == "mask_oldest" || name == "mask_younger" ||
 +               name == "mask_all" || name == "mask_empty" || name == "mask_write_restore" ||
 +               name == "mask_core_reset" || name == "mask_ring_banks" || name == "mask_then_full" ||
-+               name == "mask_parity" || name == "mask_halt_again" || name == "mask_register";
++               name == "mask_parity" || name == "mask_halt_again" || name == "mask_register" ||
++               name == "mask_restore_end";
      endfunction
  
      task automatic run_case(string name);
-@@ -4146,6 +4544,17 @@
+@@ -4146,6 +4714,18 @@
              "overflow_restore":   case_overflow_restore();
              "restore_single":     case_restore_single();
              "restore_behind":     case_restore_behind();
@@ -642,12 +812,13 @@
 +            "mask_parity":        case_mask_parity();
 +            "mask_halt_again":    case_mask_halt_again();
 +            "mask_register":      case_mask_register();
++            "mask_restore_end":   case_mask_restore_end();
              default:              fail($sformatf("unknown case %s", name));
          endcase
      endtask
 --- a/tb/snap_checks.sv
 +++ b/tb/snap_checks.sv
-@@ -279,6 +279,35 @@
+@@ -279,6 +279,87 @@
  
  endmodule
  
@@ -680,10 +851,62 @@
 +
 +endmodule
 +
++// ============================================================================
++// Restore end with nothing to replay
++// ============================================================================
++
++module snap_restore_end_checks (
++    input logic            clk,
++    input logic            rst,
++    input logic            replay_start,
++    input logic [2:0]      state,
++    input logic [3:0]      restore_mask,
++    input logic [3:0][8:0] capture_count
++);
++
++    localparam logic [2:0] RESTORE  = 3'd4;
++    localparam logic [2:0] RESTORED = 3'd5;
++
++    bit         watching = 0;
++    int         edges = 0;
++    logic [3:0] mask_taken = '0;
++
++    // A restore in which no lane that is not masked saved a flit enters
++    // RESTORED two edges after it enters RESTORE. The ports cannot show that
++    // edge, because only a ring access tells the two states apart and the
++    // first one after the CTRL write is served some 300 edges later. A miss
++    // is counted as an error of the testbench, so that the run fails with it.
++    always @(posedge clk) begin
++        if (rst) begin
++            watching <= 1'b0;
++        end else if (replay_start) begin
++            watching <= 1'b1;
++            edges <= 1;
++            mask_taken <= restore_mask;
++            for (int lane = 0; lane < 4; lane++)
++                if (!restore_mask[lane] && capture_count[lane] != 9'd0)
++                    watching <= 1'b0;
++        end else if (watching) begin
++            edges <= edges + 1;
++            if (state == RESTORED) begin
++                watching <= 1'b0;
++                if (edges - 1 != 2)
++                    snap_tb.fail($sformatf("%m: restore with RESTORE_MASK %b and no flits to replay entered RESTORED %0d edges after RESTORE, expected 2",
++                                           mask_taken, edges - 1));
++            end else if (state != RESTORE || edges == 100) begin
++                watching <= 1'b0;
++                snap_tb.fail($sformatf("%m: restore with RESTORE_MASK %b and no flits to replay in state %0d %0d edges after RESTORE",
++                                       mask_taken, state, edges - 1));
++            end
++        end
++    end
++
++endmodule
++
  bind lane_rx_fifo snap_rx_fifo_checks u_checks (
      .clk         (clk),
      .rst         (rst),
-@@ -364,3 +393,12 @@
+@@ -364,3 +445,21 @@
      .ring_write_q   (ring_write_q),
      .ring_read_data (ring_read_data)
  );
@@ -695,4 +918,13 @@
 +    .replay_mode    (replay_mode),
 +    .restore_mask   (restore_mask),
 +    .reinject_valid (reinject_valid)
++);
++
++bind snap_top snap_restore_end_checks u_restore_end_checks (
++    .clk           (clk_core),
++    .rst           (core_rst_q2),
++    .replay_start  (replay_start),
++    .state         (u_seq.state),
++    .restore_mask  (restore_mask),
++    .capture_count (capture_count)
 +);
