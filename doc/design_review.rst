@@ -308,8 +308,11 @@ report the counterexample, and the run with every fix on, which must pass.
        the last restored flit.
      - minor
      - Section 6 gives both edges, and section 9 says that the restore input
-       follows RESTORE two edges late.
-     - bench: mask_all
+       follows RESTORE two edges late. The first text gave four edges after
+       the last restored flit, and the case below measured three, as in
+       release 1.1, so the text was corrected.
+     - bench: mask_restore_end; bench with assertions: the empty restore's
+       end in mask_all and mask_empty
    * - M4
      - The plan counted four new flops, but the change also needs the two
        decode flops of address 0x000B, which release 1.1 did not have.

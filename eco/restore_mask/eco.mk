@@ -217,3 +217,24 @@ eco-drc-coverage:
 		--draw default=$(OWN_SIGNOFF)/snap_top-restore_mask \
 		$(foreach draw,$(sort $(wildcard $(ECO_DRC_DIR)/*/report.json)),--draw $(notdir $(patsubst %/report.json,%,$(draw)))=$(patsubst %/report.json,%,$(draw))) \
 		--output runs/drc_windows_snap_top-restore_mask.txt)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The routed top as for release 1.1, and the cells added (red) and removed
+# (blue) over the placed cells.
+runs/snap_top-restore_mask_routed.png: $(ECO_EXPORT)/final.def
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SC_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	ADDITIONAL_LEFS='$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_LEF)' \
+	PLACED_DEF=$< PLACED_IMAGE=$@ IMAGE_WIDTH=760 \
+		openroad -exit flow/scripts/top_image.tcl > $(ECO_EXPORT)/routed.image.log 2>&1 || { tail $(ECO_EXPORT)/routed.image.log; exit 1; }
+
+runs/snap_top-restore_mask_cells.png: $(ECO_EXPORT)/final.def flow/scripts/eco_image.py
+	QT_QPA_PLATFORM=offscreen python3 flow/scripts/eco_image.py --def $< --start $(TOP_EXPORT)/final.def \
+		--lef $(CELL_LEF) $(TOP_LEF) --added $(ECO_EXPORT)/added_cells.txt --removed $(ECO_EXPORT)/removed_cells.txt \
+		--output $@ --width 1200
+
+.PHONY: pictures-eco
+pictures-eco: runs/snap_top-restore_mask_routed.png runs/snap_top-restore_mask_cells.png
