@@ -37,3 +37,23 @@ snap_top,setup_slack_ns,0.071286
 snap_top,synth_cells,13018
 snap_top,timed_endpoints,23528
 snap_top,wire_length_um,234352
+snap_top-restore_mask,bench_capture_rate,1
+snap_top-restore_mask,bench_cycles,10360
+snap_top-restore_mask,bench_restore_cycles,261
+snap_top-restore_mask,bench_restore_rate,1
+snap_top-restore_mask,bench_rx_rate,1
+snap_top-restore_mask,bench_tx_rate,1
+snap_top-restore_mask,cell_area_um2,3368.75
+snap_top-restore_mask,cells_moved_beyond_resized,0
+snap_top-restore_mask,core_area_um2,28354.7
+snap_top-restore_mask,die_area_um2,29132.2
+snap_top-restore_mask,excepted_endpoints,656
+snap_top-restore_mask,exceptions,16
+snap_top-restore_mask,hold_slack_ns,0.005602
+snap_top-restore_mask,max_delays_ns,1
+snap_top-restore_mask,period_ns,1
+snap_top-restore_mask,power_mw,59.8222
+snap_top-restore_mask,setup_slack_ns,0.07152
+snap_top-restore_mask,synth_cells,13040
+snap_top-restore_mask,timed_endpoints,23552
+snap_top-restore_mask,wire_length_um,238718

@@ -238,3 +238,23 @@ runs/snap_top-restore_mask_cells.png: $(ECO_EXPORT)/final.def flow/scripts/eco_i
 
 .PHONY: pictures-eco
 pictures-eco: runs/snap_top-restore_mask_routed.png runs/snap_top-restore_mask_cells.png
+
+# ----------------------------------------------------------------------------
+# Paths of the changed registers
+# ----------------------------------------------------------------------------
+ECO_PATH_REGISTERS := u_regs.restore_mask* u_regs.read_select\\\[11* u_regs.register_select\\\[11* \
+	u_regs.register_valid* $(foreach bit,0 1 2 3,u_regs.ack_read_data\\\[$(bit)\\\]*) u_replay.g_lane*.read_more*
+
+.PHONY: eco-paths
+eco-paths: $(ECO_EXPORT)/final.def
+	$(call ECO_STEPS,eco_paths,run RUN_SCRIPT=$(abspath flow/scripts/eco_paths.tcl) RUN_LOG_NAME_STEM=eco_paths \
+		ECO_PATHS_REPORT=$(abspath $(ECO_EXPORT))/eco_paths.rpt ECO_PATH_REGISTERS='$(ECO_PATH_REGISTERS)')
+	@cat $(ECO_EXPORT)/eco_paths.rpt
+
+# The same paths on the routed top of release 1.1, where the new registers
+# are missing and fail.
+.PHONY: eco-paths-start
+eco-paths-start: $(TOP_EXPORT)/final.def
+	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),eco_paths_start,run RUN_SCRIPT=$(abspath flow/scripts/eco_paths.tcl) \
+		RUN_LOG_NAME_STEM=eco_paths ECO_PATHS_REPORT=$(abspath $(ECO_EXPORT))/eco_paths_start.rpt ECO_PATH_REGISTERS='$(ECO_PATH_REGISTERS)')
+	@cat $(ECO_EXPORT)/eco_paths_start.rpt
