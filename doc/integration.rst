@@ -25,6 +25,15 @@ checkout of commit 1dfa83e in run 077. The hand-off views of both
 levels (GDS, abstract, timing models, netlist, parasitics and the constraints
 of each mode) are built by ``make handoff`` and named in the hand-off list.
 
+Release 1.2 adds RESTORE_MASK (section 9) to the routed top of release 1.1
+without a new layout: 295 cells are added and 109 removed in the band, every
+other cell stands where it stood, and the pins, ports, clocks, constraints
+and the lane partition are those of release 1.1. The change signed off in
+run 081, and the project's own checks ran on it in run 082. Where this note
+gives a figure of the top from runs 074 or 075, run 081 or 082 measured it
+within 0.3 ps or 0.1 mW on the changed top, and the tables of runs 080 and
+081 give both.
+
 Release 1.1 changes the top's floorplan and part of its RTL. The bank macros
 stand in new positions, and the top's control logic is gathered between lanes
 1 and 2. The die, the core, the partitions, all 1,378 signal pins, the supply
@@ -268,7 +277,8 @@ is a scan flop. Each chain stays in one clock domain, so each clock must pulse
 during shift and no lockup latch is needed.
 
 The 20 chains are listed below, with the lengths and output polarity measured
-by the scan shift simulation of the routed netlists (run 075). An inverted
+by the scan shift simulation of the routed netlists of release 1.2 (run
+082). Release 1.1's top chains 16 to 18 were each two flops shorter. An inverted
 chain presents the complement of the shifted-in bit at ``scan_out``.
 
 ============  =============  ======================  ==============  ==========
@@ -276,8 +286,8 @@ Chains        Clock          Registers               Length          Output
 ============  =============  ======================  ==============  ==========
 4N to 4N+2    ``clk_core``   lane N core             1,100 each      as input
 4N+3          ``rx_clkN``    lane N receive          741             inverted
-16, 17        ``clk_core``   top core                1,516 each      as input
-18            ``clk_core``   top core                1,517           inverted
+16, 17        ``clk_core``   top core                1,518 each      as input
+18            ``clk_core``   top core                1,519           inverted
 19            ``ring_clk``   register ring node      215             inverted
 ============  =============  ======================  ==============  ==========
 
@@ -377,7 +387,8 @@ against the limit of 3%.
 ========
 
 The integrator must know the limits below. No item is open in sign-off, and
-both levels passed sign-off as built (runs 069 and 074).
+both levels passed sign-off as built (runs 069 and 074), as did the top of
+release 1.2 (run 081).
 
 7.1 Bank macro views
 --------------------
@@ -418,6 +429,11 @@ checked at the partition, but the top's layers in the windows left, its M7
 wires and the M7 to M9 straps and vias included, have not been checked. The
 chip's full-die DRC must cover them.
 
+Coverage started again on the changed top of release 1.2. Its default draw
+(run 081) and ten draws by seed (run 084) checked 196 of the 325 windows, all
+24 that hold the cells of the change among them, with no marker. Of the 129
+windows left, 16 lie in the band and 113 below it.
+
 7.4 Timing models at the outputs
 --------------------------------
 
@@ -446,11 +462,13 @@ comparison was not repeated on the later layouts.
 8 Hand-off views
 ================
 
-``make handoff`` writes the views of each level from its routed database into
-build/handoff/snap_lane/ and build/handoff/snap_top/, with a manifest of every
-file's size, checksum, run and commit. The views of release 1.1 are listed
-below, with LEVEL for ``snap_lane`` or ``snap_top`` and CORNER for SS, TT or
-FF.
+``make handoff-eco`` writes the views of release 1.2 from each level's routed
+database into build/handoff-restore_mask/snap_lane/ and
+build/handoff-restore_mask/snap_top/, with a manifest of every file's size,
+checksum, run and commit, and ``make handoff`` those of release 1.1 into
+build/handoff/. The partition's views are the same in both. The views are
+listed below, with LEVEL for ``snap_lane`` or ``snap_top`` and CORNER for SS,
+TT or FF.
 
 ============================  ==============================================
 View                          Content
@@ -475,3 +493,39 @@ View                          Content
 ``check_views.txt``           the check of the abstract and models against
                               the layout
 ============================  ==============================================
+
+9 Restore lane mask
+===================
+
+Release 1.2 adds RESTORE_MASK at address 0x000B of the register ring. Bit N
+leaves lane N out of a restore, so that the flits saved for a lane whose far
+end has been reset are not injected again. The replay takes the register at
+the edge at which the sequencer enters RESTORE. A masked lane reads nothing
+from its banks, drives nothing on ``fab_rxN_valid`` and reports no parity
+error, and the other lanes restore as they would if it had saved nothing.
+Its banks and its CAPTURE_COUNT field keep their values. The register is
+cleared by a core reset and by nothing else.
+
+The chip's software should use the register as follows.
+
+- Write RESTORE_MASK before the CTRL write that starts the restore. The ring
+  serves one request at a time, so a mask write acknowledged before that CTRL
+  write applies to it, and a write during RESTORE applies to the next restore
+  only.
+- Write it back to zero once the restore is done, or before the next
+  snapshot is restored. The register keeps its value through release, halt
+  and capture, and a mask left set silently leaves the lane out of every
+  later restore.
+- To restore a lane that was left out, write CTRL.restore again in RESTORED
+  with that lane's bit clear and the bits of the lanes already restored set.
+  Every lane whose bit is clear receives its saved flits in full, so a lane
+  left unmasked twice receives them twice.
+- With every bit set, or with every unmasked lane empty, the restore ends two
+  cycles after it starts and RESTORE_TIME reads zero.
+- Read STATUS.parity_error and LANE_COUNTS.parity for the unmasked lanes
+  only. A masked lane still drops and counts the received flits that reach
+  its tap during RESTORE.
+
+Release 1.1 answered an access to 0x000B with BAD_ADDRESS, and release 1.2
+answers OK. Software that probed 0x000B for an unimplemented address must
+use another one, such as 0x000C.

@@ -1,22 +1,161 @@
 ..
    ===========================================================================
-   release.rst  Tojil-SNAP releases 1.1 and 1.0
+   release.rst  Tojil-SNAP releases 1.2, 1.1 and 1.0
    ===========================================================================
 
 ========================
-Tojil-SNAP release 1.1
+Tojil-SNAP release 1.2
 ========================
+
+Release 1.2 is the third hand-off of Tojil-SNAP, the four-lane link snapshot
+and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
+a register that leaves chosen lanes out of a restore, to the routed top of
+release 1.1 as a functional ECO. It is declared on the release run of section
+3 (run 085), made from a clean checkout of commit 1468059. The lane
+partition, the outline, the pins, the ports, the clocks, the constraints and
+every limit are those of release 1.1, and so is the placement of every cell
+of release 1.1's top that the change kept.
+
+1 Contents
+==========
+
+The release holds the items below. The views are rebuilt by ``make
+handoff-eco`` and listed, with their checksums, in the manifest that it
+writes.
+
+=========================  ====================================================
+Item                       Where
+=========================  ====================================================
+RTL, frozen                rtl/, at commit ac29e4d, as in release 1.1
+RTL change                 eco/restore_mask/rtl.patch
+testbench change           eco/restore_mask/tb.patch, cases and bad copies
+                           in tests/cases/eco_mask_*
+constraints                constraints/, as in release 1.1
+layout flow                flow/ and tools/, as in release 1.1
+layout change              eco/restore_mask/: cones, edit and route stages
+hand-off views             build/handoff-restore_mask/snap_lane/ and
+                           build/handoff-restore_mask/snap_top/
+integration notes          doc/integration.rst, section 9 for the register
+interface specification    doc/interface.rst, sections 6, 7.3 and 8
+sign-off configuration     signoff/snap_top-restore_mask.toml
+run records                runs/, run 080 for this release
+=========================  ====================================================
+
+2 Changes from release 1.1
+==========================
+
+The chip needs to restore only some of a block's lanes, for example when the
+board at the far end of one lane has been reset and the flits saved for it
+must not be injected again, and it needs this without a new layout of the
+top. RESTORE_MASK at address 0x000B leaves lane N out of a restore when bit N
+is set (interface specification, sections 6 and 7.3). A masked lane is
+restored as one that saved no flits, and its banks and CAPTURE_COUNT field
+keep their values. With the register at zero every port behaves as in
+release 1.1, except that address 0x000B answers OK.
+
+The change starts from the routed database of release 1.1, rebuilt by make
+from the release's unchanged files, whose DEF make checks against that of
+runs 074 and 077 (110777b9). The patched RTL is synthesized with the
+release's script. The fan-in cones of the nine registers with new inputs and
+of the six new registers (289 cells) are copied into the database, the 109
+gates of the old cones that then drive nothing are removed, and the 295 new
+cells are placed beside their logic with every other cell locked. The six
+new registers are scan flops on existing ``clk_core`` leaf nets and join the
+top's ``clk_core`` chains, which grow from 1,516, 1,516 and 1,517 flops to
+1,518, 1,518 and 1,519. The 670 nets whose pins changed are routed again.
+The table gives the top before and after.
+
+===============================  ============  ============
+Figure                           1.1 (074)     1.2 (081)
+===============================  ============  ============
+placed cells                     20,505        20,691
+cells added, removed, moved      ..            295, 109, 0
+nets rerouted                    ..            950
+top setup, SS                    +71.3 ps      +71.5 ps
+top hold, FF                     +5.8 ps       +5.6 ps
+flat setup SS, hold FF (082)     +117.3,       +117.7,
+                                 +5.8 ps       +5.6 ps
+power, workload, TT              59.81 mW      59.82 mW
+static IR drop, top              1.19%         1.19%
+wire length                      234,352 um    238,718 um
+===============================  ============  ============
+
+Release 1.1 is built by the same checkout (``make route-top``), since none of
+its files changed, and was declared on run 077 at commit 1dfa83e. Its
+records, and those of release 1.0, which is rebuilt from commit 3e0d23e, stay
+in runs/.
+
+3 Results
+=========
+
+``make release`` was run from a clean checkout of commit 1468059 (run 085),
+with an empty build folder and the specification's lock beside it. It built
+both levels from RTL to GDS, equal to the layouts of runs 069 and 074, checked
+that the top's DEF is that of release 1.1, applied the change and built the
+changed top equal to that of run 081, passed the sign-off command under its
+release bars for the partition, for release 1.1's top and for the change,
+passed the floorplan checks and every own check of both tops, and built and
+checked the hand-off views of release 1.2, in 30.7 minutes on 15 cores beside
+DRC draws. The record check held the change's main figures within 2% of
+runs/signoff.csv as run 081 wrote it. The table gives its main figures.
+
+===============================  =================  ==================
+Figure                           Limit              Run 085
+===============================  =================  ==================
+sign-off, snap_lane              SIGNOFF PASS       SIGNOFF PASS
+sign-off, snap_top of 1.1        SIGNOFF PASS       SIGNOFF PASS
+sign-off, snap_top-restore_mask  SIGNOFF PASS       SIGNOFF PASS
+cells moved beyond resized       0                  0
+cells added                      578                295
+nets rerouted                    1,191              950
+setup slack, SS, lane and top    0 ps               +110.3 ps, +71.5 ps
+hold slack, FF, lane and top     0 ps               +8.3 ps, +5.6 ps
+static IR drop, top              2.5%               1.19%
+hold buffers, lane and top       8%                 3.07%, 3.58%
+bank clock offset, slow          80 ± 15 ps         71.9 to 81.2 ps
+flat timing, SS setup, FF hold   0 ps               +117.7 ps, +5.6 ps
+view check, lane and top         3 ps               -1.99 ps, -1.75 ps
+===============================  =================  ==================
+
+4 Open items
+============
+
+No sign-off item is open. The items below carry a limit that the chip must
+know. The integration notes, section 7, give them in full.
+
+- The change's tests: the end of a restore with nothing to re-inject is
+  checked by a bound check only, since no port shows it, and the proofs of
+  the patched units against release 1.1 go one way and leave out address
+  0x000B and any non-zero mask (run 080, section 9).
+- The read enable's compare in the copied cones is not sized as the flow
+  sized release 1.1's, and has 324 ps of setup slack at SS where it had 430.
+- The top's last full global route, that of release 1.1, has 60 tracks over
+  capacity on 57 gcell edges (run 074). The change's incremental route left
+  one gcell edge one track over its adjusted capacity, and detailed routing
+  ends clean.
+- DRC coverage of the changed top: 196 of the die's 325 windows have been
+  checked (runs 081 and 084), every window that holds a new cell among them,
+  with no marker. Of the 129 left, 16 lie in the band and the rest below it.
+- Mutant survivors of the change's draws are those of release 1.1's draws,
+  with assertion evidence only (run 080, section 5).
+- The bank macros have typical timing views only, and the top's IR drop
+  counts their Liberty power on top of the requirements' figure.
+- Power-up needs all resets asserted together for at least eight ring_clk
+  periods.
+
+5 Release 1.1
+=============
 
 Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz: the lane partition
 ``snap_lane``, placed four times, and the top ``snap_top`` with its eight
-bank macros. It is declared on the release run of section 3 (run 077), made
+bank macros. It was declared on the release run of section 5.3 (run 077), made
 from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
-1 Contents
-==========
+5.1 Contents
+------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
 and listed, with their checksums, in the manifest that it writes.
@@ -35,8 +174,8 @@ sign-off configuration     signoff/
 run records                runs/
 =========================  ====================================================
 
-2 Changes from release 1.0
-==========================
+5.2 Changes from release 1.0
+----------------------------
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
 capacity, over the bank pairs of lanes 1 and 2, where M6 is the only free
@@ -79,8 +218,8 @@ wire length                  264,112 um    234,350 um
 Release 1.0 is rebuilt from commit 3e0d23e with ``make release``, and its
 records (runs 048 to 064) stay in runs/.
 
-3 Results
-=========
+5.3 Results
+-----------
 
 ``make release`` was run from a clean checkout of commit 1dfa83e (run
 077), with every directed case of the review in sign-off's bench. It built
@@ -108,8 +247,8 @@ flat timing, SS setup, FF hold   0 ps               +117.3 ps, +5.8 ps
 view check, lane and top         3 ps               pass, pass
 ===============================  =================  ==================
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 No sign-off item is open. The items below carry a limit that the chip must
 know. The integration notes, section 7, give them in full.

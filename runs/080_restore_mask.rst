@@ -251,24 +251,72 @@ Mutants of the change's configuration, with the run that made each draw:
 Draw   Run   All (%)        Control (%)    Survivors
 =====  ====  =============  =============  ==========
 0      081   93.3           100            10, 28
-1      083   DRAW1_ALL      DRAW1_CTL      DRAW1_SURV
-2      083   DRAW2_ALL      DRAW2_CTL      DRAW2_SURV
+1      083   96.7           90.0           8, 101, 107
+2      083   100            95.0           99
 =====  ====  =============  =============  ==========
 
-Survivors 10 (``capture_mode`` reset value) and 28 (``ring_write_q`` in the
-ring read data of bank 0) are those of release 1.1's draw 0, and the bound
-checks of commits f43d58d and f28e3aa fire on them; they have assertion
-evidence only.
+Each draw leaves the survivors that the same draw left in release 1.1 (run
+065, section 5), and none lies in the changed logic. Survivors 10
+(``capture_mode`` reset value) and 28 (``ring_write_q`` in the ring read data
+of bank 0) are caught by the bound checks of commits f43d58d and f28e3aa, 107
+(a lane's credits not reloaded at replay start) holds the credit check over
+every replay start, and 8, 101 and 99 are mutants 8, 98 and 99 of release
+1.0, covered by the assertions of run 042 (run 052 record, section 2). They
+have that evidence only. Each draw was ``signoff run
+signoff/snap_top-restore_mask.toml --only mutants --seed N -j 4``, two at a
+time, in 434 and 356 s.
 
 6 DRC (run 084)
 ===============
 
-Sign-off's default draw checked 65 of the die's 325 windows with no marker.
-The 24 windows that hold the new cells were drawn first: the default draw
-reached 17 of them, and seeds 22 and 1, chosen from the draws of release 1.1,
-the other seven. DRC_DRAWS_TEXT
+Sign-off's default draw in run 081 checked 65 of the die's 325 windows with
+no marker. The 24 windows that hold the new cells were drawn first: the
+default draw reached 17 of them, and seeds 22 and 1, chosen from the draws of
+release 1.1, the other seven (``make eco-drc-draws``, four jobs each, beside
+other runs). Seeds 2, 7, 10, 11, 18, 19, 27 and 32 followed at three jobs,
+one at a time. No draw found a marker. ``make eco-drc-coverage`` read the
+windows back from each draw's clipped GDS
+(runs/drc_windows_snap_top-restore_mask.txt)::
 
-7 What failed or was not run
+   drc_windows_snap_top-restore_mask FAIL  11 draws, 196 of 325 windows
+   checked; 129 windows never checked
+
+The coverage check fails while any window is unchecked, as it must. The same
+seeds covered 198 windows on the GDS of release 1.1, since a draw depends on
+the layout. Of the 129 windows left, 16 lie in the band and 113 below it,
+mostly over the partitions, none of them holding a new cell. The draws do not
+hold the release.
+
+7 Release (run 085)
+===================
+
+``make release RELEASE_RUN=085 THREADS=8`` ran from a fresh clone of commit
+1468059, with an empty build folder and the specification's lock beside it,
+in 30.7 minutes, beside the last DRC draws and the bad-copy runs. It rebuilt
+both levels and the change from the RTL: the DEFs of the partition
+(ddbe0ccb), of release 1.1's top (110777b9) and of the changed top (80dd6dd9)
+and the changed top's GDS (9e87ba76) are those of runs 069, 074 and 081. The
+sign-off command passed under its release bars for the partition, for release
+1.1's top and for the change::
+
+   SIGNOFF PASS snap_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snap_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS snap_top-restore_mask: 32 passed; not applicable: antenna, faults
+
+The record check held the change's 20 figures within 2% of run 081. The
+floorplan checks, every own check of both tops and their bad inputs passed,
+and the hand-off views of release 1.2 were built into
+build/handoff-restore_mask/ (37 files) and checked: the worst port value was
+-1.99 ps in the partition and -1.75 ps at the top, within 3 ps. The
+partition's views equal those of release 1.1 (run 077) but for the date line
+of the parasitics files.
+
+8 CI (run 086)
+==============
+
+CI_TEXT
+
+9 What failed or was not run
 ============================
 
 - The first statement of the restore's last edge was wrong, and the case
@@ -282,3 +330,7 @@ the other seven. DRC_DRAWS_TEXT
 - The cones were not sized or repaired after placement, so the read enable's
   compare is slower than in release 1.1, with 324 ps to spare.
 - The model came after the RTL patch, not before it.
+- DRC: 129 of the changed top's 325 windows are unchecked (section 6).
+- The bad copies were run again after the last edge's text was corrected
+  (``make eco-bench-bad``, 28 minutes at two threads beside the release): all
+  twelve were caught again.

@@ -76,3 +76,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 077,both,make release,71.3,0,5.8,60,0,,clean checkout at 1dfa83e: layouts equal to runs 069 and 074; both levels SIGNOFF PASS under the release bars; every own check and the view check pass; 25 minutes beside other runs; release 1.1
 078,snap_top,drc draws,,,,,0,,seeds 1 2 7 10 11 18 19 22 27 32 after probing seeds 1 to 33 on the GDS of run 074: 198 of 325 windows with the default draw; no marker
 079,both,ci,,,,,,,fresh clone at 6066ce4 with the lock beside it and an empty environment: 16 passed; make ci 253 s
+080,snap_top-restore_mask,eco build,71.5,0,5.6,1,0,3368.8,restore mask change on the routed top of 1.1 (start DEF 110777b9): 289 cone cells; 295 cells added and 109 removed; 20396 cells locked; 670 nets routed again; incremental global route 1 edge 1 track over; router 0 markers; 20 s from edit to GDS
+081,snap_top-restore_mask,signoff --record,71.5,0,5.6,,0,3368.8,SIGNOFF PASS at c428336 with frozen and goals judged: 0 moved; 295 added (578); 950 nets rerouted (1191); IR 0.98% VDD and 1.19% VSS; draw 0 survivors 10 28
+082,snap_top-restore_mask,own checks,117.7,0,5.6,,,,every own check passes on runs 069 and 081; chains 1518 1518 1519; hold buffers 3.58%; bank offsets within 8.1 ps; read_more setup 324.3 ps against 429.9 in 1.1
+083,snap_top-restore_mask,mutant draws,,,,,,,draws 1 and 2: 96.7% and 100% over all modules; 90% and 95% in control; survivors those of 1.1 (8 101 107 and 99)
+084,snap_top-restore_mask,drc draws,,,,,0,,seeds 22 1 first for the 24 windows of new cells then 2 7 10 11 18 19 27 32: 196 of 325 windows with the default draw; no marker
+085,all,make release,71.5,0,5.6,,0,,clean checkout at 1468059: layouts equal to runs 069 074 081; lane and both tops SIGNOFF PASS under the release bars; every own check and the view check pass; 30.7 minutes; release 1.2
