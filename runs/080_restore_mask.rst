@@ -314,7 +314,17 @@ of the parasitics files.
 8 CI (run 086)
 ==============
 
-CI_TEXT
+``.ci/run`` ran on a fresh clone of commit c7e4689 with the lock beside it and
+an empty environment: 19 steps passed in 604 s. The change's group (its
+sources patched, then ``signoff run signoff/snap_top-restore_mask.toml --only
+lock,design,bench,coverage,mutants -j 4``) runs after the lane's on the
+lane's four threads::
+
+   bench-eco          pass    217 s
+   coverage-eco       pass    223 s
+   mutants-eco        pass    421 s
+   19 passed, 0 failed
+   make ci took 604 s and exited 0
 
 9 What failed or was not run
 ============================

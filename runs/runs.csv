@@ -82,3 +82,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 083,snap_top-restore_mask,mutant draws,,,,,,,draws 1 and 2: 96.7% and 100% over all modules; 90% and 95% in control; survivors those of 1.1 (8 101 107 and 99)
 084,snap_top-restore_mask,drc draws,,,,,0,,seeds 22 1 first for the 24 windows of new cells then 2 7 10 11 18 19 27 32: 196 of 325 windows with the default draw; no marker
 085,all,make release,71.5,0,5.6,,0,,clean checkout at 1468059: layouts equal to runs 069 074 081; lane and both tops SIGNOFF PASS under the release bars; every own check and the view check pass; 30.7 minutes; release 1.2
+086,both,ci,,,,,,,fresh clone at c7e4689 with the lock beside it and an empty environment: 19 passed; the change's bench coverage and mutants after the lane's; make ci 604 s
