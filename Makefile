@@ -16,7 +16,6 @@ include flow/flow.mk
 include flow/ci.mk
 include flow/own.mk
 include flow/handoff.mk
-include eco/restore_mask/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -99,31 +98,25 @@ clean:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Each level from its RTL to GDS, the restore mask change on the routed top,
-# then the whole sign-off of the lane, of the top of release 1.1, which reads
-# the lane's passing run, and of the changed top, and the project's own
-# checks of both tops.
+# Each level from its RTL to GDS, then the whole sign-off of the lane and of
+# the top, which reads the lane's passing run, and the project's own checks.
 .PHONY: signoff
-signoff: route-lane route-top route-eco
+signoff: route-lane route-top
 	signoff run signoff/snap_lane.toml
 	signoff run signoff/snap_top.toml
-	signoff run $(ECO_SIGNOFF)
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages eco-floorplan
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory check-own-eco
 
 # A release is the same sequence under the release bars, which fail on any
-# open item, followed by the hand-off views of the changed top and their
-# check. RELEASE_RUN names the run in the hand-off manifest.
+# open item, followed by the hand-off views and their check. RELEASE_RUN
+# names the run in the hand-off manifest.
 RELEASE_RUN ?= unrecorded
 
 .PHONY: release
-release: route-lane route-top route-eco
+release: route-lane route-top
 	signoff run signoff/snap_lane.toml --release
 	signoff run signoff/snap_top.toml --release
-	signoff run $(ECO_SIGNOFF) --release
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages eco-floorplan
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory check-own-eco
-	$(MAKE) --no-print-directory handoff-eco HANDOFF_RUN=$(RELEASE_RUN)
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RELEASE_RUN)
 	@echo "release built from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"

@@ -312,32 +312,101 @@ risk-paths-bad:
 own-bad: risk-paths-bad
 
 # ----------------------------------------------------------------------------
-# Equivalence of the sliced replay
+# Equivalence against release 1.1
 # ----------------------------------------------------------------------------
-# The replay was sliced by lane after release 1.0 without a change of
-# function, so its RTL is proven equal to the RTL frozen for 1.0 from a
-# reset on. The bad case makes one copy of the replay cycle count by two.
-REPLAY_FROZEN   := 156a5c3
-REPLAY_EQUIV    := build/equivalence
-REPLAY_SOURCES  := rtl/snap_replay.sv rtl/snap_clock_gate.sv
+# The replay and the registers are proven equal from reset to those of
+# release 1.1 wherever the restore mask leaves the function as it was.
+# The replay of 1.1 was proven equal to that of 156a5c3 in run 067.
+EQUIVALENCE_RELEASE  := ac29e4d
+EQUIVALENCE_DIR      := build/equivalence
+EQUIVALENCE_WRAPPERS := tb/equivalence
+EQUIVALENCE_GOLDEN   := $(EQUIVALENCE_DIR)/release
 
-$(REPLAY_EQUIV)/snap_replay_frozen.sv:
+$(EQUIVALENCE_GOLDEN)/%.sv:
 	@mkdir -p $(@D)
-	@git show $(REPLAY_FROZEN):rtl/snap_replay.sv > $@.new || { rm -f $@.new; echo "no RTL of $(REPLAY_FROZEN) in this checkout"; exit 1; }
+	@git show $(EQUIVALENCE_RELEASE):rtl/$*.sv > $@.new || { rm -f $@.new; echo "no RTL of $(EQUIVALENCE_RELEASE) in this checkout"; exit 1; }
 	@mv $@.new $@
 
-.PHONY: equivalence-replay equivalence-replay-bad
-equivalence-replay: $(REPLAY_EQUIV)/snap_replay_frozen.sv
-	$(call rtl_equivalence,snap_replay,$< rtl/snap_clock_gate.sv,$(REPLAY_SOURCES),clk,rst,$(REPLAY_EQUIV)/replay)
+# In both proofs the registers of release 1.1 that the reset leaves unset
+# may start in whatever state serves. Synthesis drops such a register where
+# the RTL never sets it to one, as bit 2 of the registers' ack_status, and a
+# compare from every start state then fails even on two copies of 1.1.
 
-equivalence-replay-bad: $(REPLAY_EQUIV)/snap_replay_frozen.sv
-	@mkdir -p $(REPLAY_EQUIV)/bad
-	@sed '0,/replay_cycle <= replay_cycle + 16.d1;/s//replay_cycle <= replay_cycle + 16'"'"'d2;/' rtl/snap_replay.sv > $(REPLAY_EQUIV)/bad/snap_replay.sv
-	@! cmp -s rtl/snap_replay.sv $(REPLAY_EQUIV)/bad/snap_replay.sv || { echo "the bad copy of snap_replay is unchanged"; exit 1; }
-	@if $(MAKE) --no-print-directory equivalence-replay-run REPLAY_CANDIDATE='$(REPLAY_EQUIV)/bad/snap_replay.sv rtl/snap_clock_gate.sv' \
-		REPLAY_RUN=$(REPLAY_EQUIV)/replay_bad; then echo "equivalence passed a replay that counts by two"; exit 1; \
-	else echo "equivalence failed on a replay that counts by two, as it must"; fi
+# replay with the mask at zero
+REPLAY_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_replay_release.sv $(EQUIVALENCE_GOLDEN)/snap_replay.sv rtl/snap_clock_gate.sv
+REPLAY_CANDIDATE := $(EQUIVALENCE_WRAPPERS)/equivalence_replay.sv rtl/snap_replay.sv rtl/snap_clock_gate.sv
+REPLAY_RUN       := $(EQUIVALENCE_DIR)/replay
 
-.PHONY: equivalence-replay-run
-equivalence-replay-run: $(REPLAY_EQUIV)/snap_replay_frozen.sv
-	$(call rtl_equivalence,snap_replay,$< rtl/snap_clock_gate.sv,$(REPLAY_CANDIDATE),clk,rst,$(REPLAY_RUN))
+.PHONY: equivalence-replay
+equivalence-replay: $(EQUIVALENCE_GOLDEN)/snap_replay.sv
+	$(call rtl_equivalence,equivalence_replay,$(REPLAY_GOLDEN),$(REPLAY_CANDIDATE),clk,rst,$(REPLAY_RUN),golden_free)
+
+# The registers answer at 0x000B by design, so both designs get the same
+# wrapper, which sends register-space requests for 0x000B to 0x000C. The
+# wrapper of release 1.1 drives the restore mask port at zero, so the mask
+# is proven to stay zero.
+REGS_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_release.sv $(EQUIVALENCE_GOLDEN)/snap_regs.sv rtl/snap_sync.sv
+REGS_CANDIDATE := $(EQUIVALENCE_WRAPPERS)/equivalence_regs.sv rtl/snap_regs.sv rtl/snap_sync.sv
+REGS_RUN       := $(EQUIVALENCE_DIR)/regs
+
+.PHONY: equivalence-regs
+equivalence-regs: $(EQUIVALENCE_GOLDEN)/snap_regs.sv
+	$(call rtl_equivalence,equivalence_regs,$(REGS_GOLDEN),$(REGS_CANDIDATE),clk,rst,$(REGS_RUN),golden_free)
+
+# both proofs in turn within THREADS, the second even when the first fails
+.PHONY: equivalence
+equivalence:
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-replay || status=1; \
+	$(MAKE) --no-print-directory equivalence-regs || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence bad cases
+# ----------------------------------------------------------------------------
+# Each must end as a proven difference (exit 1). A run that gives no answer
+# or cannot start does not count as a failure found.
+EQUIVALENCE_BAD := $(EQUIVALENCE_DIR)/bad
+
+# $(call equivalence_bad,target,variable overrides,folder,what it is)
+define equivalence_bad
+	@$(MAKE) --no-print-directory $(1) $(2) > $(3).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then cat $(3).log; echo "equivalence passed $(4)"; exit 1; fi; \
+	if ! grep -q "failed with exit 1$$" $(3).log; then cat $(3).log; echo "equivalence of $(4) ended without a proven difference"; exit 1; fi; \
+	grep -h "Verdict" $(3).log; echo "equivalence failed on $(4), as it must"
+endef
+
+# mask read inverted, so a lane with the mask at zero never reads its bank
+$(EQUIVALENCE_BAD)/replay_inverted/snap_replay.sv: rtl/snap_replay.sv
+	@mkdir -p $(@D)
+	@sed 's/!restore_mask\[i\]/restore_mask[i]/' $< > $@
+	@! cmp -s $< $@ || { echo "the inverted copy of the replay is unchanged"; exit 1; }
+
+# read_more loaded without the capture count, so an empty lane reads its bank
+$(EQUIVALENCE_BAD)/replay_count/snap_replay.sv: rtl/snap_replay.sv
+	@mkdir -p $(@D)
+	@sed 's/read_more    <= capture_count\[i\] != 9.d0 \&\& !restore_mask\[i\];/read_more    <= !restore_mask[i];/' $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the replay without the capture count is unchanged"; exit 1; }
+
+# mask reset to lane 0 alone
+$(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv: rtl/snap_regs.sv
+	@mkdir -p $(@D)
+	@sed "s/restore_mask <= 4'd0;/restore_mask <= 4'd1;/" $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the registers with a set mask is unchanged"; exit 1; }
+
+.PHONY: equivalence-bad equivalence-replay-bad equivalence-regs-bad
+equivalence-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-replay-bad || status=1; \
+	$(MAKE) --no-print-directory equivalence-regs-bad || status=1; \
+	exit $$status
+
+equivalence-replay-bad: $(EQUIVALENCE_BAD)/replay_inverted/snap_replay.sv $(EQUIVALENCE_BAD)/replay_count/snap_replay.sv
+	$(call equivalence_bad,equivalence-replay,REPLAY_CANDIDATE='$(EQUIVALENCE_WRAPPERS)/equivalence_replay.sv $(EQUIVALENCE_BAD)/replay_inverted/snap_replay.sv rtl/snap_clock_gate.sv' \
+		REPLAY_RUN=$(EQUIVALENCE_BAD)/replay_inverted/run,$(EQUIVALENCE_BAD)/replay_inverted,a replay that reads the mask inverted)
+	$(call equivalence_bad,equivalence-replay,REPLAY_CANDIDATE='$(EQUIVALENCE_WRAPPERS)/equivalence_replay.sv $(EQUIVALENCE_BAD)/replay_count/snap_replay.sv rtl/snap_clock_gate.sv' \
+		REPLAY_RUN=$(EQUIVALENCE_BAD)/replay_count/run,$(EQUIVALENCE_BAD)/replay_count,a replay that starts every lane without its capture count)
+
+equivalence-regs-bad: $(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv
+	$(call equivalence_bad,equivalence-regs,REGS_CANDIDATE='$(EQUIVALENCE_WRAPPERS)/equivalence_regs.sv $(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv rtl/snap_sync.sv' \
+		REGS_RUN=$(EQUIVALENCE_BAD)/regs_reset/run,$(EQUIVALENCE_BAD)/regs_reset,registers whose mask leaves reset at one)

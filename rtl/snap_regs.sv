@@ -28,6 +28,7 @@ module snap_regs (
     output logic        cmd_restore,
     output logic        cmd_release,
     output logic        cmd_clear,
+    output logic [3:0]  restore_mask,
 
     // bank access
     input  logic        bank_allowed,
@@ -74,10 +75,11 @@ module snap_regs (
     localparam int ADDRESS_HALT_STAMP    = 'h08;
     localparam int ADDRESS_CAPTURE_COUNT = 'h09;
     localparam int ADDRESS_RESTORE_TIME  = 'h0A;
+    localparam int ADDRESS_RESTORE_MASK  = 'h0B;
     localparam int ADDRESS_LANE_COUNTS   = 'h10;
 
-    // addresses 0x00 to 0x0A and 0x10 to 0x13
-    localparam logic [19:0] IMPLEMENTED = 20'hF07FF;
+    // addresses 0x00 to 0x0B and 0x10 to 0x13
+    localparam logic [19:0] IMPLEMENTED = 20'hF0FFF;
 
     localparam logic [31:0] ID_VALUE = 32'h534E4150;
 
@@ -273,8 +275,9 @@ module snap_regs (
         if (rst) begin
             halt_cycle <= 48'd0;
             preload    <= 48'd0;
-            latency    <= 16'd0;
-            drain_time <= 16'd0;
+            latency      <= 16'd0;
+            drain_time   <= 16'd0;
+            restore_mask <= 4'd0;
         end else begin
             if (write_strobe[ADDRESS_HALT_CYCLE]) begin
                 halt_cycle <= held_data[47:0];
@@ -287,6 +290,9 @@ module snap_regs (
             end
             if (write_strobe[ADDRESS_DRAIN_TIME]) begin
                 drain_time <= held_data[15:0];
+            end
+            if (write_strobe[ADDRESS_RESTORE_MASK]) begin
+                restore_mask <= held_data[3:0];
             end
         end
     end
@@ -378,6 +384,7 @@ module snap_regs (
         read_source[ADDRESS_DRAIN_TIME][15:0]    = drain_time;
         read_source[ADDRESS_HALT_STAMP][15:0]    = halt_stamp;
         read_source[ADDRESS_RESTORE_TIME][15:0]  = restore_time;
+        read_source[ADDRESS_RESTORE_MASK][3:0]   = restore_mask;
         for (int lane = 0; lane < 4; lane++) begin
             read_source[ADDRESS_CAPTURE_COUNT][16*lane +: 9] = capture_count[9*lane +: 9];
             read_source[ADDRESS_LANE_COUNTS + lane]          = {lane_count[4*lane + 3], lane_count[4*lane + 2], lane_count[4*lane + 1], lane_count[4*lane]};

@@ -12,6 +12,7 @@ module snap_replay (
     input  logic             replay_mode,
     input  logic [15:0]      halt_stamp,
     input  logic [3:0][8:0]  capture_count,
+    input  logic [3:0]       restore_mask,
 
     // bank reads
     output logic [3:0]       read_request,
@@ -120,7 +121,7 @@ module snap_replay (
                 in_flight    <= 1'b0;
             end else if (replay_start) begin
                 read_address <= '0;
-                read_more    <= capture_count[i] != 9'd0;
+                read_more    <= capture_count[i] != 9'd0 && !restore_mask[i];
                 in_flight    <= 1'b0;
             end else begin
                 if (read_request[i]) begin

@@ -186,6 +186,7 @@ module snap_top (
     logic [LANES-1:0]       replay_valid;
     logic [LANES-1:0]       replay_parity_error;
     logic [15:0]            restore_time;
+    logic [3:0]             restore_mask;
     logic                   replay_done;
 
     // banks
@@ -599,6 +600,7 @@ module snap_top (
         .replay_mode       (replay_mode),
         .halt_stamp        (halt_stamp),
         .capture_count     (capture_count),
+        .restore_mask      (restore_mask),
         .read_request      (replay_read),
         .read_index        (replay_index),
         .payload_read_data (payload_read_data),
@@ -885,6 +887,7 @@ module snap_top (
         .cmd_restore       (cmd_restore),
         .cmd_release       (cmd_release),
         .cmd_clear         (),
+        .restore_mask      (restore_mask),
         .bank_allowed      (ring_mode),
         .bank_request      (bank_request),
         .bank_write        (bank_write),

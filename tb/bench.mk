@@ -74,3 +74,46 @@ bench-checks: $(addprefix bench-checks-,$(BENCH_RUNS))
 bench-checks-%: $(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP)
 	@$(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP) $(call bench_args,$*) > $(BENCH_CHECKS_DIR)/$*.log 2>&1 || true
 	@$(call bench_verdict,$(BENCH_CHECKS_DIR)/$*.log,$*)
+
+# ----------------------------------------------------------------------------
+# Deliberately bad copies
+# ----------------------------------------------------------------------------
+# Each tests/cases/mask_NAME.patch breaks a copy of the RTL. Its header names
+# the cases that must fail on it ("cases:") and, with "assertion: yes", asks
+# for the restore mask assertion to fire as well. A case counts as caught
+# only when the testbench itself reports the fault, so the runs lift the
+# simulator's stop at the first assertion.
+BENCH_BAD_DIR      ?= build/bench_bad
+BENCH_BAD_NAMES    := $(patsubst tests/cases/%.patch,%,$(sort $(wildcard tests/cases/mask_*.patch)))
+BENCH_BAD_PROGRAMS := $(foreach name,$(BENCH_BAD_NAMES),$(BENCH_BAD_DIR)/$(name)/obj/V$(BENCH_TOP))
+BENCH_BAD_MESSAGE  := masked at restore start
+
+$(BENCH_BAD_PROGRAMS): SIM_OPT := $(SIM_OPT_QUICK)
+$(BENCH_BAD_PROGRAMS): $(BENCH_BAD_DIR)/%/obj/V$(BENCH_TOP): tests/cases/%.patch $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CHECKS) design.json
+	@rm -rf $(BENCH_BAD_DIR)/$*/rtl
+	@mkdir -p $(BENCH_BAD_DIR)/$*/rtl
+	@cp $(BENCH_RTL) $(BENCH_BAD_DIR)/$*/rtl/
+	@patch -s -p1 -d $(BENCH_BAD_DIR)/$* < $<
+	$(call sim_build,$(BENCH_TOP),$(patsubst rtl/%,$(BENCH_BAD_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) $(BENCH_CHECKS),$(BENCH_BAD_DIR)/$*)
+
+.PHONY: bench-bad
+bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_NAMES))
+
+$(addprefix bench-bad-,$(BENCH_BAD_NAMES)): bench-bad-%: $(BENCH_BAD_DIR)/%/obj/V$(BENCH_TOP)
+	@missed=0; fired=0; \
+	cases=$$(sed -n 's/^cases: *//p' tests/cases/$*.patch | tr ',' ' '); \
+	assertion=$$(sed -n 's/^assertion: *//p' tests/cases/$*.patch); \
+	for name in $$cases; do \
+		log=$(BENCH_BAD_DIR)/$*/$$name.log; \
+		$< +test=$$name +seed=1 +verilator+error+limit+1000 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+		if grep -q -E '^ERROR|BENCH FAIL' $$log; then \
+			echo "$*: $$name fails, $$(grep -m 1 -E '^ERROR|BENCH FAIL' $$log)"; \
+		else \
+			echo "$*: $$name NOT CAUGHT"; missed=1; \
+		fi; \
+		if grep -q '$(BENCH_BAD_MESSAGE)' $$log; then \
+			fired=1; echo "$*: $$name fires the assertion, $$(grep -m 1 '$(BENCH_BAD_MESSAGE)' $$log)"; \
+		fi; \
+	done; \
+	if [ "$$assertion" = yes ] && [ $$fired = 0 ]; then echo "$*: assertion NOT FIRED"; missed=1; fi; \
+	exit $$missed

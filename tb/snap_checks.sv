@@ -279,6 +279,87 @@ module snap_bank_checks (
 
 endmodule
 
+// ============================================================================
+// Restore mask
+// ============================================================================
+
+module snap_restore_mask_checks (
+    input logic       clk,
+    input logic       rst,
+    input logic       replay_start,
+    input logic       replay_mode,
+    input logic [3:0] restore_mask,
+    input logic [3:0] reinject_valid
+);
+
+    logic [3:0] mask_taken = '0;
+
+    // The mask is taken where the restore starts and holds for the whole
+    // restore, whatever is written to the register meanwhile
+    always @(posedge clk) begin
+        if (!rst && replay_mode)
+            assert ((reinject_valid & mask_taken) == 4'd0)
+                else $error("%m: lanes %b masked at restore start, re-inject valid %b", mask_taken, reinject_valid);
+        if (rst)
+            mask_taken <= '0;
+        else if (replay_start)
+            mask_taken <= restore_mask;
+    end
+
+endmodule
+
+// ============================================================================
+// Restore end with nothing to replay
+// ============================================================================
+
+module snap_restore_end_checks (
+    input logic            clk,
+    input logic            rst,
+    input logic            replay_start,
+    input logic [2:0]      state,
+    input logic [3:0]      restore_mask,
+    input logic [3:0][8:0] capture_count
+);
+
+    localparam logic [2:0] RESTORE  = 3'd4;
+    localparam logic [2:0] RESTORED = 3'd5;
+
+    bit         watching = 0;
+    int         edges = 0;
+    logic [3:0] mask_taken = '0;
+
+    // A restore in which no lane that is not masked saved a flit enters
+    // RESTORED two edges after it enters RESTORE. The ports cannot show that
+    // edge, because only a ring access tells the two states apart and the
+    // first one after the CTRL write is served some 300 edges later. A miss
+    // is counted as an error of the testbench, so that the run fails with it.
+    always @(posedge clk) begin
+        if (rst) begin
+            watching <= 1'b0;
+        end else if (replay_start) begin
+            watching <= 1'b1;
+            edges <= 1;
+            mask_taken <= restore_mask;
+            for (int lane = 0; lane < 4; lane++)
+                if (!restore_mask[lane] && capture_count[lane] != 9'd0)
+                    watching <= 1'b0;
+        end else if (watching) begin
+            edges <= edges + 1;
+            if (state == RESTORED) begin
+                watching <= 1'b0;
+                if (edges - 1 != 2)
+                    snap_tb.fail($sformatf("%m: restore with RESTORE_MASK %b and no flits to replay entered RESTORED %0d edges after RESTORE, expected 2",
+                                           mask_taken, edges - 1));
+            end else if (state != RESTORE || edges == 100) begin
+                watching <= 1'b0;
+                snap_tb.fail($sformatf("%m: restore with RESTORE_MASK %b and no flits to replay in state %0d %0d edges after RESTORE",
+                                       mask_taken, state, edges - 1));
+            end
+        end
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -363,4 +444,22 @@ bind snap_bank snap_bank_checks u_checks (
     .ring_done      (ring_done),
     .ring_write_q   (ring_write_q),
     .ring_read_data (ring_read_data)
+);
+
+bind snap_replay snap_restore_mask_checks u_mask_checks (
+    .clk            (clk),
+    .rst            (rst),
+    .replay_start   (replay_start),
+    .replay_mode    (replay_mode),
+    .restore_mask   (restore_mask),
+    .reinject_valid (reinject_valid)
+);
+
+bind snap_top snap_restore_end_checks u_restore_end_checks (
+    .clk           (clk_core),
+    .rst           (core_rst_q2),
+    .replay_start  (replay_start),
+    .state         (u_seq.state),
+    .restore_mask  (restore_mask),
+    .capture_count (capture_count)
 );

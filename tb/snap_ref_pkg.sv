@@ -47,6 +47,7 @@ package snap_ref_pkg;
     localparam logic [15:0] REG_HALT_STAMP    = 16'h0008;
     localparam logic [15:0] REG_CAPTURE_COUNT = 16'h0009;
     localparam logic [15:0] REG_RESTORE_TIME  = 16'h000A;
+    localparam logic [15:0] REG_RESTORE_MASK  = 16'h000B;
     localparam logic [15:0] REG_LANE_COUNTS   = 16'h0010;
 
     localparam logic [63:0] ID_VALUE = 64'h0000_0000_534E_4150;
@@ -334,7 +335,8 @@ package snap_ref_pkg;
     // flits. Every lane whose next flit is at the replay cycle pops it; the
     // cycle then advances by one, or jumps to the smallest distance among the
     // next flits when no lane matches. Credits are taken as plentiful, which
-    // holds when the fabric accepts every cycle.
+    // holds when the fabric accepts every cycle. A lane of the mask takes no
+    // part, as if it had saved nothing.
     typedef struct {
         logic [15:0] stamp;
         logic [3:0]  lanes;
@@ -342,12 +344,18 @@ package snap_ref_pkg;
 
     class replay_model;
         logic [15:0]   stamps[LANES][$];
+        logic [3:0]    mask;
         replay_group_t groups[$];
 
         function new();
             for (int lane = 0; lane < LANES; lane++)
                 stamps[lane].delete();
+            mask = '0;
             groups.delete();
+        endfunction
+
+        function int saved(int lane);
+            return mask[lane] ? 0 : stamps[lane].size();
         endfunction
 
         function void build(logic [15:0] halt_stamp);
@@ -366,7 +374,7 @@ package snap_ref_pkg;
                 left = 0;
                 smallest = 1 << 20;
                 for (int lane = 0; lane < LANES; lane++)
-                    if (head[lane] < stamps[lane].size()) begin
+                    if (head[lane] < saved(lane)) begin
                         left = 1;
                         if (distance(stamps[lane][head[lane]], halt_stamp) < smallest)
                             smallest = distance(stamps[lane][head[lane]], halt_stamp);
@@ -380,7 +388,7 @@ package snap_ref_pkg;
                 group.lanes = '0;
                 group.stamp = '0;
                 for (int lane = 0; lane < LANES; lane++)
-                    if (head[lane] < stamps[lane].size() &&
+                    if (head[lane] < saved(lane) &&
                         distance(stamps[lane][head[lane]], halt_stamp) == replay_cycle) begin
                         group.lanes[lane] = 1'b1;
                         group.stamp = stamps[lane][head[lane]];
@@ -407,6 +415,7 @@ package snap_ref_pkg;
         logic [47:0] preload;
         logic [15:0] latency;
         logic [15:0] drain_time;
+        logic [3:0]  restore_mask;
 
         function new();
             reset();
@@ -417,19 +426,21 @@ package snap_ref_pkg;
             preload = '0;
             latency = '0;
             drain_time = '0;
+            restore_mask = '0;
         endfunction
 
         static function bit exists(logic [15:0] address);
-            return address <= REG_RESTORE_TIME ||
+            return address <= REG_RESTORE_MASK ||
                    (address >= REG_LANE_COUNTS && address <= REG_LANE_COUNTS + 3);
         endfunction
 
         function void write(logic [15:0] address, logic [63:0] data);
             case (address)
-                REG_HALT_CYCLE: halt_cycle = data[47:0];
-                REG_PRELOAD:    preload = data[47:0];
-                REG_LATENCY:    latency = data[15:0];
-                REG_DRAIN_TIME: drain_time = data[15:0];
+                REG_HALT_CYCLE:   halt_cycle = data[47:0];
+                REG_PRELOAD:      preload = data[47:0];
+                REG_LATENCY:      latency = data[15:0];
+                REG_DRAIN_TIME:   drain_time = data[15:0];
+                REG_RESTORE_MASK: restore_mask = data[3:0];
                 default: ;
             endcase
         endfunction
@@ -438,13 +449,14 @@ package snap_ref_pkg;
         function bit stable_value(logic [15:0] address, output logic [63:0] value);
             value = '0;
             case (address)
-                REG_ID:         value = ID_VALUE;
-                REG_CTRL:       value = '0;
-                REG_HALT_CYCLE: value = 64'(halt_cycle);
-                REG_PRELOAD:    value = 64'(preload);
-                REG_LATENCY:    value = 64'(latency);
-                REG_DRAIN_TIME: value = 64'(drain_time);
-                default:        return 0;
+                REG_ID:           value = ID_VALUE;
+                REG_CTRL:         value = '0;
+                REG_HALT_CYCLE:   value = 64'(halt_cycle);
+                REG_PRELOAD:      value = 64'(preload);
+                REG_LATENCY:      value = 64'(latency);
+                REG_DRAIN_TIME:   value = 64'(drain_time);
+                REG_RESTORE_MASK: value = 64'(restore_mask);
+                default:          return 0;
             endcase
             return 1;
         endfunction

@@ -1,5 +1,5 @@
 // ============================================================================
-// equivalence_replay.sv  patched replay with the restore mask cleared
+// equivalence_replay.sv  replay with the restore mask cleared
 // ============================================================================
 
 module equivalence_replay (

@@ -1,10 +1,10 @@
 // ============================================================================
-// equivalence_regs.sv  patched registers without address 0x000B
+// equivalence_regs.sv  registers without address 0x000B
 // ============================================================================
 
-// Every register-space request to 0x000B, where the patched registers hold
-// the restore mask, is sent to 0x000C instead. The same remap stands in
-// front of the registers of release 1.1, so both designs see alike requests.
+// Every register-space request to 0x000B, where the registers now hold the
+// restore mask, is sent to 0x000C instead. The same remap stands in front
+// of the registers of release 1.1, so both designs see alike requests.
 module equivalence_regs (
     input  logic        clk,
     input  logic        rst,
