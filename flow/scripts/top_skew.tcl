@@ -132,32 +132,8 @@ proc spread_chain {chain iterm root_x root_y} {
   estimate_parasitics -placement
 }
 
-# A chain is tried with one stage up to the most allowed, each length with
-# its cells tuned, and cut back to the length whose larger error of the two
-# corners is least.
-proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
-  set db    [ord::get_db]
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  while {1} {
-    spread_chain $chain $iterm $root_x $root_y
-    tune_chain $pin $chain $means $plan $cells
-    set error [bank_error $pin $means $plan]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error [llength $chain] [lmap stage $chain {[$stage getMaster] getName}]]
-    }
-    if {[llength $chain] >= $stages_max} {
-      break
-    }
-    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
-      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name bank_clock_chain -net_name bank_clock_chain
-    lappend chain [[driver_of [$iterm getNet]] getInst]
-  }
-
-  # back to the best length
-  lassign $best error length masters
+# The stages nearest the pin are removed down to a length
+proc cut_chain {chain iterm length} {
   while {[llength $chain] > $length} {
     set stage [lindex $chain end]
     set chain [lrange $chain 0 end-1]
@@ -169,6 +145,40 @@ proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
     odb::dbNet_destroy $output
     $iterm connect $input
   }
+  return $chain
+}
+
+# A chain is tried with one stage up to the most allowed, each length with
+# its cells tuned, and cut back to the length whose larger error of the two
+# corners is least. Growth stops at the first length within the tolerance,
+# since every stage adds a buffer and a wire in the band's most crowded
+# channels, beside the banks' pins.
+proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
+  set db    [ord::get_db]
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  while {1} {
+    spread_chain $chain $iterm $root_x $root_y
+    tune_chain $pin $chain $means $plan $cells
+    set error [bank_error $pin $means $plan]
+    puts [format "  %s with %d stages: %s" [get_full_name $pin] [llength $chain] \
+      [join [lmap corner [dict keys $plan] {format "%s %.1f ps" $corner [bank_offset $pin $corner $means]}] ", "]]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error [llength $chain] [lmap stage $chain {[$stage getMaster] getName}]]
+    }
+    if {[llength $chain] >= $stages_max || $error <= $::env(BANK_CHAIN_TOLERANCE)} {
+      break
+    }
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name bank_clock_chain -net_name bank_clock_chain
+    lappend chain [[driver_of [$iterm getNet]] getInst]
+  }
+
+  # back to the best length
+  lassign $best error length masters
+  set chain [cut_chain $chain $iterm $length]
   foreach stage $chain master $masters {
     $stage swapMaster [$db findMaster $master]
   }
@@ -218,8 +228,26 @@ proc chain_bank_clocks {pattern plan cells stages_max} {
     lappend grown [list $pin [grow_chain $pin $iterm $chain $root_x $root_y $means $plan $cells $stages_max]]
   }
 
-  # cells again on the registers' new mean
+  # Lengths again on the registers' new mean. Longer chains load the root
+  # net less, so the registers' mean moved earlier by up to 15 ps once the
+  # chains had grown, and lengths chosen on the first mean fell short.
   set means [register_means $plan]
+  puts [format "Registers' mean after the chains grew: %s" \
+    [join [lmap corner [dict keys $plan] {format "%s %.1f ps" $corner [dict get $means $corner]}] ", "]]
+  set regrown {}
+  foreach entry $grown {
+    lassign $entry pin chain
+    set iterm [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set iterm [$iterm findITerm [get_property $pin lib_pin_name]]
+    set chain [cut_chain $chain $iterm 1]
+    lappend regrown [list $pin [grow_chain $pin $iterm $chain $root_x $root_y $means $plan $cells $stages_max]]
+  }
+  set grown $regrown
+
+  # cells again on the registers' final mean
+  set means [register_means $plan]
+  puts [format "Registers' mean at the end: %s" \
+    [join [lmap corner [dict keys $plan] {format "%s %.1f ps" $corner [dict get $means $corner]}] ", "]]
   foreach entry $grown {
     lassign $entry pin chain
     tune_chain $pin $chain $means $plan $cells

@@ -122,12 +122,15 @@ export CLOCK_WIRE_LAYER       = M5
 # after it from the tree's root net, each through a chain of its own, 80 ps
 # ahead of the top's registers at the slow corner and 50 ps at the fast one.
 # Each chain is tried at one to five stages of the cells below and kept at
-# the length and cells that come nearest the plan at both corners.
+# the shortest length within 5 ps of the plan at both corners, or else the
+# nearest. The lengths are chosen again once all chains stand, since they
+# move the registers' mean.
 export BANK_MACROS            = fakeram*
 export BANK_CLOCK_OFFSET      = 80
 export BANK_CLOCK_OFFSET_FAST = 50
 export BANK_CHAIN_CELLS       = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export BANK_CHAIN_STAGES      = 5
+export BANK_CHAIN_TOLERANCE   = 5
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree stands and the bank clocks hang on it, and timing is
