@@ -18,7 +18,11 @@ concrete cases of release were worked through the RTL and then run as directed
 cases. The rows M1 to M4 come from the review of the restore mask change of
 release 1.2, in which the requirements, the plan, the interface specification
 and the patch were worked through ten cases of masked restores. It found no
-fault in the patched RTL, and the four faults below are in the text.
+fault in the patched RTL, and the four faults below are in the text. The rows
+P1 to P14 come from the review of the spare cells of release 1.3, in which the
+requirements and the plan's spare section were worked through ten cases of
+later changes, from a new register bit to a hold fix, and through the checks,
+power and utilization with spares present.
 
 1 Severity
 ==========
@@ -292,7 +296,7 @@ report the counterexample, and the run with every fix on, which must pass.
      - minor
      - Section 6 of the interface specification names the exception.
      - bench: mask_register; the proof of the registers against release
-       1.1 for every other address (make eco-equivalence)
+       1.1 for every other address (make equivalence)
    * - M2
      - RESTORE_MASK written with one bit set. The register table gave the
        field as the lanes left out of a restore without saying which bit
@@ -319,4 +323,131 @@ report the counterexample, and the run with every fix on, which must pass.
      - minor
      - Section 10.2 of the plan counts six, and all six are scan flops in
        the top's clk_core chains.
-     - scan shift simulation of the changed top (make check-own-eco)
+     - scan shift simulation of the changed top of release 1.2 (run 082)
+   * - P1
+     - A spare flop used for a new register field takes its clock from the
+       nearest leaf net. That leaf may sit behind the clock gate of a
+       prefetch entry, which clocks the field only when the entry loads, and
+       near a bank it may be a bank macro's clock chain, where one more sink
+       moves the scheduled offset by 5 to 8 ps.
+     - serious
+     - Section 11.5 of the plan allows only a leaf with no clock gate, or the
+       leaf behind the gate of the logic that the flop joins, never a bank
+       clock chain, and asks for setup, hold and skew at every sink of that
+       leaf.
+     - spare list of each level: the nearest ungated leaf of every spare
+       flop and its distance (make spare-check, run 089)
+   * - P2
+     - A metal-only change uses one spare. Its inputs are no longer tied and
+       its cluster is no longer full, so the spare checks fail the very
+       layout that the change is meant to produce.
+     - serious
+     - A change lists each used cell in flow/spares_used.txt. Both checks
+       leave listed cells out and report the coverage that they take away.
+     - floorplan check: spare_used_listed passes with a freed input that is
+       listed, floorplan_spare_untied fails with one that is not (make
+       ci-floorplan-bad)
+   * - P3
+     - A new read-write register bit needs a flop, an enable mux, an
+       inverter for the flop's inverted output, a reset term and a read-mux
+       bit. The first cluster had one AO22 and two inverters, so the change
+       did not fit in one cluster, and a second cluster lies beyond the
+       distance budget.
+     - serious
+     - The cluster holds two AO22 and three inverters (seventeen cells), and
+       section 11.1 lists the reset term and the inverter that each new
+       register needs.
+     - floorplan check: every cluster of both levels holds the seventeen
+       cells (make ci-floorplan, run 089)
+   * - P4
+     - The third of the slack kept for the spare gate is 36.8 ps in the
+       lane, but an XOR2 takes about 40 ps and the hold delay cell 76 ps at
+       SS. The rule did not say which changes it covers.
+     - minor
+     - Section 11.3 gives the cost of each spare cell with both wires at SS,
+       and shows that every single-gate change but the hold delay cell fits
+       in two thirds of the slack at the level's distance. The hold delay
+       cell serves hold paths, which keep that much setup slack.
+     - cost table of every spare cell (run 088)
+   * - P5
+     - A hold miss on the 80 bits of a receive FIFO read needs 80 delay
+       cells, and the clusters within reach hold a few.
+     - minor
+     - Section 11.1 limits the spares to hold fixes of a few bits. A
+       bus-wide fix is a change of the base layers.
+     - none; a statement of scope
+   * - P6
+     - The distance was checked to a cluster's centre, while a change wires
+       to one of its cells, up to 3 um further, and the lane's pitch left no
+       room for the registers' movement after the spares go in.
+     - minor
+     - The distance is taken to the farthest cell of the nearest full
+       cluster, the cluster stands in three rows, and each pitch leaves room
+       for the cluster's extent and the registers' movement (section 11.4).
+     - spare check on each routed level (make spare-check, run 089)
+   * - P7
+     - A new register bit brings about ten nets to a cluster, but the plan
+       asked for five free tracks over it, and said nothing of a cluster
+       that fails. Clusters beside the banks' pin edges sat where global
+       routing already overflows.
+     - minor
+     - Section 11.6 asks for ten free tracks of M3 and M4. Anchors keep 3 um
+       from the bank macros and must lie over rows, and a cluster that fails
+       fails the layout's spare check.
+     - spare check on each routed level (make spare-check, run 089)
+   * - P8
+     - A spare flop added as a stage between the count compare and the
+       partitions' halt inputs makes halt act four cycles after the count
+       reaches H, one more than the requirements allow.
+     - serious
+     - Section 11.1 allows only combinational changes ahead of the halt
+       register and no added stage on the halt path.
+     - bench: halt_edges and release_halt_again check halt exactly three
+       cycles after the count
+   * - P9
+     - With spares the lane's utilization reads 64.0% against the 62% target,
+       and the plan did not say which figure the target holds.
+     - minor
+     - Section 11.4 holds both utilization targets on the logic without
+       spares and reports the figure with spares beside it.
+     - own utilization check (make check-own, run 092)
+   * - P10
+     - The plan let a used spare flop stay out of scan, against full scan.
+     - minor
+     - Section 11.5 has every used spare flop stitched into a chain of its
+       domain.
+     - scan shift check: own_scan_shift fails a spare flop in a chain that
+       is not listed as used (make own-bad)
+   * - P11
+     - The CI flow was read as ending at global placement, before the spare
+       stage, so the CI floorplan check would see no spare.
+     - minor
+     - No change: CI's placement ends with timing repair, which includes the
+       spare stage, and section 11.5 says so.
+     - make ci-floorplan on CI's placed lane
+   * - P12
+     - The distance rests on release 1.2's slack. The lane's slack was
+       96.1 ps at freeze, which allows only 9.2 um, and the new layouts can
+       differ again.
+     - minor
+     - The record of release 1.3 measures the worst control slack of each
+       new layout and lists the endpoints below the slack on which the
+       distance is based. A change on such a path is timed on its own path.
+     - endpoint slack by unit on the layouts of release 1.3 (run 089)
+   * - P13
+     - Roles with two cells (NAND2, NOR2, inverter) gave two instances one
+       name.
+     - minor
+     - Such roles carry an index (``nand2_0``), and section 11.5 says so.
+     - floorplan check: each role once in every cluster (make ci-floorplan)
+   * - P14
+     - A lattice point under a payload macro, with registers on both sides,
+       moved to their mean, which also lies under the macro, and no rule said
+       where the cluster then went.
+     - minor
+     - A point under a block moves to its registers' mean, or to the
+       register nearest that mean where the mean is blocked too, and then to
+       the least crowded free spot over rows within reach. The stage stops
+       with an error where none lies within 16 um.
+     - spare stage on both levels; floorplan check of each cluster's anchor
+       (run 089)

@@ -388,10 +388,12 @@ in section 2.1, Targets, of the repository's introduction.
 10 Restore lane mask
 ====================
 
-Release 1.2 adds RESTORE_MASK (interface specification, sections 6 and 7.3)
-to the routed top of release 1.1 as a functional change. The lane partition,
-the outline, the pins, the ports, the clocks, the constraints and every limit
-stay as in release 1.1, and the RTL files keep their 1.1 content.
+RESTORE_MASK (interface specification, sections 6 and 7.3) leaves chosen
+lanes out of a restore. Release 1.2 added it to the routed top of release
+1.1 as a functional change, with the RTL change kept as a patch. Release 1.3
+takes that change into the RTL and lays out both levels again (section 11).
+The lane partition's RTL, the outline, the pins, the ports, the clocks, the
+constraints and every limit stay as in release 1.1.
 
 10.1 Function
 -------------
@@ -403,19 +405,235 @@ loads zero for a masked lane. Such a lane then issues no bank read, holds no
 head and counts as ready with nothing left, which is the state of a lane that
 saved no flits. The replay cycle's start, jumps and advance, the parity check
 and the completion all follow from that state, so they need no change. The
-replay model's lanes gain the mask before the patch is written (its notes give
-the start states).
+replay model's lanes gain the mask (its notes give the start states).
 
-10.2 Change on the routed top
------------------------------
+10.2 Change on the routed top of release 1.2
+--------------------------------------------
 
-The change is made on the routed database of release 1.1 without a new layout.
-The patched RTL is synthesized with the release's synthesis script. The fan-in
-cones of the registers whose next state changes are copied from that netlist
-into the database, the gates that then drive nothing are removed, and the new
-cells are placed beside the logic that they join while every other cell stays
-where it is. The touched nets are routed again, and fill and GDS follow. The
-change adds six flops, the four mask flops and the two decode flops of address
-0x000B, which release 1.1 did not need. They are scan flops on a ``clk_core``
-leaf net of their unit and join the nearest of the shortest ``clk_core``
-chains, so that the three chains stay within one flop of each other.
+Release 1.2 made the change on the routed database of release 1.1 without a
+new layout. The cones of the changed registers were copied from the
+resynthesized netlist into the database, the gates that then drove nothing
+were removed, and the new cells were placed beside the logic that they join
+while every other cell stayed where it was. The change added six flops, the
+four mask flops and the two decode flops of address 0x000B. Without spare
+cells every such change needs new base layers, which is the reason for the
+spares of release 1.3. The build of releases 1.1 and 1.2 is kept at the
+commit named in the repository's introduction.
+
+11 Spare cells
+==============
+
+Both levels carry clusters of spare gates and one spare flop each, so that a
+late change of the logic needs new metal masks only. The clusters are sized
+for the changes that this block is likely to take, and are placed so that
+every register of the control units has a full cluster within the distance
+that such a change can afford at the slow corner.
+
+11.1 Changes to serve
+---------------------
+
+The table lists the changes that the spares are designed for and the cells
+that each needs. Every ASAP7 scan flop has an inverted output only and no
+reset, so a new register needs an inverter for its true output and a reset
+term ahead of its data input.
+
+==============================  ==============================  ==============================
+Change                          Units                           Cells it needs
+==============================  ==============================  ==============================
+register field or decode        ``snap_regs``,                  the flop, AO22 as enable mux,
+                                ``snap_ring_node``              INV for the true output, NOR2
+                                                                as reset term, AO22 for the
+                                                                read-mux bit, NAND2 and INV
+                                                                for the decode
+sequencer condition, halt path  ``snap_seq``, ``snap_cycle``    NAND2, NOR2, AO21, OA21, INV
+capture and replay enables      ``snap_capture``,               AO21, OA21, NAND2, INV
+                                ``snap_replay``
+deskew release, transmit        ``lane_deskew``,                XOR2 (a compare bit), AND-OR
+control                         ``lane_tx_pipe``,               and OR-AND terms, INV
+                                ``lane_ctrl``
+new pipeline stage              any but the halt path           the flop, INV, NOR2 as reset
+                                                                term
+hold fix of a few bits          any                             the hold delay cell, BUF
+slew fix                        any                             BUF
+==============================  ==============================  ==============================
+
+A change of the halt condition is combinational and goes ahead of the halt
+register in ``snap_cycle``. No stage may be added between the count compare
+and the partitions' halt inputs, since halt already acts exactly three cycles
+after the count reaches H, the most that the requirements allow. A hold fix
+across a whole bus, such as the 80 bits of a receive FIFO read, needs more
+delay cells than the clusters near it hold and is a change of the base
+layers.
+
+11.2 Cluster
+------------
+
+Every cluster holds the seventeen cells below, 1.720 um2 in all, in three
+rows of about 2.5 um. Each cluster has its own tie cells, so that its inputs
+are tied within a few microns.
+
+============  ====================  =====  ========  =================================
+Role          Cell                  Count  um2       Inputs tied to
+============  ====================  =====  ========  =================================
+nand2         NAND2x1_ASAP7_75t_L   2      0.175     high
+nor2          NOR2x1_ASAP7_75t_L    2      0.175     low
+inv           INVx1_ASAP7_75t_L     3      0.131     low
+ao21          AO21x1_ASAP7_75t_L    1      0.087     low
+oa21          OA21x2_ASAP7_75t_L    1      0.102     low
+ao22          AO22x1_ASAP7_75t_L    2      0.262     low
+xor2          XOR2x2_ASAP7_75t_L    1      0.160     low
+buf           BUFx2_ASAP7_75t_L     1      0.073     low
+hold          HB4xp67_ASAP7_75t_L   1      0.102     low
+flop          SDFHx1_ASAP7_75t_L    1      0.365     low (D, SI, SE and CLK)
+tielo         TIELOx1_ASAP7_75t_L   1      0.044
+tiehi         TIEHIx1_ASAP7_75t_L   1      0.044
+============  ====================  =====  ========  =================================
+
+11.3 Distance
+-------------
+
+A change through a spare gate adds the gate and two wires to a path: from
+the source register to the cluster and from the cluster to the target
+register. The table gives the setup slack that such a path loses at SS
+against a direct connection with no wire, with each wire loaded at the
+platform's estimate of 0.173 fF/um and a SDFHx1 at both ends (run 088).
+
+====================  =====  =====  =====  =====  =====  =====
+Cell, each wire       0 um   5 um   10 um  15 um  20 um  30 um
+====================  =====  =====  =====  =====  =====  =====
+NAND2x1               19.5   37.9   54.3   66.6   78.4   102.4
+NOR2x1                14.7   30.7   46.5   58.7   69.3   90.9
+INVx1                 9.3    27.4   44.6   58.8   70.4   94.6
+AO21x1                18.3   33.8   49.2   63.4   74.3   96.1
+OA21x2                22.5   35.6   47.7   59.4   70.3   91.7
+AO22x1                22.1   38.8   55.0   69.3   80.6   103.3
+XOR2x2                38.3   50.8   62.5   73.3   83.4   102.8
+BUFx2                 18.5   31.4   43.0   54.3   65.0   86.3
+HB4xp67               65.2   85.5   103.5  120.5  136.6  168.6
+====================  =====  =====  =====  =====  =====  =====
+
+The wires of a NAND2x1 change cost about 35 ps at 10 um and 59 ps at 20 um
+over the gate alone. A change may spend on its wires a third of the worst
+setup slack of the level's control registers at SS in release 1.2, and on
+its gate another third. The last third is left for the difference between
+the change's own estimate and sign-off's extraction. The lane's control
+units are all of its units, because a hold fix on the receive FIFO's read
+side is as likely as a change of deskew release. At the top they are
+``snap_seq``, ``snap_cycle``, ``snap_regs``, ``snap_ring_node``,
+``snap_capture``, ``snap_replay`` and the band slices' control flops (halt,
+restore, cycle run and load, status, drained, re-inject valid and credit,
+capture valid). The bank pairs' address and data pipelines and the slices'
+data buses are left out.
+
+==========  ======================  ==========  ==========  ========
+Level       Worst control endpoint  Slack (ps)  Budget      Distance
+==========  ======================  ==========  ==========  ========
+snap_lane   ``u_rx_out``            110.3       36.8 ps     10.5 um
+snap_top    ``u_cycle``             156.8       52.3 ps     17.0 um
+==========  ======================  ==========  ==========  ========
+
+The distance is taken along the axes from each register to the farthest cell
+of the nearest full cluster. At that distance every single-gate change but
+the hold delay cell costs at most two thirds of the worst control slack: the
+XOR2 costs 63.7 ps of 73.5 in the lane and 77.4 of 104.5 at the top. The
+hold delay cell costs 105 to 127 ps and serves only hold paths, which are
+short and keep that much setup slack. A change of two gates in series costs
+about one gate's delay more and must be timed on its own path. The slack
+of a new layout's control paths can differ from release 1.2's, so its record
+measures them and lists the endpoints below the slack on which the distance
+is based. A change on such a path is likewise timed on its own path.
+
+11.4 Count and places
+---------------------
+
+Clusters stand on a lattice whose points lie at the core's lower left corner
+plus whole multiples of the pitch in both axes, with the two multiples' sum
+even. Each point then covers a square turned by 45 degrees whose half
+diagonal is the pitch.
+
+The lane's control logic fills its core, so every lattice point that covers
+part of the core gets a cluster, moved into the core where it lies outside.
+Its pitch is the distance less 2 um (1.5 um from the cluster's point to its
+farthest cell and 0.5 um for the registers' movement in the clock tree and
+its repair), or 8.5 um, which gives 32 clusters.
+
+The top's logic lies in the band, the channels and the south strip around
+the partitions and macros. Its clusters go at the lattice point nearest each
+control register as placement leaves it. Anchors keep 3 um from the bank
+macros, whose pin edges carry the band's densest routing, and must lie over
+three rows. A point that breaks either rule or lies outside the core moves to
+the mean of its registers, or to the register nearest that mean where the
+mean breaks them too, and every anchor then moves to the least crowded spot
+within 2 um, so that the cluster goes in whole. The pitch is the
+distance less 4.5 um (2 um for that move, 1.5 um to the farthest cell and
+1 um for the registers' movement), or 12.5 um, which gave 50 clusters on
+release 1.2's placement. The stage reports the count of each layout.
+
+The table gives the spares' share of each level's standard-cell area of
+release 1.2 (runs 069 and 081).
+
+==========  ========  =====  ========  ==============  =====
+Level       Clusters  Cells  um2       Cell area       Share
+==========  ========  =====  ========  ==============  =====
+snap_lane   32        544    55.1      2,081.8 um2     2.6%
+snap_top    about 50  850    86.0      3,368.8 um2     2.6%
+==========  ========  =====  ========  ==============  =====
+
+Each cell of a cluster is placed fixed on the rows at the cluster's anchor,
+and the other cells make room for it. The utilization targets of both levels
+apply to their logic without the spares, and utilization with the spares is
+reported beside it.
+
+11.5 Decisions
+--------------
+
+Spares go in at the end of placement, after timing repair and before the
+clock tree. The registers then stand where they stay, so the distance holds.
+The tree and its repair see the spares as fixed cells and place around them.
+A cluster added right after global placement was pushed up to 9 um from its
+point by legalization in the crowded control gap (run 088). The placement
+that CI runs ends with the same stage, so its floorplan check sees the lane's
+spares.
+
+Gates and tie cells may not be touched by repair. Their inputs are tied
+through the cluster's own tie cells, the NAND2 inputs high and the rest low,
+and their outputs are left open.
+
+The spare flop is left free of that mark, because the tree builder stops on
+a flop that may not be touched. Its clock is tied low, not hung on a leaf of
+the tree, so that it takes no clock power and no load from the tree. A change
+that uses it connects its clock pin to a leaf net of its domain that carries
+no clock gate, or to the leaf behind the clock gate of the logic that it
+joins, and never to a bank macro's clock chain, whose offset is scheduled.
+The change then checks setup, hold and skew at every sink of that leaf,
+since the leaf drives one more sink. A used spare flop always joins a scan
+chain of its domain, next to flops of the same leaf, with its scan input from
+one chain flop, its output to the next and its enable on the chain's enable
+net. The scan shift check then counts the longer chain.
+
+A later metal-only change may touch V1 to V5 and M2 to M6 in the partition,
+and V1 to V6 and M2 to M7 at the top, signal shapes only. M1 with the cells'
+pins and rails, every power strap, and V7, M8 and M9 stay. Signal routing
+starts at M2 at both levels, so each tie wire reaches its input from M2 and
+an input is freed by cutting its branch on M2 or above.
+
+Spare instances are named ``spare_xI_yJ_ROLE``, after the lattice point of
+their cluster, with an index for roles that have several cells
+(``nand2_0``), and their tie nets ``spare_xI_yJ_lo`` and ``spare_xI_yJ_hi``.
+Each level counts its logic cells without them. A change that uses spares
+lists each used cell in ``flow/spares_used.txt``, and the checks below leave
+listed cells out and report the coverage that they take away.
+
+11.6 Checks
+-----------
+
+The floorplan and scan check holds the placed spares to this section: every
+cluster present with its cells, places on the lattice, inputs tied, outputs
+open and flops out of the chains. It reports utilization with and without
+spares. A second check reads each routed layout and measures the distance
+from every control register to the farthest cell of the nearest full cluster,
+against the figures of section 11.3, and the routing tracks left free over
+each cluster. The register field of section 11.1 brings about ten nets to a
+cluster (data, decode terms, reset, read data in and out, clock, scan input,
+output and enable), so at least ten tracks of M3 and M4 together must be free
+over the cluster and 1 um round it.

@@ -29,6 +29,9 @@ CELL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # SLVT may make up at most this share of the cells, in percent.
 SLVT_LIMIT    := 35
 
+# Name prefix of the spare cells, as in each level's settings
+SPARE_PREFIX  := spare
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -90,6 +93,7 @@ define export_views
 	REPORT_LIBERTY='$(SLOW_LIBERTY) $(5)' \
 	REPORT_SDC=$(abspath $(4)) \
 	SLVT_LIMIT=$(SLVT_LIMIT) \
+	SPARE_PREFIX=$(SPARE_PREFIX) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_RUN) flow/scripts/placement_report.tcl > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 endef
@@ -153,6 +157,7 @@ define routed_views
 	VIEW_SPEF=$(abspath $(3))/$(1).spef \
 	VIEW_SDC=$(abspath $(4)) \
 	VIEW_LIBERTY='$(SLOW_LIBERTY)' \
+	SPARE_PREFIX=$(SPARE_PREFIX) \
 	EXPORT_DIR=$(abspath $(3)) \
 	$(PNR_RUN) flow/scripts/routed_report.tcl > $(3)/routed.log 2>&1 || { tail -20 $(3)/routed.log; exit 1; }
 	@for corner in SS TT FF; do \

@@ -127,7 +127,7 @@ $(TOP_HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/snap_top/chains.md5 $(HANDOFF_WO
 $(HANDOFF_DIR)/%/hold_buffers.txt: $$(HANDOFF_EXPORT_$$*)/final.def flow/scripts/own_hold_buffers.py \
 		flow/scripts/own_layout.py $(HANDOFF_WORK)/%/layout.done
 	@python3 flow/scripts/own_hold_buffers.py --name hold_buffers_$* --def $(HANDOFF_EXPORT_$*)/final.def \
-		--lef $(OWN_LEF) $(HANDOFF_BLOCKS_$*) > $@.new; \
+		--lef $(OWN_LEF) $(OWN_SPARES) $(HANDOFF_BLOCKS_$*) > $@.new; \
 		grep -q -E "^hold_buffers_$* +(PASS|FAIL) " $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@

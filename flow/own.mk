@@ -14,6 +14,10 @@ OWN_JOBS      ?= 4
 OWN_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 OWN_LEF       := $(CELL_LEF) $(OWN_MACRO_LEF)
 OWN_CASES     := tests/cases
+# Spare cells are left out of the counts of logic. A spare flop that a change
+# took and stitched into a chain is listed as used.
+OWN_SPARES    := --spare-prefix $(SPARE_PREFIX)
+OWN_USED      := $(wildcard flow/spares_used.txt)
 
 # ----------------------------------------------------------------------------
 # Step recipe
@@ -46,7 +50,7 @@ endef
 # Cells of each routed level
 # ----------------------------------------------------------------------------
 OWN_LEVEL_DEF = $(if $(filter lane,$(1)),$(LANE_EXPORT),$(OWN_TOP_EXPORT))/final.def
-OWN_LEVEL_ARGS = --def $(OWN_LEVEL_DEF) --lef $(OWN_LEF) $(if $(filter top,$(1)),--block snap_lane)
+OWN_LEVEL_ARGS = --def $(OWN_LEVEL_DEF) --lef $(OWN_LEF) $(OWN_SPARES) $(if $(filter top,$(1)),--block snap_lane)
 
 .PHONY: own-cells
 own-cells:
@@ -55,9 +59,9 @@ own-cells:
 	$(call own_step,own_slvt_lane,python3 flow/scripts/own_slvt.py --name own_slvt_lane $(call OWN_LEVEL_ARGS,lane))
 	$(call own_step,own_slvt_top,python3 flow/scripts/own_slvt.py --name own_slvt_top $(call OWN_LEVEL_ARGS,top))
 	$(call own_step,own_utilization_lane,python3 flow/scripts/own_utilization.py --name own_utilization_lane \
-		--def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) --plan 62)
+		--def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) $(OWN_SPARES) --plan 62)
 	$(call own_step,own_utilization_top,python3 flow/scripts/own_utilization.py --name own_utilization_top \
-		--def $(OWN_TOP_EXPORT)/final.def --partition-def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) --plan 56)
+		--def $(OWN_TOP_EXPORT)/final.def --partition-def $(LANE_EXPORT)/final.def --lef $(OWN_LEF) $(OWN_SPARES) --plan 56)
 
 # ----------------------------------------------------------------------------
 # Flat sessions
@@ -117,18 +121,30 @@ own-skew-schedule:
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-OWN_BAD_DEF := $(OWN_CASES)/own_level_bad.def
+# The level with spares fails each bound on its logic alone, and would pass
+# them all if its spares were counted as logic.
+OWN_BAD_DEF        := $(OWN_CASES)/own_level_bad.def
+OWN_BAD_SPARES_DEF := $(OWN_CASES)/own_level_spares_bad.def
 
-.PHONY: own-bad
-own-bad:
+.PHONY: own-bad own-cells-bad
+own-bad: own-cells-bad
+own-cells-bad:
 	$(call own_bad,hold_buffers,python3 flow/scripts/own_hold_buffers.py --name own_hold_buffers_bad \
-		--def $(OWN_BAD_DEF) --lef $(OWN_LEF),$(shell cat $(OWN_CASES)/own_hold_buffers.expect))
+		--def $(OWN_BAD_DEF) --lef $(OWN_LEF) $(OWN_SPARES),$(shell cat $(OWN_CASES)/own_hold_buffers.expect))
 	$(call own_bad,slvt,python3 flow/scripts/own_slvt.py --name own_slvt_bad \
-		--def $(OWN_BAD_DEF) --lef $(OWN_LEF),$(shell cat $(OWN_CASES)/own_slvt.expect))
+		--def $(OWN_BAD_DEF) --lef $(OWN_LEF) $(OWN_SPARES),$(shell cat $(OWN_CASES)/own_slvt.expect))
 	$(call own_bad,utilization,python3 flow/scripts/own_utilization.py --name own_utilization_bad \
-		--def $(OWN_BAD_DEF) --lef $(OWN_LEF) --plan 62,$(shell cat $(OWN_CASES)/own_utilization.expect))
+		--def $(OWN_BAD_DEF) --lef $(OWN_LEF) $(OWN_SPARES) --plan 62,$(shell cat $(OWN_CASES)/own_utilization.expect))
 	$(call own_bad,utilization_missing,python3 flow/scripts/own_utilization.py --name own_utilization_bad \
-		--def $(OWN_DIR)/bad/no_such.def --lef $(OWN_LEF) --plan 62,cannot run: cannot read DEF)
+		--def $(OWN_DIR)/bad/no_such.def --lef $(OWN_LEF) $(OWN_SPARES) --plan 62,cannot run: cannot read DEF)
+	$(call own_bad,hold_buffers_spares,python3 flow/scripts/own_hold_buffers.py --name own_hold_buffers_bad \
+		--def $(OWN_BAD_SPARES_DEF) --lef $(OWN_LEF) $(OWN_SPARES),$(shell cat $(OWN_CASES)/own_hold_buffers.expect))
+	$(call own_bad,slvt_spares,python3 flow/scripts/own_slvt.py --name own_slvt_bad \
+		--def $(OWN_BAD_SPARES_DEF) --lef $(OWN_LEF) $(OWN_SPARES),$(shell cat $(OWN_CASES)/own_slvt.expect))
+	$(call own_bad,utilization_spares,python3 flow/scripts/own_utilization.py --name own_utilization_bad \
+		--def $(OWN_BAD_SPARES_DEF) --lef $(OWN_LEF) $(OWN_SPARES) --plan 62,$(shell cat $(OWN_CASES)/own_utilization.expect))
+
+own-bad:
 	$(call own_bad,skew_schedule,python3 flow/scripts/own_skew_schedule.py --name own_skew_schedule_bad \
 		--measured $(OWN_CASES)/own_skew_offsets_slow.rpt $(OWN_CASES)/own_skew_offsets_fast.rpt \
 		--output $(OWN_DIR)/bad/skew_schedule.txt,$(shell cat $(OWN_CASES)/own_skew_schedule.expect))
@@ -227,15 +243,16 @@ own-bad: own-xcheck-bad
 # ----------------------------------------------------------------------------
 # Every chain of the routed top shifts a known pattern, and its length is read
 # from scan_out. The partitions run on the lane's routed netlist, and the bad
-# cases damage a run-time copy of it.
+# cases damage a run-time copy of it or of its chain list.
 OWN_SCAN_CELLS := $(OWN_DIR)/scan_cells
 OWN_SCAN_BENCH := $(OWN_SCAN_CELLS)/*.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
 	tb/models/ICGx1_ASAP7_75t_L.sv tb/snap_scan_tb.sv
 
-# $(call own_scan,folder,lane netlist,options)
+# $(call own_scan,folder,lane netlist,options,lane chain list)
 own_scan = ( $(call sim4_cells,$(OWN_SCAN_CELLS)) && python3 flow/scripts/own_scan_shift.py --name own_scan_shift \
 	--lane-netlist $(2) --top-netlist $(OWN_TOP_EXPORT)/snap_top.v \
-	--lane-chains $(LANE_EXPORT)/scan_chains.txt --top-chains $(OWN_TOP_EXPORT)/scan_chains.txt \
+	--lane-chains $(or $(4),$(LANE_EXPORT)/scan_chains.txt) --top-chains $(OWN_TOP_EXPORT)/scan_chains.txt \
+	$(OWN_SPARES) $(if $(OWN_USED),--spares-used $(OWN_USED)) \
 	--work $(1) --simulate '$(call sim4_scan,snap_scan_tb,$(OWN_SCAN_BENCH))' $(3) )
 
 .PHONY: own-scan-shift own-scan-shift-bad
@@ -246,6 +263,9 @@ own-scan-shift-bad:
 	$(call own_bad,scan_broken,$(call own_scan,$(OWN_DIR)/bad/scan_broken,$(LANE_EXPORT)/snap_lane.v,$(shell cat $(OWN_CASES)/scan_broken.args)),$(shell cat $(OWN_CASES)/scan_broken.expect))
 	$(call own_bad,scan_short,$(call own_scan,$(OWN_DIR)/bad/scan_short,$(LANE_EXPORT)/snap_lane.v,$(shell cat $(OWN_CASES)/scan_short.args)),$(shell cat $(OWN_CASES)/scan_short.expect))
 	$(call own_bad,scan_missing,$(call own_scan,$(OWN_DIR)/bad/scan_missing,$(OWN_DIR)/bad/no_such_lane.v),cannot run: cannot read lane netlist)
+	@awk -v prefix=$(SPARE_PREFIX) -f $(OWN_CASES)/scan_spare_chained.awk $(LANE_EXPORT)/snap_lane.v \
+		$(LANE_EXPORT)/scan_chains.txt > $(OWN_DIR)/bad/spare_chained.txt
+	$(call own_bad,scan_spare_chained,$(call own_scan,$(OWN_DIR)/bad/scan_spare_chained,$(LANE_EXPORT)/snap_lane.v,,$(OWN_DIR)/bad/spare_chained.txt),$(shell cat $(OWN_CASES)/scan_spare_chained.expect))
 
 own-bad: own-scan-shift-bad
 

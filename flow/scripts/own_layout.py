@@ -88,10 +88,11 @@ class Layout:
 
 
 class Cells:
-    """Standard cells of a level that carry logic, by area, and its macros."""
+    """Standard cells of a level that carry logic, by area, its spares and its macros."""
 
-    def __init__(self, layout, sizes, blocks=()):
+    def __init__(self, layout, sizes, blocks=(), spare_prefix=None):
         self.logic = []
+        self.spares = []
         self.macros = []
         self.blocks = []
         for name, master in layout.components:
@@ -103,6 +104,8 @@ class Cells:
             width, height = sizes[master]
             if not STANDARD_CELL.search(master):
                 self.macros.append((name, master, width * height))
+            elif spare_prefix and name.startswith(f"{spare_prefix}_"):
+                self.spares.append((name, master, width * height))
             elif not NO_LOGIC.match(master):
                 self.logic.append((name, master, width * height))
         if not self.logic:

@@ -20,6 +20,8 @@ parser.add_argument("--lane-chains", required=True)
 parser.add_argument("--top-chains", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--simulate", required=True)
+parser.add_argument("--spare-prefix", required=True)
+parser.add_argument("--spares-used", metavar="FILE", help="spares that a change took, as LEVEL/INSTANCE")
 parser.add_argument("--break-chain", metavar="CHAIN:POSITION")
 parser.add_argument("--bypass", metavar="CHAIN:POSITION")
 arguments = parser.parse_args()
@@ -96,11 +98,40 @@ def read_chains(path, indices):
     return chains
 
 
+def read_used(path):
+    used = {}
+    if not path:
+        return used
+    for number, line in enumerate(read_text(path, "list of used spares").splitlines(), 1):
+        entry = line.split("#", 1)[0].strip()
+        if not entry:
+            continue
+        match = re.fullmatch(r"(snap_lane|snap_top)/(\S+)", entry)
+        if not match:
+            raise CheckError(f"{path} line {number} is not a used spare: {line.strip()}")
+        used.setdefault(match.group(1), set()).add(match.group(2))
+    return used
+
+
+# Spare flops stay out of the chains until a change takes one, lists it as
+# used and stitches it in. An unused spare flop in a chain list fails the
+# check, since its clock is tied low and the chain would not shift.
+def spare_flops(netlist, used):
+    prefix = f"{arguments.spare_prefix}_"
+    return {flop for flop in netlist.scan_flops() if flop.startswith(prefix) and flop not in used}
+
+
+def chained_spares(chains, spares, level):
+    return [f"{level} chain {index} holds spare flop {flop}"
+            for index, flops in sorted(chains.items()) for flop in flops if flop in spares]
+
+
 # Every listed flop must be a scan flop of the netlist and every scan flop
-# listed, or the list is from another layout than the netlist.
-def match_chains(netlist, chains, level):
+# but the spares listed, or the list is from another layout than the
+# netlist.
+def match_chains(netlist, chains, spares, level):
     listed = [flop for flops in chains.values() for flop in flops]
-    flops = netlist.scan_flops()
+    flops = netlist.scan_flops().difference(spares)
     missing = [flop for flop in listed if flop not in flops]
     unlisted = flops.difference(listed)
     if missing or unlisted or len(set(listed)) != len(listed):
@@ -229,8 +260,16 @@ def check():
     top = Netlist(arguments.top_netlist, "top netlist")
     lane_chains = read_chains(arguments.lane_chains, range(LANE_CHAINS))
     top_chains = read_chains(arguments.top_chains, TOP_CHAINS)
-    match_chains(lane, lane_chains, "lane")
-    match_chains(top, top_chains, "top")
+    used = read_used(arguments.spares_used)
+    lane_spares = spare_flops(lane, used.get("snap_lane", set()))
+    top_spares = spare_flops(top, used.get("snap_top", set()))
+    print(f"spare flops left out of the chains: {len(lane_spares)} in the lane, {len(top_spares)} at the top")
+    chained = chained_spares(lane_chains, lane_spares, "lane") + chained_spares(top_chains, top_spares, "top")
+    if chained:
+        shown = ", ".join(chained[:4]) + (f" and {len(chained) - 4} more" if len(chained) > 4 else "")
+        return finish(arguments.name, False, shown)
+    match_chains(lane, lane_chains, lane_spares, "lane")
+    match_chains(top, top_chains, top_spares, "top")
 
     expected = {}
     for number in range(LANES):
@@ -284,7 +323,8 @@ def check():
     lane_lengths = f"{lanes[0]} in each lane" if len(set(lanes)) == 1 else f"{' '.join(lanes)} in chains 0 to 15"
     top_lengths = " ".join(str(measured[chain]) for chain in TOP_CHAINS)
     return finish(arguments.name, True,
-                  f"{len(expected)} chains shift, lengths {lane_lengths}, {top_lengths} in chains 16 to 19")
+                  f"{len(expected)} chains shift, lengths {lane_lengths}, {top_lengths} in chains 16 to 19, "
+                  f"spare flops left out: {len(lane_spares)} in the lane, {len(top_spares)} at the top")
 
 
 sys.exit(run(arguments.name, check))

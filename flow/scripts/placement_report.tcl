@@ -18,13 +18,23 @@ set dbu    [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Cells and utilization
 # ----------------------------------------------------------------------------
-set counts [dict create all 0 tap 0 buffer 0 flop 0 scan 0 slvt 0]
+# Spare cells are counted apart, since they serve no function until a change
+# uses them.
+set spare_pattern "$::env(SPARE_PREFIX)_*"
+set counts [dict create all 0 tap 0 buffer 0 flop 0 scan 0 slvt 0 spare 0]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     dict incr counts all
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_pattern [$inst getName]]} {
+        dict incr counts spare
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
     if {[string match TAPCELL* $name]} {
         dict incr counts tap
     }
@@ -43,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set logic     [expr {[dict get $counts all] - [dict get $counts tap]}]
+set logic     [expr {[dict get $counts all] - [dict get $counts tap] - [dict get $counts spare]}]
 
 # A level with hardened partitions is counted flat, as the die's cost is:
 # its own cells and macros plus each partition's cell area, read from the
@@ -64,10 +74,22 @@ proc partition_cell_area {master} {
         set file [open $path]
         set text [read $file]
         close $file
+        # A partition's spares take area on the die like its logic.
+        set area ""
+        set spares 0.0
         foreach line [split $text "\n"] {
-            if {[regexp {^(logic )?cell area\s+([0-9.]+)} $line -> kind area]} {
-                return [list $area $path]
+            if {[regexp {^(logic )?cell area\s+([0-9.]+)} $line -> kind value]} {
+                set area $value
             }
+            if {[regexp {^spare cells\s+[0-9]+ \(([0-9.]+) um2\)} $line -> value]} {
+                set spares $value
+            }
+        }
+        if {$area ne ""} {
+            if {$kind eq "logic "} {
+                set area [expr {$area + $spares}]
+            }
+            return [list $area $path]
         }
     }
     utl::error FLW 933 "no cell area of partition $master in [partition_views $master]"
@@ -93,18 +115,20 @@ puts $report "$design after placement and timing repair"
 puts $report ""
 puts $report [format "core                   %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $report [format "cells                  %d" [dict get $counts all]]
-puts $report [format "cells without taps     %d" $logic]
+puts $report [format "cells without taps     %d (spares left out)" $logic]
 puts $report [format "tap cells              %d" [dict get $counts tap]]
+puts $report [format "spare cells            %d (%.1f um2)" [dict get $counts spare] $spare_area]
 puts $report [format "buffers                %d" [dict get $counts buffer]]
 puts $report [format "flops                  %d (%d scan)" [dict get $counts flop] [dict get $counts scan]]
 puts $report [format "SLVT cells             %d (%.1f%% of cells without taps, limit %s%%)" [dict get $counts slvt] [expr {100.0 * [dict get $counts slvt] / $logic}] $::env(SLVT_LIMIT)]
 puts $report [format "cell area              %.1f um2" $cell_area]
 if {$partition_count == 0} {
-    puts $report [format "utilization            %.1f%%" [expr {100.0 * $cell_area / $core_area}]]
+    puts $report [format "utilization            %.1f%% (%.1f%% without spares)" [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
 } else {
     set flat_area [expr {$cell_area - $partition_area + $partition_cells}]
     puts $report [format "partition cells        %.1f um2 (%d partitions, from %s)" $partition_cells $partition_count $partition_source]
     puts $report [format "utilization, flat      %.1f%% (cells of both levels and macros over the core)" [expr {100.0 * $flat_area / $core_area}]]
+    puts $report [format "utilization, flat      %.1f%% without this level's spares" [expr {100.0 * ($flat_area - $spare_area) / $core_area}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -174,9 +198,10 @@ proc reachable_sinks {net} {
     return $sinks
 }
 
+# Spare flops stay out of the chains.
 set scan_total 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
         incr scan_total
     }
 }

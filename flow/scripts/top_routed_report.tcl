@@ -80,8 +80,8 @@ if {[info exists ::env(ROUTED_MODE)]} {
 # Cells
 # ----------------------------------------------------------------------------
 
-set counts  {logic 0 hold 0 fill 0 tap 0}
-set areas   {logic 0.0 hold 0.0}
+set counts  {logic 0 hold 0 fill 0 tap 0 spare 0}
+set areas   {logic 0.0 hold 0.0 spare 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
         dict incr counts fill
         continue
       }
+      if {[string match "$::env(SPARE_PREFIX)_*" [$inst getName]]} {
+        dict incr counts spare
+        dict set areas spare [expr {[dict get $areas spare] + $area}]
+        continue
+      }
       dict incr counts logic
       dict set areas logic [expr {[dict get $areas logic] + $area}]
       if {[string match hold* [$inst getName]]} {
@@ -115,6 +120,7 @@ puts $report "snap_top after routing"
 puts $report ""
 puts $report [format "%-26s %d" "logic cells" [dict get $counts logic]]
 puts $report [format "%-26s %d" "tap cells" [dict get $counts tap]]
+puts $report [format "%-26s %d (%.1f um2)" "spare cells" [dict get $counts spare] [dict get $areas spare]]
 puts $report [format "%-26s %d" "fill and decap cells" [dict get $counts fill]]
 puts $report [format "%-26s %.1f um2" "logic cell area" [dict get $areas logic]]
 puts $report [format "%-26s %d (%.1f um2, %.1f%% of logic cell area)" "hold buffers" \

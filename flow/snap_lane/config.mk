@@ -89,6 +89,35 @@ export SCAN_ENABLE_FANOUT    = 32
 export SCAN_STRIP_HEIGHT     = 1.08
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of spare gates and one spare flop go in at the end of placement,
+# after timing repair and before the clock tree, on a lattice whose pitch
+# follows from the wire that a later change may afford at the slow corner.
+# Gates and ties may not be touched, their inputs are tied and their outputs
+# left open. The flop keeps its clock tied low and stays out of the chains.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PREFIX            = spare
+export SPARE_PLACES            = core
+export SPARE_PITCH             = 8.5
+export SPARE_EXTENT            = 1.0
+export SPARE_BLOCK_KEEPOUT     = 1.0
+export SPARE_KEEPOUT_MASTERS   = none
+export SPARE_REACH             = 0
+export SPARE_TIE_LOW_CELL      = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH_CELL     = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_HIGH          = nand2_*
+export SPARE_CLUSTER           = nand2_0:NAND2x1_ASAP7_75t_L nand2_1:NAND2x1_ASAP7_75t_L \
+                         nor2_0:NOR2x1_ASAP7_75t_L nor2_1:NOR2x1_ASAP7_75t_L \
+                         inv_0:INVx1_ASAP7_75t_L inv_1:INVx1_ASAP7_75t_L \
+                         inv_2:INVx1_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L \
+                         oa21:OA21x2_ASAP7_75t_L ao22_0:AO22x1_ASAP7_75t_L \
+                         ao22_1:AO22x1_ASAP7_75t_L xor2:XOR2x2_ASAP7_75t_L \
+                         buf:BUFx2_ASAP7_75t_L hold:HB4xp67_ASAP7_75t_L \
+                         flop:SDFHx1_ASAP7_75t_L
+export SPARE_LIST              = $(RESULTS_DIR)/spares.txt
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Target density a little above the starting utilization of 56%, so that
