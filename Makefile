@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/ci.mk
 include flow/own.mk
+include flow/spares.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -104,7 +105,7 @@ clean:
 signoff: route-lane route-top
 	signoff run signoff/snap_lane.toml
 	signoff run signoff/snap_top.toml
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
 	$(MAKE) --no-print-directory check-own
 
 # A release is the same sequence under the release bars, which fail on any
@@ -116,7 +117,7 @@ RELEASE_RUN ?= unrecorded
 release: route-lane route-top
 	signoff run signoff/snap_lane.toml --release
 	signoff run signoff/snap_top.toml --release
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RELEASE_RUN)
 	@echo "release built from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"

@@ -154,34 +154,45 @@ ci-early-top:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # The top is held to its targets once it is placed; CI places the lane only.
+# Each level's spares are checked against the list that the spare stage wrote.
 FLOORPLAN_CHECK = python3 flow/scripts/check_floorplan.py --lef $(CI_LEF)
+LANE_SPARES     = $(LANE_RESULTS)/spares.txt
+TOP_SPARES      = $(TOP_RESULTS)/spares.txt
 
 .PHONY: ci-floorplan check-floorplan ci-floorplan-bad check-floorplan-bad
 ci-floorplan check-floorplan:
 	@$(FLOORPLAN_CHECK) \
-		--lane-def $(LANE_EXPORT)/placed.def --lane-config flow/snap_lane/config.mk \
-		$(if $(wildcard $(TOP_EXPORT)/placed.def),--top-def $(TOP_EXPORT)/placed.def --top-config flow/snap_top/config.mk)
+		--lane-def $(LANE_EXPORT)/placed.def --lane-config flow/snap_lane/config.mk --lane-spares $(LANE_SPARES) \
+		$(if $(wildcard $(TOP_EXPORT)/placed.def),--top-def $(TOP_EXPORT)/placed.def --top-config flow/snap_top/config.mk \
+			--top-spares $(TOP_SPARES))
 
-# Each bad case edits the placed lane or its settings, and passes only when the
-# check fails with the expected message.
-FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.expect)))
+# Each bad case edits the placed lane, its settings or its list of used
+# spares, and passes only when the check fails with the expected message.
+# Each good case must pass with it.
+FLOORPLAN_CASES      := $(basename $(notdir $(wildcard tests/cases/floorplan_*.expect)))
+FLOORPLAN_GOOD_CASES := spare_used_listed
 
 ci-floorplan-bad check-floorplan-bad:
 	@mkdir -p $(CI_DIR)/floorplan_bad
 	@test -n "$(FLOORPLAN_CASES)" || { echo "no bad floorplan cases found"; exit 1; }
-	@for case in $(FLOORPLAN_CASES); do \
+	@for case in $(FLOORPLAN_CASES) $(FLOORPLAN_GOOD_CASES); do \
 		definition=$(LANE_EXPORT)/placed.def; \
 		settings=flow/snap_lane/config.mk; \
+		used=flow/spares_used.txt; \
 		if [ -f tests/cases/$$case.awk ]; then \
 			definition=$(CI_DIR)/floorplan_bad/$$case.def; \
 			awk -f tests/cases/$$case.awk $(LANE_EXPORT)/placed.def > $$definition || exit 1; \
 		fi; \
 		if [ -f tests/cases/$$case.mk ]; then settings="$$settings tests/cases/$$case.mk"; fi; \
-		$(FLOORPLAN_CHECK) --lane-def $$definition --lane-config $$settings > $(CI_DIR)/floorplan_bad/$$case.log 2>&1; \
+		if [ -f tests/cases/$$case.txt ]; then used=tests/cases/$$case.txt; fi; \
+		$(FLOORPLAN_CHECK) --lane-def $$definition --lane-config $$settings --lane-spares $(LANE_SPARES) \
+			--used $$used > $(CI_DIR)/floorplan_bad/$$case.log 2>&1; \
 		status=$$?; \
+		want=1; outcome=failed; \
+		case " $(FLOORPLAN_GOOD_CASES) " in *" $$case "*) want=0; outcome=passed;; esac; \
 		expected=$$(cat tests/cases/$$case.expect); \
-		if [ $$status -eq 1 ] && grep -q -F -- "$$expected" $(CI_DIR)/floorplan_bad/$$case.log; then \
-			echo "$$case: failed as expected"; grep -F -- "$$expected" $(CI_DIR)/floorplan_bad/$$case.log; \
+		if [ $$status -eq $$want ] && grep -q -F -- "$$expected" $(CI_DIR)/floorplan_bad/$$case.log; then \
+			echo "$$case: $$outcome as expected"; grep -F -- "$$expected" $(CI_DIR)/floorplan_bad/$$case.log; \
 		else \
 			echo "$$case: exit $$status without the expected message: $$expected"; \
 			tail -5 $(CI_DIR)/floorplan_bad/$$case.log; exit 1; \

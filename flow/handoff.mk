@@ -191,10 +191,27 @@ $(HANDOFF_DIR)/%/check_views.txt: $$(CHECK_PORTS_$$*) \
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each spare cell with its cell, place, cluster and tie net, and the nearest
+# ungated clock leaf of each spare flop, read from the routed DEF by the spare
+# check, which must pass.
+HANDOFF_SPARES_snap_lane = $(LANE_SPARES)
+HANDOFF_SPARES_snap_top  = $(TOP_SPARES)
+
+$(HANDOFF_DIR)/%/spare_list.txt: $$(HANDOFF_EXPORT_$$*)/final.def flow/scripts/spare_check.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$*
+	@$(call spare_check,$*,$(HANDOFF_EXPORT_$*)/final.def,$(HANDOFF_SPARES_$*),--list $@.new \
+		--report $(HANDOFF_WORK)/$*/spare_check.rpt) > $(HANDOFF_WORK)/$*/spare_check.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/$*/spare_check.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Manifest and target
 # ----------------------------------------------------------------------------
 HANDOFF_LEVEL_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(1)/$(1)_$(view).lib) \
-	$(HANDOFF_DIR)/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(1)/hold_buffers.txt $(HANDOFF_DIR)/$(1)/check_views.txt
+	$(HANDOFF_DIR)/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(1)/hold_buffers.txt $(HANDOFF_DIR)/$(1)/check_views.txt \
+	$(HANDOFF_DIR)/$(1)/spare_list.txt
 HANDOFF_FILES := $(call HANDOFF_LEVEL_FILES,snap_lane) $(call HANDOFF_LEVEL_FILES,snap_top) \
 	$(TOP_HANDOFF)/skew_schedule.txt
 

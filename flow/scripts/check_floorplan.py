@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
@@ -39,11 +40,18 @@ TOP_WEST_PORTS   = ["ring_*", "sync_*", "scan_*", "test_mode", "rst_core_n"]
 
 SYNC_FIRST_STAGE = ["*_sync.meta*"]
 
+SPARE_SETTINGS = ["SPARE_PREFIX", "SPARE_PLACES", "SPARE_PITCH", "SPARE_EXTENT", "SPARE_REACH", "SPARE_CLUSTER",
+                  "SPARE_TIE_HIGH", "SPARE_TIE_LOW_CELL", "SPARE_TIE_HIGH_CELL"]
+SPARE_SPREAD          = 2.0
+SPARE_ANCHOR_ACCURACY = 0.01
+SPARE_USED            = "flow/spares_used.txt"
+
 LANES           = 4
 CHAINS_PER_LANE = 4
 PAYLOAD_MASTER  = "fakeram_256x64"
 STAMP_MASTER    = "fakeram7_256x32"
 LANE_MASTER     = "snap_lane"
+TOP_DESIGN      = "snap_top"
 
 
 class Findings:
@@ -56,6 +64,9 @@ class Findings:
     def failed(self, text):
         print(f"FAIL  {text}")
         self.failures.append(text)
+
+    def note(self, text):
+        print(f"note  {text}")
 
     def expect(self, condition, good, bad):
         if condition:
@@ -82,11 +93,12 @@ def read_config(paths):
     assignment = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
     for path in paths:
         with open(path) as text:
-            for line in text:
-                line = line.split("#", 1)[0]
-                match = assignment.match(line)
-                if match:
-                    settings[match.group(1)] = match.group(2)
+            lines = text.read().replace("\\\n", " ").splitlines()
+        for line in lines:
+            line = line.split("#", 1)[0]
+            match = assignment.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -172,11 +184,13 @@ class Layout:
             self.rows.append((float(x) / self.dbu, float(y) / self.dbu, int(count_x) * float(step_x) / self.dbu))
 
         self.components = {}
+        self.status = {}
         for statement in self.section(content, "COMPONENTS"):
             words = statement.split()
             place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
             location = (float(place.group(2)) / self.dbu, float(place.group(3)) / self.dbu, place.group(4)) if place else None
             self.components[words[1]] = (words[2], location)
+            self.status[words[1]] = place.group(1) if place else "UNPLACED"
 
         self.pins = {}
         for statement in self.section(content, "PINS"):
@@ -402,7 +416,7 @@ def check_pin_sides(findings, level, layout, rules):
         findings.passed(f"{level} pin sides: {summary}")
 
 
-def check_chains(findings, level, layout, netlist, settings, expected_chains):
+def check_chains(findings, level, layout, netlist, settings, expected_chains, used):
     scan_flop = settings.get("SCAN_FLOP", "SDFH*")
     scan_in = settings.get("SCAN_IN_PORT", "scan_in")
     scan_out = settings.get("SCAN_OUT_PORT", "scan_out")
@@ -412,9 +426,12 @@ def check_chains(findings, level, layout, netlist, settings, expected_chains):
                     f"{level} scan chains set as planned: {' '.join(f'{i}:{c}' for i, c in sorted(chains.items()))}",
                     f"{level} scan chains set as {' '.join(f'{i}:{c}' for i, c in sorted(chains.items())) or 'nothing'}, the plan has {' '.join(f'{i}:{c}' for i, c in sorted(expected_chains.items()))}")
 
+    # Spare flops have their clock tied low and join no chain. One listed as
+    # used may join a chain, and is then held to that chain's clock.
+    spare = spare_pattern(settings)
     domain_flops = defaultdict(list)
     for name, (master, location) in layout.components.items():
-        if fnmatch.fnmatchcase(master, scan_flop):
+        if fnmatch.fnmatchcase(master, scan_flop) and not spare.match(name):
             domain_flops[netlist.clock_port(name)].append(name)
     total = sum(len(flops) for flops in domain_flops.values())
     chains_of = defaultdict(list)
@@ -428,7 +445,7 @@ def check_chains(findings, level, layout, netlist, settings, expected_chains):
     lengths = {}
     for index, clock in sorted(chains.items()):
         start = layout.net_of.get(("PIN", f"{scan_in}[{index}]"))
-        flops, end, detail = netlist.trace_chain(start, f"{scan_out}[{index}]", scan_flop, total)
+        flops, end, detail = netlist.trace_chain(start, f"{scan_out}[{index}]", scan_flop, total + len(used))
         lengths[index] = len(flops)
         for flop in flops:
             chained[flop] += 1
@@ -441,8 +458,9 @@ def check_chains(findings, level, layout, netlist, settings, expected_chains):
         problems = []
         if foreign:
             problems.append(f"{len(foreign)} flops off {clock}, first {foreign[0]}")
-        if abs(len(flops) - share) > 1:
-            problems.append(f"{len(flops)} flops against an even share of {share:.0f}")
+        own = sum(flop not in used for flop in flops)
+        if abs(own - share) > 1:
+            problems.append(f"{own} flops against an even share of {share:.0f}")
         if matches(last, SYNC_FIRST_STAGE):
             problems.append(f"ends on the synchronizer first stage {last}")
         if problems:
@@ -451,16 +469,233 @@ def check_chains(findings, level, layout, netlist, settings, expected_chains):
             findings.passed(f"{level} scan chain {index}: {len(flops)} flops on {clock}, last {last.replace(chr(92), '')}")
 
     twice = [flop for flop, count in chained.items() if count > 1]
-    findings.expect(sum(chained.values()) == total and not twice,
+    taken = sum(count for flop, count in chained.items() if flop in used)
+    findings.expect(sum(chained.values()) - taken == total and not twice,
                     f"{level} scan: all {total} scan flops chained once",
                     f"{level} scan: {len(chained)} of {total} scan flops chained, {len(twice)} more than once")
+    spares = sorted(flop for flop in chained if spare.match(flop) and flop not in used)
+    findings.expect(not spares, f"{level} scan: no spare flop in a chain",
+                    f"{level} scan: {len(spares)} spare flops in chains, first {spares[0] if spares else ''}")
     return lengths
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def spare_pattern(settings):
+    prefix = re.escape(settings.get("SPARE_PREFIX") or "spare")
+    return re.compile(rf"({prefix}_x(\d+)_y(\d+))_(\w+)$")
+
+
+def spare_area(layout, masters, settings):
+    pattern = spare_pattern(settings)
+    return sum(masters[master].width * masters[master].height
+               for name, (master, location) in layout.components.items() if pattern.match(name))
+
+
+def read_spares(path):
+    clusters = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if len(words) not in (5, 6) or not words[1].startswith(words[0] + "_"):
+                    raise ValueError
+                anchor = (float(words[3]), float(words[4]))
+            except ValueError:
+                raise ValueError(f"{path} line {number} is not a spare cell: {line.strip()}")
+            cluster = clusters.setdefault(words[0], {"anchors": set(), "cells": {}})
+            cluster["anchors"].add(anchor)
+            cluster["cells"][words[1][len(words[0]) + 1:]] = (words[2], words[5] if len(words) == 6 else "")
+    return clusters
+
+
+# Cells that a later change took, as LEVEL/INSTANCE, since both levels name
+# their spares alike
+def read_used(path, levels):
+    used = {level: set() for level in levels}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            entry = line.split("#", 1)[0].strip()
+            if not entry:
+                continue
+            match = re.fullmatch(r"(\w+)/(\S+)", entry)
+            if not match or match.group(1) not in used:
+                raise ValueError(f"{path} line {number} is not a used spare of {' or '.join(levels)}: {line.strip()}")
+            if match.group(2) in used[match.group(1)]:
+                raise ValueError(f"{path} line {number} lists {entry} twice")
+            used[match.group(1)].add(match.group(2))
+    return used
+
+
+def spare_roles(settings):
+    roles = {"tielo": settings["SPARE_TIE_LOW_CELL"], "tiehi": settings["SPARE_TIE_HIGH_CELL"]}
+    roles.update(entry.split(":") for entry in settings["SPARE_CLUSTER"].split())
+    return roles
+
+
+def spare_lattice(core, settings):
+    # The clamped lattice of the lane, as the spare stage builds it
+    x0, y0, x1, y1 = core
+    pitch = float(settings["SPARE_PITCH"])
+    extent = float(settings["SPARE_EXTENT"])
+    points = {}
+    for j in range(math.ceil((y1 - y0) / pitch) + 1):
+        for i in range(math.ceil((x1 - x0) / pitch) + 1):
+            if (i + j) % 2 == 0:
+                x = min(max(x0 + i * pitch, x0 + extent), x1 - extent)
+                y = min(max(y0 + j * pitch, y0 + extent), y1 - extent)
+                points[f"{settings['SPARE_PREFIX']}_x{i:02d}_y{j:02d}"] = (x, y)
+    return points
+
+
+# A cell listed as used may be gone, rewired or chained, and is reported
+# instead of checked. Its master and place still stand, since a change of
+# the metal alone moves no cell.
+def cluster_problems(cluster, listed, layout, netlist, roles, tie_high, limit, used, notes):
+    anchors = listed["anchors"]
+    differ = sorted(set(listed["cells"]) ^ set(roles))
+    if differ:
+        return [f"{cluster} is listed with other roles than the settings give, {' '.join(differ)} differ"]
+    if len(anchors) != 1:
+        return [f"{cluster} has {len(anchors)} anchors in the list"]
+    absent = [role for role in roles if f"{cluster}_{role}" not in layout.components]
+    missing = [role for role in absent if f"{cluster}_{role}" not in used]
+    if missing and len(absent) == len(roles):
+        return [f"cluster {cluster} has no cell in the DEF"]
+    if missing:
+        return [f"cluster {cluster} has {len(roles) - len(absent)} of {len(roles)} cells in the DEF, "
+                f"missing {' '.join(missing[:4])}{' and more' if len(missing) > 4 else ''}"]
+
+    problems = []
+    low, high = f"{cluster}_lo", f"{cluster}_hi"
+    origins = []
+    for role, master in sorted(roles.items()):
+        instance = f"{cluster}_{role}"
+        want = "" if role.startswith("tie") else high if matches(role, tie_high) else low
+        if listed["cells"][role] != (master, want):
+            problems.append(f"{instance} is listed as {' on '.join(filter(None, listed['cells'][role]))}, "
+                            f"the settings give {' on '.join(filter(None, (master, want)))}")
+        if instance not in layout.components:
+            notes.append(f"{instance} listed as used, not in the DEF")
+            continue
+        placed = layout.components[instance][0]
+        origins.append(layout.components[instance][1][:2])
+        if placed != master:
+            problems.append(f"{instance} is {placed} in the DEF, the settings give {master}")
+        if layout.status[instance] != "FIXED":
+            problems.append(f"{instance} is {layout.status[instance]}, not FIXED")
+        deviations = []
+        if not role.startswith("tie"):
+            for pin in netlist.signal_pins(instance, "INPUT"):
+                net = layout.net_of.get((instance, pin))
+                if net != want:
+                    deviations.append(f"{instance} pin {pin} is on {net or 'no net'}, not on {want}")
+            for pin in netlist.signal_pins(instance, "OUTPUT"):
+                net = layout.net_of.get((instance, pin))
+                if net is not None:
+                    deviations.append(f"{instance} output {pin} drives {net}, spare outputs stay open")
+        if instance in used:
+            changes = [text.split(" ", 1)[1] for text in deviations]
+            notes.append(f"{instance} listed as used, {'; '.join(changes) if changes else 'still as placed'}")
+        else:
+            problems += deviations
+
+    for net, tie in ((low, f"{cluster}_tielo"), (high, f"{cluster}_tiehi")):
+        deviations = []
+        if net not in layout.nets:
+            deviations.append(f"tie net {net} is missing")
+        else:
+            drivers = [instance for instance, pin in layout.nets[net]
+                       if instance in layout.components and netlist.master(instance).directions.get(pin) == "OUTPUT"]
+            strangers = [instance for instance, pin in layout.nets[net] if not instance.startswith(cluster + "_")]
+            if drivers != [tie]:
+                deviations.append(f"tie net {net} is driven by {' '.join(drivers) or 'nothing'}, not by {tie} alone")
+            if strangers:
+                deviations.append(f"tie net {net} also reaches {' '.join(strangers[:3])}")
+        if tie in used:
+            notes += [f"{tie} listed as used, {text}" for text in deviations]
+        else:
+            problems += deviations
+
+    if not origins:
+        return problems
+    centre = (sum(x for x, y in origins) / len(origins), sum(y for x, y in origins) / len(origins))
+    anchor = next(iter(anchors))
+    spread = abs(centre[0] - anchor[0]) + abs(centre[1] - anchor[1])
+    if spread > limit:
+        problems.append(f"{cluster} centre ({centre[0]:.3f}, {centre[1]:.3f}) is {spread:.2f} um from its anchor, "
+                        f"more than {limit:.1f}")
+    return problems
+
+
+def check_spares(findings, level, layout, masters, settings, path, used):
+    unset = [name for name in SPARE_SETTINGS if not settings.get(name)]
+    if unset:
+        findings.failed(f"{level} spares: {', '.join(unset)} not set")
+        return
+    try:
+        clusters = read_spares(path)
+    except (OSError, ValueError) as error:
+        findings.failed(f"{level} spares: cannot read the list: {error}")
+        return
+    netlist = Netlist(layout, masters)
+    roles = spare_roles(settings)
+    tie_high = settings["SPARE_TIE_HIGH"].split()
+    limit = float(settings["SPARE_REACH"]) + SPARE_SPREAD
+    problems = []
+    notes = []
+
+    # Clusters of the list, the DEF and the lattice
+    pattern = spare_pattern(settings)
+    placed = {pattern.match(name).group(1) for name in layout.components if pattern.match(name)}
+    unlisted = sorted(placed - set(clusters))
+    if unlisted:
+        problems.append(f"clusters placed but not listed: {' '.join(unlisted[:4])}{' and more' if len(unlisted) > 4 else ''}")
+    if settings["SPARE_PLACES"] == "core":
+        points = spare_lattice(layout.core(), settings)
+        absent = sorted(set(points) - set(clusters) - placed)
+        stray = sorted((set(clusters) | placed) - set(points))
+        if absent:
+            problems.append(f"lattice points without a cluster: {' '.join(absent)}")
+        if stray:
+            problems.append(f"clusters off the lattice: {' '.join(stray)}")
+        for cluster in sorted(set(clusters) & set(points)):
+            for x, y in clusters[cluster]["anchors"]:
+                px, py = points[cluster]
+                if abs(x - px) > SPARE_ANCHOR_ACCURACY or abs(y - py) > SPARE_ANCHOR_ACCURACY:
+                    problems.append(f"{cluster} anchor ({x:.3f}, {y:.3f}) is not its lattice point ({px:.3f}, {py:.3f})")
+
+    # Used cells
+    cells = {f"{cluster}_{role}" for cluster, entry in clusters.items() for role in entry["cells"]}
+    strangers = sorted(used - cells)
+    if strangers:
+        problems.append(f"{layout.design}/{strangers[0]} is listed as used but is no spare cell of {path}"
+                        f"{f', and {len(strangers) - 1} more' if len(strangers) > 1 else ''}")
+
+    for cluster in sorted(clusters):
+        problems += cluster_problems(cluster, clusters[cluster], layout, netlist, roles, tie_high, limit, used, notes)
+
+    for text in notes:
+        findings.note(f"{level} spares: {layout.design}/{text}")
+    for text in problems[:10]:
+        findings.failed(f"{level} spares: {text}")
+    if len(problems) > 10:
+        findings.failed(f"{level} spares: {len(problems) - 10} more problems")
+    if not clusters:
+        findings.failed(f"{level} spares: {path} lists no cluster")
+    elif not problems:
+        exempt = f", {len(used)} used {'cells' if len(used) > 1 else 'cell'} exempt" if used else ""
+        findings.passed(f"{level} spares: {len(clusters)} clusters of {len(roles)} cells, fixed, inputs tied in "
+                        f"their own cluster, outputs open, centres within {limit:.1f} um of their anchors{exempt}")
 
 
 # ----------------------------------------------------------------------------
 # Lane partition
 # ----------------------------------------------------------------------------
-def check_lane(findings, layout, masters, settings):
+def check_lane(findings, layout, masters, settings, used):
     netlist = Netlist(layout, masters)
     lx, ly, ux, uy = layout.die
     aspect = (uy - ly) / (ux - lx)
@@ -479,22 +714,25 @@ def check_lane(findings, layout, masters, settings):
         else:
             cell_area += master.width * master.height
     utilization = 100.0 * cell_area / core_area
+    spares = spare_area(layout, masters, settings)
+    bare = 100.0 * (cell_area - spares) / core_area
     configured = float(settings.get("PARTITION_UTILIZATION", "0"))
     findings.expect(configured == LANE_UTILIZATION_PLAN,
                     f"lane floorplan sized for {configured:.0f}% utilization",
                     f"lane floorplan sized for {configured:.0f}% utilization, the plan's is {LANE_UTILIZATION_PLAN:.0f}%")
     low, high = LANE_UTILIZATION_WINDOW
-    findings.expect(low <= utilization <= high,
-                    f"lane utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2), window {low:.0f} to {high:.0f}%",
-                    f"lane utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2) is outside {low:.0f} to {high:.0f}%")
+    text = (f"lane utilization {utilization:.1f}% with spares, {bare:.1f}% without "
+            f"({cell_area:.1f} of {core_area:.1f} um2, {spares:.1f} of spares)")
+    findings.expect(low <= utilization <= high, f"{text}, window {low:.0f} to {high:.0f}%",
+                    f"{text} is outside {low:.0f} to {high:.0f}%")
     findings.expect(not blocks, "lane keep-outs: the partition holds no macro",
                     f"lane holds macros, which the plan does not: {', '.join(blocks)}")
 
     check_pin_sides(findings, "lane", layout, [(LANE_SOUTH_PORTS, "south"), (["*"], "north")])
     expected = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "rx_clk"}
-    lengths = check_chains(findings, "lane", layout, netlist, settings, expected)
+    lengths = check_chains(findings, "lane", layout, netlist, settings, expected, used)
     check_layers(findings, "lane", layout, settings, LANE_MAX_LAYER)
-    return cell_area, lengths
+    return cell_area, spares, lengths
 
 
 # ----------------------------------------------------------------------------
@@ -510,7 +748,7 @@ def pin_side(layout, masters, name):
     return "west" if mean < master.width / 2.0 else "east"
 
 
-def check_top(findings, layout, masters, settings, lane_cell_area, lane_lengths):
+def check_top(findings, layout, masters, settings, lane_cell_area, lane_spare_area, lane_lengths, used):
     netlist = Netlist(layout, masters)
     lx, ly, ux, uy = layout.die
     aspect = (ux - lx) / (uy - ly)
@@ -545,9 +783,12 @@ def check_top(findings, layout, masters, settings, lane_cell_area, lane_lengths)
             top_cells += area
     flat = top_cells + len(lanes) * lane_cell_area + macro_area
     utilization = 100.0 * flat / core_area
+    spares = spare_area(layout, masters, settings) + len(lanes) * lane_spare_area
+    bare = 100.0 * (flat - spares) / core_area
     low, high = TOP_UTILIZATION_WINDOW
-    text = (f"top flat utilization {utilization:.1f}% ({top_cells:.1f} top, {len(lanes)} x {lane_cell_area:.1f} partition, "
-            f"{macro_area:.1f} macro, over {core_area:.1f} um2)")
+    text = (f"top flat utilization {utilization:.1f}% with spares, {bare:.1f}% without ({top_cells:.1f} top, "
+            f"{len(lanes)} x {lane_cell_area:.1f} partition, {macro_area:.1f} macro, {spares:.1f} of spares, "
+            f"over {core_area:.1f} um2)")
     findings.expect(low <= utilization <= high, f"{text}, window {low:.0f} to {high:.0f}%",
                     f"{text} is outside {low:.0f} to {high:.0f}%")
 
@@ -641,7 +882,7 @@ def check_top(findings, layout, masters, settings, lane_cell_area, lane_lengths)
         findings.passed(f"top partition scan chains 0 to {LANES * CHAINS_PER_LANE - 1} pass through u_lane0 to u_lane{LANES - 1}, "
                         f"{' '.join(str(lane_lengths.get(k, 0)) for k in range(CHAINS_PER_LANE))} flops each")
     expected = {16: "clk_core", 17: "clk_core", 18: "clk_core", 19: "ring_clk"}
-    check_chains(findings, "top", layout, netlist, settings, expected)
+    check_chains(findings, "top", layout, netlist, settings, expected, used)
     check_layers(findings, "top", layout, settings, TOP_MAX_LAYER, TOP_POWER_LAYERS)
 
 
@@ -650,18 +891,30 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition views")
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--lane-config", nargs="+", required=True, help="later files override earlier ones")
+    parser.add_argument("--lane-spares", required=True, help="spare list of the placed lane")
     parser.add_argument("--top-def")
     parser.add_argument("--top-config", nargs="+")
+    parser.add_argument("--top-spares")
+    parser.add_argument("--used", default=SPARE_USED, help="spare cells taken by later changes")
     arguments = parser.parse_args()
+    if arguments.top_def and not (arguments.top_config and arguments.top_spares):
+        parser.error("--top-def needs --top-config and --top-spares")
 
     findings = Findings()
+    try:
+        used = read_used(arguments.used, (LANE_MASTER, TOP_DESIGN))
+    except (OSError, ValueError) as error:
+        findings.failed(f"spares: cannot read the used list: {error}")
+        used = {LANE_MASTER: set(), TOP_DESIGN: set()}
     masters = read_lef(arguments.lef)
     lane = Layout(arguments.lane_def)
     missing = sorted({master for master, location in lane.components.values() if master not in masters})
     if missing:
         print(f"check_floorplan: no view of {', '.join(missing[:5])}")
         return 2
-    lane_area, lane_lengths = check_lane(findings, lane, masters, read_config(arguments.lane_config))
+    lane_settings = read_config(arguments.lane_config)
+    lane_area, lane_spares, lane_lengths = check_lane(findings, lane, masters, lane_settings, used[LANE_MASTER])
+    check_spares(findings, "lane", lane, masters, lane_settings, arguments.lane_spares, used[LANE_MASTER])
 
     if arguments.top_def:
         top = Layout(arguments.top_def)
@@ -669,9 +922,13 @@ def main():
         if missing:
             print(f"check_floorplan: no view of {', '.join(missing[:5])}")
             return 2
-        check_top(findings, top, masters, read_config(arguments.top_config), lane_area, lane_lengths)
+        top_settings = read_config(arguments.top_config)
+        check_top(findings, top, masters, top_settings, lane_area, lane_spares, lane_lengths, used[TOP_DESIGN])
+        check_spares(findings, "top", top, masters, top_settings, arguments.top_spares, used[TOP_DESIGN])
     else:
-        print("note  the top is not placed, so only the lane partition was checked")
+        findings.note("the top is not placed, so only the lane partition was checked")
+        if used[TOP_DESIGN]:
+            findings.note(f"{len(used[TOP_DESIGN])} used spares of {TOP_DESIGN} not checked")
 
     if findings.failures:
         print(f"check_floorplan: {len(findings.failures)} targets missed")
