@@ -360,7 +360,7 @@ report the counterexample, and the run with every fix on, which must pass.
      - floorplan check: every cluster of both levels holds the seventeen
        cells (make ci-floorplan, run 089)
    * - P4
-     - The third of the slack kept for the spare gate is 36.8 ps in the
+     - The third of the slack kept for the spare gate is about 37 ps in the
        lane, but an XOR2 takes about 40 ps and the hold delay cell 76 ps at
        SS. The rule did not say which changes it covers.
      - minor
@@ -391,9 +391,11 @@ report the counterexample, and the run with every fix on, which must pass.
        that fails. Clusters beside the banks' pin edges sat where global
        routing already overflows.
      - minor
-     - Section 11.6 asks for ten free tracks of M3 and M4. Anchors keep 3 um
-       from the bank macros and must lie over rows, and a cluster that fails
-       fails the layout's spare check.
+     - Section 11.6 asks for ten free tracks of M3 and M4, and global
+       routing of the top keeps half the M3 and M4 capacity over each
+       cluster. Anchors keep 3 um from the bank macros and 6 um from their
+       pin edges and must lie over rows. A cluster that fails fails the
+       layout's spare check.
      - spare check on each routed level (make spare-check, run 089)
    * - P8
      - A spare flop added as a stage between the count compare and the
@@ -410,7 +412,7 @@ report the counterexample, and the run with every fix on, which must pass.
      - minor
      - Section 11.4 holds both utilization targets on the logic without
        spares and reports the figure with spares beside it.
-     - own utilization check (make check-own, run 092)
+     - own utilization check (make check-own, run 096)
    * - P10
      - The plan let a used spare flop stay out of scan, against full scan.
      - minor
@@ -447,7 +449,8 @@ report the counterexample, and the run with every fix on, which must pass.
      - minor
      - A point under a block moves to its registers' mean, or to the
        register nearest that mean where the mean is blocked too, and then to
-       the least crowded free spot over rows within reach. The stage stops
-       with an error where none lies within 16 um.
+       the least crowded free spot over rows within reach. A register then
+       left out of reach gets a cluster of its own at the nearest free spot,
+       and the stage stops with an error where none lies near.
      - spare stage on both levels; floorplan check of each cluster's anchor
        (run 089)

@@ -514,8 +514,9 @@ HB4xp67               65.2   85.5   103.5  120.5  136.6  168.6
 
 The wires of a NAND2x1 change cost about 35 ps at 10 um and 59 ps at 20 um
 over the gate alone. A change may spend on its wires a third of the worst
-setup slack of the level's control registers at SS in release 1.2, and on
-its gate another third. The last third is left for the difference between
+setup slack of the level's control registers at SS in release 1.2, read
+from sign-off's parasitics of runs 069 and 081 by endpoint and unit (run
+088), and on its gate another third. The last third is left for the difference between
 the change's own estimate and sign-off's extraction. The lane's control
 units are all of its units, because a hold fix on the receive FIFO's read
 side is as likely as a change of deskew release. At the top they are
@@ -528,14 +529,14 @@ data buses are left out.
 ==========  ======================  ==========  ==========  ========
 Level       Worst control endpoint  Slack (ps)  Budget      Distance
 ==========  ======================  ==========  ==========  ========
-snap_lane   ``u_rx_out``            110.3       36.8 ps     10.5 um
+snap_lane   ``u_rx_out``            109.5       36.5 ps     10.5 um
 snap_top    ``u_cycle``             156.8       52.3 ps     17.0 um
 ==========  ======================  ==========  ==========  ========
 
 The distance is taken along the axes from each register to the farthest cell
 of the nearest full cluster. At that distance every single-gate change but
 the hold delay cell costs at most two thirds of the worst control slack: the
-XOR2 costs 63.7 ps of 73.5 in the lane and 77.4 of 104.5 at the top. The
+XOR2 costs 63.7 ps of 73.0 in the lane and 77.4 of 104.5 at the top. The
 hold delay cell costs 105 to 127 ps and serves only hold paths, which are
 short and keep that much setup slack. A change of two gates in series costs
 about one gate's delay more and must be timed on its own path. The slack
@@ -560,23 +561,27 @@ its repair), or 8.5 um, which gives 32 clusters.
 The top's logic lies in the band, the channels and the south strip around
 the partitions and macros. Its clusters go at the lattice point nearest each
 control register as placement leaves it. Anchors keep 3 um from the bank
-macros, whose pin edges carry the band's densest routing, and must lie over
-three rows. A point that breaks either rule or lies outside the core moves to
-the mean of its registers, or to the register nearest that mean where the
-mean breaks them too, and every anchor then moves to the least crowded spot
-within 2 um, so that the cluster goes in whole. The pitch is the
-distance less 4.5 um (2 um for that move, 1.5 um to the farthest cell and
-1 um for the registers' movement), or 12.5 um, which gave 50 clusters on
-release 1.2's placement. The stage reports the count of each layout.
+macros and 6 um from their pin edges, whose routing global route already
+finds the band's densest, and must lie over three rows. A point that breaks
+either rule or lies outside the core moves to the mean of its registers, or
+to the register nearest that mean where the mean breaks them too, and every
+anchor then moves to the least crowded spot within 2 um, so that the cluster
+goes in whole. The pitch is the distance less 4.5 um (2 um for that move,
+1.5 um to the farthest cell and 1 um for the registers' movement), or
+12.5 um. A register that the moved anchors leave more than 14.5 um from
+every anchor (the distance less 2.5 um for the farthest cell and the
+movement) gets a cluster of its own at the nearest placeable spot. On the
+layout of release 1.3 the lattice gave 52 clusters and three were added
+(run 089).
 
 The table gives the spares' share of each level's standard-cell area of
-release 1.2 (runs 069 and 081).
+release 1.2 (runs 069 and 081), with the top's count of release 1.3.
 
 ==========  ========  =====  ========  ==============  =====
 Level       Clusters  Cells  um2       Cell area       Share
 ==========  ========  =====  ========  ==============  =====
 snap_lane   32        544    55.1      2,081.8 um2     2.6%
-snap_top    about 50  850    86.0      3,368.8 um2     2.6%
+snap_top    55        935    94.6      3,368.8 um2     2.8%
 ==========  ========  =====  ========  ==============  =====
 
 Each cell of a cluster is placed fixed on the rows at the cluster's anchor,
@@ -636,4 +641,6 @@ against the figures of section 11.3, and the routing tracks left free over
 each cluster. The register field of section 11.1 brings about ten nets to a
 cluster (data, decode terms, reset, read data in and out, clock, scan input,
 output and enable), so at least ten tracks of M3 and M4 together must be free
-over the cluster and 1 um round it.
+over the cluster and 1 um round it. Global routing of the top gets half its
+M3 and M4 capacity over each cluster and 1 um round it, because clusters in
+the control gap were otherwise left with three free tracks (run 089).

@@ -52,7 +52,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 SHARED_FLOW_FILES := flow/flow.mk tools/tools.mk \
 	$(wildcard flow/scripts/scan_*.tcl) flow/scripts/dont_use.tcl \
-	flow/scripts/placement_report.tcl
+	flow/scripts/placement_report.tcl flow/scripts/spare_cells.tcl
 LANE_ROUTE_FILES := flow/scripts/lane_cts.tcl flow/scripts/lane_post_cts.tcl \
 	flow/scripts/clock_report.tcl flow/scripts/lane_global_route.tcl flow/scripts/lane_route.tcl \
 	flow/scripts/lane_eco.tcl
@@ -328,7 +328,7 @@ $(TOP_FLOW)/cts.done: $(TOP_FLOW)/placed.done $(TOP_FLOW)/cts.md5
 	@touch $@
 
 $(TOP_FLOW)/grt.md5: FORCE
-	$(call content_stamp,$(FLOW_HOME)/scripts/global_route.tcl flow/scripts/top_global_route.tcl,$(call settings_of,$(TOP_CONFIG),Global route))
+	$(call content_stamp,$(FLOW_HOME)/scripts/global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/spare_routing.tcl,$(call settings_of,$(TOP_CONFIG),Global route))
 
 $(TOP_FLOW)/grt.done: $(TOP_FLOW)/cts.done $(TOP_FLOW)/grt.md5
 	$(call layout_steps,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),grt,do-5_1_grt)

@@ -58,7 +58,8 @@ proc spare::nearest_point {x y} {
 
 # Free space
 # Blocks are the macros and partitions, each grown by the cluster's extent,
-# or by a wider keep-out for the masters named.
+# or by a wider keep-out for the masters named, wider still on their pin
+# side.
 proc spare::blocked {x y} {
     variable blocks
     foreach box $blocks {
@@ -183,6 +184,31 @@ proc spare::roomiest {x y} {
 }
 
 # Cluster
+# The placeable spot nearest a point, on a half micron grid, within a limit
+proc spare::nearest_free {x y limit} {
+    for {set steps 1} {$steps <= 2 * $limit} {incr steps} {
+        set best {}
+        for {set dx [expr {-$steps}]} {$dx <= $steps} {incr dx} {
+            set dy [expr {$steps - abs($dx)}]
+            foreach sy [lsort -unique [list $dy [expr {-$dy}]]] {
+                set cx [expr {$x + 0.5 * $dx}]
+                set cy [expr {$y + 0.5 * $sy}]
+                if {![placeable $cx $cy]} {
+                    continue
+                }
+                set score [crowding $cx $cy]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $cx $cy]
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
+        }
+    }
+    return ""
+}
+
 proc spare::new_net {name} {
     variable block
     set net [odb::dbNet_create $block $name]
@@ -392,19 +418,43 @@ foreach row [$spare::block getRows] {
 
 set spare::blocks {}
 set keepout_masters [spare::setting SPARE_KEEPOUT_MASTERS]
+set pin_keepout $spare::keepout
+if {[info exists ::env(SPARE_PIN_KEEPOUT)]} {
+    set pin_keepout $::env(SPARE_PIN_KEEPOUT)
+}
 foreach inst [$spare::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set margin $spare::extent
-        if {[spare::matches_any [[$inst getMaster] getName] $keepout_masters]} {
-            set margin $spare::keepout
-        }
-        set box [$inst getBBox]
-        lappend spare::blocks [list \
-            [expr {[$box xMin] / double($spare::dbu) - $margin}] \
-            [expr {[$box yMin] / double($spare::dbu) - $margin}] \
-            [expr {[$box xMax] / double($spare::dbu) + $margin}] \
-            [expr {[$box yMax] / double($spare::dbu) + $margin}]]
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set box [$inst getBBox]
+    set margins [lrepeat 4 $spare::extent]
+    if {[spare::matches_any [[$inst getMaster] getName] $keepout_masters]} {
+        set margins [lrepeat 4 $spare::keepout]
+
+        # The side that holds the macro's signal pins keeps a wider margin.
+        set pin_x 0.0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                set pin_x [expr {$pin_x + $x}]
+                incr pins
+            }
+        }
+        if {$pins > 0} {
+            set side [expr {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2.0 ? 0 : 2}]
+            lset margins $side $pin_keepout
+        }
+    }
+    lassign $margins left bottom right top
+    lappend spare::blocks [list \
+        [expr {[$box xMin] / double($spare::dbu) - $left}] \
+        [expr {[$box yMin] / double($spare::dbu) - $bottom}] \
+        [expr {[$box xMax] / double($spare::dbu) + $right}] \
+        [expr {[$box yMax] / double($spare::dbu) + $top}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -430,6 +480,7 @@ if {$spare::places eq "core"} {
     set patterns [spare::setting SPARE_REGISTERS]
     set flop_pattern [spare::setting SPARE_REGISTER_CELLS]
     set assigned [dict create]
+    set registers_xy {}
     set count 0
     foreach inst [$spare::block getInsts] {
         if {![string match $flop_pattern [[$inst getMaster] getName]]} {
@@ -443,40 +494,77 @@ if {$spare::places eq "core"} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare::dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare::dbu}]
         dict lappend assigned [spare::nearest_point $x $y] [list $x $y]
+        lappend registers_xy [list $x $y]
     }
     if {$count == 0} {
         utl::error FLW 9404 "spare cells: no register matches SPARE_REGISTERS"
     }
     utl::info FLW 9405 "spare cells: $count control registers"
 
-    # A point under a block or outside the core moves to the mean of its
-    # registers, or where that is blocked too, to the register nearest it.
+    # A point that is not placeable moves to the mean of its registers, or
+    # where that is blocked too, to the register nearest that mean. Moving
+    # it only to the nearest placeable spot left clusters against the bank
+    # macros' pin edges, where global routing overflows.
     foreach point [lsort -dictionary [dict keys $assigned]] {
         lassign [spare::point_xy {*}$point] px py
+        if {[spare::placeable $px $py]} {
+            dict set anchors $point [spare::roomiest $px $py]
+            continue
+        }
+        set registers [dict get $assigned $point]
+        set mx 0.0
+        set my 0.0
+        foreach xy $registers {
+            set mx [expr {$mx + [lindex $xy 0] / [llength $registers]}]
+            set my [expr {$my + [lindex $xy 1] / [llength $registers]}]
+        }
+        set px $mx
+        set py $my
         if {![spare::placeable $px $py]} {
-            set registers [dict get $assigned $point]
-            set mx 0.0
-            set my 0.0
+            set best {}
             foreach xy $registers {
-                set mx [expr {$mx + [lindex $xy 0] / [llength $registers]}]
-                set my [expr {$my + [lindex $xy 1] / [llength $registers]}]
-            }
-            set px $mx
-            set py $my
-            if {![spare::placeable $px $py]} {
-                set best {}
-                foreach xy $registers {
-                    lassign $xy x y
-                    set distance [expr {abs($x - $mx) + abs($y - $my)}]
-                    if {$best eq "" || $distance < [lindex $best 0]} {
-                        set best [list $distance $x $y]
-                    }
+                lassign $xy x y
+                set distance [expr {abs($x - $mx) + abs($y - $my)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $x $y]
                 }
-                lassign $best distance px py
             }
+            lassign $best distance px py
         }
         dict set anchors $point [spare::roomiest {*}[spare::clamp $px $py]]
     }
+
+    # A register that a moved anchor left out of reach gets a cluster of
+    # its own, named after the lattice point nearest it, at the nearest
+    # placeable spot. The cell reach covers the cluster's farthest cell
+    # from its anchor and the registers' later movement.
+    set reach_limit [expr {[spare::setting SPARE_DISTANCE] - [spare::setting SPARE_CELL_REACH]}]
+    set added 0
+    foreach xy $registers_xy {
+        lassign $xy x y
+        set nearest ""
+        dict for {point anchor} $anchors {
+            set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest <= $reach_limit} {
+            continue
+        }
+        set spot [spare::nearest_free $x $y 4]
+        if {$spot eq ""} {
+            utl::error FLW 9410 "spare cells: no free spot within 4 um of the register at ($x, $y)"
+        }
+        set i [expr {int(round(([lindex $spot 0] - $spare::core_x0) / $spare::pitch))}]
+        set j [expr {int(round(([lindex $spot 1] - $spare::core_y0) / $spare::pitch))}]
+        while {[dict exists $anchors [list $i $j]]} {
+            incr j
+        }
+        dict set anchors [list $i $j] $spot
+        incr added
+    }
+    utl::info FLW 9413 "spare cells: $added clusters added for registers out of reach"
 } else {
     utl::error FLW 9406 "spare cells: SPARE_PLACES is core or registers, not $spare::places"
 }

@@ -150,9 +150,7 @@ proc cut_chain {chain iterm length} {
 
 # A chain is tried with one stage up to the most allowed, each length with
 # its cells tuned, and cut back to the length whose larger error of the two
-# corners is least. Growth stops at the first length within the tolerance,
-# since every stage adds a buffer and a wire in the band's most crowded
-# channels, beside the banks' pins.
+# corners is least.
 proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
   set db    [ord::get_db]
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
@@ -167,7 +165,7 @@ proc grow_chain {pin iterm chain root_x root_y means plan cells stages_max} {
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error [llength $chain] [lmap stage $chain {[$stage getMaster] getName}]]
     }
-    if {[llength $chain] >= $stages_max || $error <= $::env(BANK_CHAIN_TOLERANCE)} {
+    if {[llength $chain] >= $stages_max} {
       break
     }
     insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \

@@ -2,10 +2,13 @@
 # unit_slack.tcl  setup slack of every endpoint of a routed level
 # ============================================================================
 
+foreach library $::env(UNIT_LEF) {
+    read_lef $library
+}
 foreach library $::env(UNIT_LIBERTY) {
     read_liberty $library
 }
-read_db $::env(UNIT_DB)
+read_def $::env(UNIT_DEF)
 read_spef $::env(UNIT_SPEF)
 
 set ::clock_tree_built 1

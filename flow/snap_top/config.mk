@@ -98,8 +98,9 @@ export SCAN_STRIP_HEIGHT   = 1.08
 # follows from the wire that a later change may afford at the slow corner.
 # Gates and ties may not be touched, their inputs are tied and their outputs
 # left open. The flop keeps its clock tied low and stays out of the chains.
-# Anchors keep 3 um from the bank macros, whose pins already crowd the
-# routing.
+# Anchors keep 3 um from the bank macros and 6 um from their pin edges,
+# where global routing already overflows. A register left farther than the
+# distance less the cell reach from every anchor gets a cluster of its own.
 export SPARE_PREFIX            = spare
 export SPARE_PLACES            = registers
 export SPARE_PITCH             = 12.5
@@ -110,8 +111,11 @@ export SPARE_REGISTERS         = u_seq.* u_cycle.* u_regs.* u_ring.* u_capture* 
                          slice_cap_valid*
 export SPARE_EXTENT            = 1.0
 export SPARE_BLOCK_KEEPOUT     = 3.0
+export SPARE_PIN_KEEPOUT       = 6.0
 export SPARE_KEEPOUT_MASTERS   = fakeram*
 export SPARE_REACH             = 2
+export SPARE_DISTANCE          = 17.0
+export SPARE_CELL_REACH        = 2.5
 export SPARE_TIE_LOW_CELL      = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_HIGH_CELL     = TIEHIx1_ASAP7_75t_L
 export SPARE_TIE_HIGH          = nand2_*
@@ -157,15 +161,14 @@ export CLOCK_WIRE_LAYER       = M5
 # after it from the tree's root net, each through a chain of its own, 80 ps
 # ahead of the top's registers at the slow corner and 50 ps at the fast one.
 # Each chain is tried at one to five stages of the cells below and kept at
-# the shortest length within 5 ps of the plan at both corners, or else the
-# nearest. The lengths are chosen again once all chains stand, since they
-# move the registers' mean.
+# the length and cells that come nearest the plan at both corners. The
+# lengths are chosen again once all chains stand, since they move the
+# registers' mean.
 export BANK_MACROS            = fakeram*
 export BANK_CLOCK_OFFSET      = 80
 export BANK_CLOCK_OFFSET_FAST = 50
 export BANK_CHAIN_CELLS       = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export BANK_CHAIN_STAGES      = 5
-export BANK_CHAIN_TOLERANCE   = 5
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree stands and the bank clocks hang on it, and timing is
@@ -190,6 +193,13 @@ export HOLD_DELAY_CELLS       = HB4xp67_ASAP7_75t_L
 # constraints again first and repairs setup alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_global_route.tcl
+
+# Half the M3 and M4 capacity over each spare cluster is kept from global
+# routing, since clusters in the control gap were left with three free
+# tracks where a register change needs ten.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_SCRIPTS)/spare_routing.tcl
+export SPARE_ROUTE_LAYERS      = M3 M4
+export SPARE_ROUTE_ADJUSTMENT  = 0.5
 export CLOCK_REPORT_ROUTED     = $(TOP_BUILD)/snap_top/clock_tree_routed.rpt
 
 # ----------------------------------------------------------------------------
