@@ -5,38 +5,38 @@ snap_lane,bench_restore_cycles,261
 snap_lane,bench_restore_rate,1
 snap_lane,bench_rx_rate,1
 snap_lane,bench_tx_rate,1
-snap_lane,cell_area_um2,2127.27
+snap_lane,cell_area_um2,2132.12
 snap_lane,core_area_um2,3329.84
 snap_lane,die_area_um2,3585.98
 snap_lane,excepted_endpoints,8062
 snap_lane,exceptions,12
-snap_lane,hold_slack_ns,0.008864
+snap_lane,hold_slack_ns,0.009137
 snap_lane,max_delays_ns,1
 snap_lane,period_ns,1
-snap_lane,power_mw,1.48601
-snap_lane,setup_slack_ns,0.08799
+snap_lane,power_mw,1.49208
+snap_lane,setup_slack_ns,0.097323
 snap_lane,synth_cells,7483
 snap_lane,timed_endpoints,16785
-snap_lane,wire_length_um,72561.4
+snap_lane,wire_length_um,73659.9
 snap_top,bench_capture_rate,1
 snap_top,bench_cycles,10360
 snap_top,bench_restore_cycles,261
 snap_top,bench_restore_rate,1
 snap_top,bench_rx_rate,1
 snap_top,bench_tx_rate,1
-snap_top,cell_area_um2,3471.91
+snap_top,cell_area_um2,3479.31
 snap_top,core_area_um2,28354.7
 snap_top,die_area_um2,29132.2
 snap_top,excepted_endpoints,656
 snap_top,exceptions,16
-snap_top,hold_slack_ns,0.004652
+snap_top,hold_slack_ns,0.005616
 snap_top,max_delays_ns,1
 snap_top,period_ns,1
-snap_top,power_mw,59.9001
-snap_top,setup_slack_ns,0.059731
+snap_top,power_mw,60.2746
+snap_top,setup_slack_ns,0.080101
 snap_top,synth_cells,13040
 snap_top,timed_endpoints,23552
-snap_top,wire_length_um,236622
+snap_top,wire_length_um,238112
 snap_top-restore_mask,bench_capture_rate,1
 snap_top-restore_mask,bench_cycles,10360
 snap_top-restore_mask,bench_restore_cycles,261
