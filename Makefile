@@ -101,8 +101,9 @@ clean:
 # ----------------------------------------------------------------------------
 # Each level from its RTL to GDS, then the whole sign-off of the lane and of
 # the top, which reads the lane's passing run, and the project's own checks.
+# The top's placed views let the floorplan check hold it too.
 .PHONY: signoff
-signoff: route-lane route-top
+signoff: route-lane route-top $(TOP_EXPORT)/placed.def
 	signoff run signoff/snap_lane.toml
 	signoff run signoff/snap_top.toml
 	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
@@ -114,7 +115,7 @@ signoff: route-lane route-top
 RELEASE_RUN ?= unrecorded
 
 .PHONY: release
-release: route-lane route-top
+release: route-lane route-top $(TOP_EXPORT)/placed.def
 	signoff run signoff/snap_lane.toml --release
 	signoff run signoff/snap_top.toml --release
 	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
