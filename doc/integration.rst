@@ -15,30 +15,27 @@ and M9. Port and register behaviour is given in the Tojil-SNAP interface
 specification, and structure and budgets in the Tojil-SNAP implementation
 specification. These notes give what the chip needs at the block's edge.
 
-Every figure names the run that made it. The layouts are those built from the
-RTL of commit ac29e4d. The lane partition signed off in run 069 on a layout
-equal to that of release 1.0 (run 058), and the top signed off in run 074. The
-project's own checks ran on those layouts in run 075, which read both routed
-levels flat, with sign-off's netlists and parasitics, for the clock, port and
-hold figures below. ``make release`` rebuilt both unchanged from a clean
-checkout of commit 1dfa83e in run 077. The hand-off views of both
+Every figure names the run that made it. The layouts are those of release
+1.3, built from the RTL of commit 178eee4 with spare cells (section 10). The
+lane partition signed off in run 094 and the top in run 095. The project's
+own checks ran on those layouts in run 096, which read both routed levels
+flat, with sign-off's netlists and parasitics, for the clock, scan and hold
+figures below. The release run (run 098) builds the hand-off views of both
 levels (GDS, abstract, timing models, netlist, parasitics and the constraints
-of each mode) are built by ``make handoff`` and named in the hand-off list.
+of each mode) with ``make handoff``, and the hand-off list names them. A few
+figures were not measured again on these layouts, and each of them names the
+run of the earlier layout that it comes from.
 
-Release 1.2 adds RESTORE_MASK (section 9) to the routed top of release 1.1
-without a new layout: 295 cells are added and 109 removed in the band, every
-other cell stands where it stood, and the pins, ports, clocks, constraints
-and the lane partition are those of release 1.1. The change signed off in
-run 081, and the project's own checks ran on it in run 082. Where this note
-gives a figure of the top from runs 074 or 075, run 081 or 082 measured it
-within 0.3 ps or 0.1 mW on the changed top, and the tables of runs 080 and
-081 give both.
-
-Release 1.1 changes the top's floorplan and part of its RTL. The bank macros
-stand in new positions, and the top's control logic is gathered between lanes
-1 and 2. The die, the core, the partitions, all 1,378 signal pins, the supply
-pins, the bump sites and the power grid are those of release 1.0, and so is
-the layout of the lane partition.
+Release 1.0 was the first hand-off of both levels. Release 1.1 changed the
+top's floorplan and part of its RTL, moving the bank macros and gathering the
+top's control logic between lanes 1 and 2, and kept the lane partition of
+release 1.0. Release 1.2 added RESTORE_MASK (section 9) to the routed top of
+release 1.1 without a new layout. Release 1.0 is built at commit 3e0d23e,
+and releases 1.1 and 1.2 at commit 96dcf8a. The die, the core, the
+partitions, all 1,378 signal pins, the supply pins, the bump sites and the
+power grid of release 1.3 are those of release 1.1. The floorplan, macro,
+pin, bump and power grid scripts of both levels are unchanged since commit
+96dcf8a.
 
 1 Outline and placement
 =======================
@@ -47,8 +44,9 @@ the layout of the lane partition.
 -----------
 
 The die is a 2:1 rectangle with the PHY edge to the south and the fabric edge
-to the north. Its sizes at RTL freeze, as signed off in run 074, are listed
-below. Coordinates are in um from the die's lower left corner.
+to the north. Its sizes, fixed at RTL freeze and signed off again in run
+095, are listed below. Coordinates are in um from the die's lower left
+corner.
 
 ==========================  ==============================  ====================
 Item                        Size (um)                       Position (um)
@@ -72,7 +70,7 @@ and 2 stand 8 um from them. The 40.408 um between the pairs of lanes 1 and 2
 holds the ring node, the registers, the counter, the sequencer and the
 replay's cross-lane order. The 5.208 um strip of band between the partitions
 and the macros has no cell rows under a macro. The x positions of the macros'
-lower left corners are listed below (run 074).
+lower left corners are listed below (run 095).
 
 ====  ==============  ==============  ======================
 Lane  Payload macro   Stamp macro     Gap between them
@@ -142,7 +140,7 @@ M9         supply straps 1.6 um wide, vertical, one VDD and VSS pair every
 
 The block has two supply nets, ``VDD`` and ``VSS``, and no power domain. Its
 supply pins are the M9 straps, 46 of each net across the die. The top's IR
-drop was signed off (run 074) with the block fed only at the bump sites below,
+drop was signed off (run 095) with the block fed only at the bump sites below,
 so the chip's bump map must place a bump of the same net over each site, or
 the IR drop of section 6 must be run again.
 
@@ -168,27 +166,27 @@ sources modelled            the M9 straps of the bump's net under its pad, at
 
 The block has six clocks, all asynchronous to each other. The table gives the
 arrival of each at the clock pins of its registers, from the port, read flat
-from sign-off's extraction with 5% OCV, midway between early and late
-(run 075, ``make port-report``). The bank macros and clock gates are not
-counted.
+from sign-off's extraction with 5% OCV, midway between early and late, on the
+layouts of release 1.3 (run 096, ``make port-report``). The bank macros and
+clock gates are not counted.
 
 ============  ========  =========  ====================  ====================
 Clock port    Period    Registers  SS: min, mean, max    FF: min, mean, max
 ============  ========  =========  ====================  ====================
-``clk_core``  1.0 ns    4,551 top  242.3, 254.2, 271.8   134.2, 146.3, 158.6
-``clk_core``            13,200     241.4, 258.0, 273.8   139.9, 154.9, 166.3
+``clk_core``  1.0 ns    4,557 top  231.2, 246.5, 260.3   137.7, 148.9, 159.6
+``clk_core``            13,200     239.6, 251.8, 262.4   147.3, 155.4, 164.0
                         partition
-``rx_clk0``   1.0 ns    743        101.5, 103.5, 106.5   59.5, 61.3, 63.7
-``rx_clk1``   1.0 ns    743        101.8, 103.8, 106.8   59.7, 61.5, 63.8
-``rx_clk2``   1.0 ns    743        101.5, 103.5, 106.5   59.5, 61.3, 63.6
-``rx_clk3``   1.0 ns    743        101.9, 103.8, 106.8   59.7, 61.5, 63.8
-``ring_clk``  10 ns     217        125.7, 131.3, 133.4   73.9, 77.4, 79.5
+``rx_clk0``   1.0 ns    743        115.3, 117.2, 118.6   69.0, 71.2, 73.0
+``rx_clk1``   1.0 ns    743        115.0, 116.9, 118.3   68.7, 70.9, 72.7
+``rx_clk2``   1.0 ns    743        115.2, 117.0, 118.5   68.9, 71.1, 72.8
+``rx_clk3``   1.0 ns    743        115.2, 117.1, 118.5   68.9, 71.1, 72.9
+``ring_clk``  10 ns     217        117.0, 122.9, 125.4   69.1, 73.4, 75.7
 ============  ========  =========  ====================  ====================
 
-Insertion delay is within the specification's limits of 350 ps in a partition
-and 590 ps from the ``clk_core`` port to any sink (154.2 and 273.8 ps at SS,
-run 075). Skew through the hierarchy is 32.4 ps at SS and 32.1 ps at FF,
-against the specification's 100 ps (run 075).
+Insertion delay is within the specification's limits of 350 ps in a
+partition and 590 ps from the ``clk_core`` port to any sink (139.9 and
+262.4 ps at SS, run 096). Skew through the hierarchy is 31.2 ps at SS and
+26.2 ps at FF, against the specification's 100 ps (run 096).
 
 2.2 Latency for the chip's clock tree
 -------------------------------------
@@ -197,41 +195,42 @@ Port budgets count from the mean clock arrival at the block's registers, not
 from the clock port. The chip's tree must therefore treat each clock port as a
 sink whose insertion delay is that mean, and clock the chip's registers on the
 other side of each interface at the same time as the block's mean. The values
-to give the tree are listed below (run 075).
+to give the tree are listed below.
 
-============  ============  ============
-Clock port    SS            FF
-============  ============  ============
-``clk_core``  254 ps        146 ps
-``rx_clkN``   104 ps        61 ps
-``ring_clk``  131 ps        77 ps
-============  ============  ============
+============  ============  ============  ======
+Clock port    SS            FF            Run
+============  ============  ============  ======
+``clk_core``  247 ps        149 ps        096
+``rx_clkN``   117 ps        71 ps         096
+``ring_clk``  123 ps        73 ps         096
+============  ============  ============  ======
 
 2.3 Bank clock offset schedule
 ------------------------------
 
 One sink group inside the block is scheduled. The clock pins of the eight bank
-macros arrive early by the offsets below, counted from the mean arrival of the
-top's registers, which gives the SRAM read data more time. The offset needs
-nothing from the chip, and it is listed because the timing models and
-any flat analysis of the chip will show it (run 075). Each bank clock pin is
-driven from the root of the block's tree through a buffer chain of its own.
+macros arrive early by the offsets below, in ps, counted from the mean
+arrival of the top's registers (246.5 ps at SS and 148.9 ps at FF, run 096).
+This gives the SRAM read data more time. The offset needs nothing from the
+chip, and it is listed because the timing models and any flat analysis of the
+chip will show it. Each bank clock pin is driven from the root of the block's
+tree through a buffer chain of its own.
 
 =============================  ========  ========  ========  ========
 Macro clock pin                Plan SS   Routed    Plan FF   Routed
                                          SS                  FF
 =============================  ========  ========  ========  ========
-``u_bank0_payload.u_macro``    80.0      71.9      50.0      42.9
-``u_bank0_stamp.u_macro``      80.0      72.5      50.0      43.4
-``u_bank1_payload.u_macro``    80.0      72.1      50.0      43.5
-``u_bank1_stamp.u_macro``      80.0      72.9      50.0      43.4
-``u_bank2_payload.u_macro``    80.0      81.1      50.0      53.6
-``u_bank2_stamp.u_macro``      80.0      77.7      50.0      49.1
-``u_bank3_payload.u_macro``    80.0      80.9      50.0      46.0
-``u_bank3_stamp.u_macro``      80.0      80.2      50.0      48.6
+``u_bank0_payload.u_macro``    80.0      78.2      50.0      47.0
+``u_bank0_stamp.u_macro``      80.0      77.3      50.0      47.1
+``u_bank1_payload.u_macro``    80.0      72.6      50.0      44.9
+``u_bank1_stamp.u_macro``      80.0      73.0      50.0      49.1
+``u_bank2_payload.u_macro``    80.0      74.5      50.0      50.4
+``u_bank2_stamp.u_macro``      80.0      73.6      50.0      45.7
+``u_bank3_payload.u_macro``    80.0      78.9      50.0      48.7
+``u_bank3_stamp.u_macro``      80.0      79.9      50.0      49.1
 =============================  ========  ========  ========  ========
 
-Every routed offset lies within 8.1 ps of plan, against the specification's
+Every routed offset lies within 7.4 ps of plan, against the specification's
 15 ps, and none exceeds 120 ps.
 
 3 Resets and power-up
@@ -273,13 +272,16 @@ The block has two modes. In functional mode ``scan_en`` and ``test_mode`` must
 be held low. Scan shift runs at 100 MHz on every clock with both held high,
 and ``test_mode`` then makes each reset synchronizer transparent, so the
 tester drives the reset ports directly. Every flop but the reset synchronizers
-is a scan flop. Each chain stays in one clock domain, so each clock must pulse
+is a scan flop, and every scan flop but the spare flops of section 10 stands
+in a chain. Each chain stays in one clock domain, so each clock must pulse
 during shift and no lockup latch is needed.
 
 The 20 chains are listed below, with the lengths and output polarity measured
-by the scan shift simulation of the routed netlists of release 1.2 (run
-082). Release 1.1's top chains 16 to 18 were each two flops shorter. An inverted
-chain presents the complement of the shifted-in bit at ``scan_out``.
+by the scan shift simulation of the routed netlists of release 1.3 (run 096).
+The spare flops, 32 in each partition and 55 at the top, are left out. The
+lengths are those of release 1.2, and release 1.1's top chains 16 to 18 were
+each two flops shorter. An inverted chain presents the complement of the
+shifted-in bit at ``scan_out``.
 
 ============  =============  ======================  ==============  ==========
 Chains        Clock          Registers               Length          Output
@@ -293,7 +295,7 @@ Chains        Clock          Registers               Length          Output
 
 The longest chain takes 15.2 us to load at 100 MHz. In shift mode every port
 has 30% of the 10 ns period as its input or output delay, and the top closes
-it with 806.1 ps of setup slack at SS (run 074).
+it with 802.5 ps of setup slack at SS (run 095).
 
 5 Port timing
 =============
@@ -305,22 +307,28 @@ The budgets below are the specification's limits, as the block's functional
 constraints implement them. Each is the external delay, counted from the mean
 clock arrival of section 2.2, with a minimum of 0 ps, 30 ps of setup and 8 ps
 of hold uncertainty and 5% OCV. The slack is what the block leaves inside the
-budget, at SS for setup and FF for hold (run 075, ``make port-report``).
+budget, at SS for setup and FF for hold, read flat on the layouts of release
+1.3 (run 096, ``make port-report``).
 
 ================  ======================================  ========  =======  =========  =======
 Interface         Ports                                   Clock     Budget   Setup      Hold
                                                                              slack      slack
 ================  ======================================  ========  =======  =========  =======
-PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   309.7 ps   65.0 ps
-PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   304.9 ps   30.7 ps
-fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   117.3 ps   18.3 ps
+PHY receive       ``phy_rxN_data``, ``phy_rxN_valid``     rx_clkN   400 ps   274.5 ps   73.4 ps
+PHY transmit      ``phy_txN_data``, ``phy_txN_valid``     clk_core  450 ps   314.0 ps   29.9 ps
+fabric in         ``fab_txN_data``, ``fab_txN_valid``,    clk_core  550 ps   115.2 ps   18.3 ps
                   ``fab_rxN_ready``
-fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   163.3 ps   40.8 ps
+fabric out        ``fab_rxN_data``, ``fab_rxN_valid``,    clk_core  550 ps   151.8 ps   44.3 ps
                   ``fab_txN_ready``
-cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   250.1 ps   42.7 ps
-ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4787.8 ps  29.2 ps
-ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4670.2 ps  79.9 ps
+cycle sync        ``sync_run``, ``sync_load``             clk_core  500 ps   265.1 ps   31.1 ps
+ring in           ``ring_in_data``, ``ring_in_frame``     ring_clk  5 ns     4790.2 ps  35.9 ps
+ring out          ``ring_out_data``, ``ring_out_frame``   ring_clk  5 ns     4655.1 ps  88.1 ps
 ================  ======================================  ========  =======  =========  =======
+
+The worst setup path of the flat block at SS is a fabric input, from
+``fab_rx1_ready`` into lane 1 (run 096). Sign-off timed the ports of both
+levels with positive setup and hold slack at every corner (runs 094 and
+095).
 
 The fabric budget allows for the router standing a partition away from the
 block. ``fab_txN_data[79:64]`` are read by nothing, since the block writes its
@@ -339,16 +347,16 @@ interfaces again with its own drivers and loads.
 6 Power
 =======
 
-The block draws 59.81 mW in the bench's workload at TT (run 074), all four
+The block draws 60.27 mW in the bench's workload at TT (run 095), all four
 lanes at line rate in both directions with capture and restore. At 0.70 V that
-is 85.4 mA on each rail. Sign-off counts 54.51 mW of it in macros: each
-partition at the 1.489 mW of its own run (run 069), 5.96 mW for the four, and
+is 86.1 mA on each rail. Sign-off counts 54.52 mW of it in macros: each
+partition at the 1.492 mW of its own run (run 094), 5.97 mW for the four, and
 48.56 mW for the eight bank macros.
 
 Sign-off adds the power figure that it is given for a macro (power.macro_mw)
 to each instance of that macro, on top of the macro's own Liberty power. The
-banks' 48.56 mW is therefore made of two parts, listed below from the
-instance report of run 074.
+banks' 48.56 mW, the same in runs 074 and 095, is therefore made of two parts,
+listed below from the instance report of run 074.
 
 ==================================  ==========  ==========  =========
 Part                                256x64      256x32      Eight
@@ -373,22 +381,21 @@ levels, since their drops add. The results are listed below.
 ==========================  ===========  ===========================  ======
 Level                       Share        Measured                     Run
 ==========================  ===========  ===========================  ======
-top, ``VDD``                2.5%         0.98% (6.84 mV), at          074
+top, ``VDD``                2.5%         0.98% (6.85 mV), at          095
                                          ``u_bank3_stamp``
-top, ``VSS``                2.5%         1.19% (8.36 mV), at          074
+top, ``VSS``                2.5%         1.20% (8.37 mV), at          095
                                          ``u_bank0_payload``
-partition                   0.5%         0.23%                        069
+partition                   0.5%         0.17%                        094
 ==========================  ===========  ===========================  ======
 
-The block's worst drop through both levels is therefore 1.42% of its supply,
+The block's worst drop through both levels is therefore 1.37% of its supply,
 against the limit of 3%.
 
 7 Limits
 ========
 
 The integrator must know the limits below. No item is open in sign-off, and
-both levels passed sign-off as built (runs 069 and 074), as did the top of
-release 1.2 (run 081).
+both levels passed sign-off as built (runs 094 and 095).
 
 7.1 Bank macro views
 --------------------
@@ -407,32 +414,28 @@ chip must merge layouts for them and check them in place.
 The top closes hold for a minimum input delay of 0 ps, and the partitions'
 views ask for about 38 ps of hold at the fast corner on their PHY receive
 inputs (run 020). The top therefore carries hold buffers in front of the
-partitions. Of its 120.6 um2 of hold buffers (3.60% of its cell area against
-the limit of 8%, run 075), most stand on the partitions' PHY receive inputs
-and on the capture path. Run 044 measured 33.9 um2 and 45.8 um2 there on the
-frozen layout, and those two figures were not measured again on the later
-layouts.
-A PHY whose data can change sooner than the clock at the block's mean arrival
-needs its hold checked again with the chip's own minimum delay.
+partitions. Its 163.9 um2 of hold buffers (2,001 cells, 4.84% of its cell
+area without spares against the limit of 8%, run 096) stand mostly in the
+south strip and the slice gaps, on the partitions' PHY receive inputs and on
+the slices' capture registers. They are 516 cells more than in release 1.2,
+because the partition's new layout changed the hold of those paths. Run 044
+measured 33.9 um2 on the PHY receive inputs and 45.8 um2 on the capture path
+of the frozen layout, and that split was not measured again on the later
+layouts. The partition's own hold buffers take 2.97% of its cell area
+(run 096). A PHY whose data can change sooner than the clock at the block's
+mean arrival needs its hold checked again with the chip's own minimum delay.
 
 7.3 DRC coverage
 ----------------
 
 Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
-Every one of the partition's 42 windows has been checked on the layout of run
-058 (runs 058 and 061), which run 069 rebuilt unchanged. Coverage of the top
-started again on the layout of release 1.1. Its default draw in run 074
-checked 65 of the top's 325 windows, and ten draws by seed (run 078) brought
-the count to 198, with no marker. Of the 127 windows left, 15 lie in the band
-and 112 below it, mostly over the partitions. The partitions' own layers were
-checked at the partition, but the top's layers in the windows left, its M7
-wires and the M7 to M9 straps and vias included, have not been checked. The
-chip's full-die DRC must cover them.
-
-Coverage started again on the changed top of release 1.2. Its default draw
-(run 081) and ten draws by seed (run 084) checked 196 of the 325 windows, all
-24 that hold the cells of the change among them, with no marker. Of the 129
-windows left, 16 lie in the band and 113 below it.
+On the layouts of release 1.3 the default draw checked 36 of the partition's
+42 windows (run 094) and 65 of the top's 325 (run 095), with no violation.
+The coverage gathered on the layouts of earlier releases does not carry over
+to these. The partition's own layers are checked at the partition, but the
+top's layers in the windows left unchecked, its M7 wires and the M7 to M9
+straps and vias included, have not been checked. The chip's full-die DRC must
+cover them.
 
 7.4 Timing models at the outputs
 --------------------------------
@@ -443,17 +446,17 @@ tables are indexed by the total load of the net, that wire included. A timer
 that counts a driver pin's capacitance into the load of its net, as OpenSTA
 does, therefore reads the routed clock-to-output with the wire's delay, and no
 margin is needed for it. A timer that leaves that capacitance out reads the
-output early, by up to 8.2 ps in the partition (``status[0]``) and 8.7 ps
-at the top (``fab_rx3_data[26]``) at SS, as the view check of the release run
-(run 077) reports. The inputs' wires are in the setup and hold
-values of the models, and each input pin carries the capacitance of its net.
+output early, by up to 10.35 ps in the partition (``status[0]``) and 9.37 ps
+at the top (``scan_out[4]``) at SS, as the view check of the hand-off views
+of release 1.3 (layouts of runs 094 and 095) reports. The inputs' wires are in
+the setup and hold values of the models, and each input pin carries the
+capacitance of its net.
 
 The view check reads every model so, in func and shift mode at each corner
-delivered. In the views of the frozen layouts (run 045) checked so, every
-clock-to-output lay within 0.6 ps of the routed timing and every port value
-within 2 ps, and the release run (run 077) passed the same check on the
-layouts of release 1.1, with every port value within 2 ps (-1.99 ps in the
-partition, -1.74 ps at the top). Timed in the top with the partition's
+delivered. On the views of release 1.3 every port value lay within 2 ps of
+the routed timing (-1.99 ps in the partition, -1.74 ps at the top). In the
+views of the frozen layouts (run 045) every clock-to-output also lay within
+0.6 ps of the routed timing. Timed in the top with the partition's
 models of run 045 at SS, TT and FF, the arrivals at the top cells that two
 lanes' outputs drive lay within 0.9 ps of flat timing, and the setup and hold
 slack of the paths from top registers into their inputs within 0.4 ps. That
@@ -462,13 +465,12 @@ comparison was not repeated on the later layouts.
 8 Hand-off views
 ================
 
-``make handoff-eco`` writes the views of release 1.2 from each level's routed
-database into build/handoff-restore_mask/snap_lane/ and
-build/handoff-restore_mask/snap_top/, with a manifest of every file's size,
-checksum, run and commit, and ``make handoff`` those of release 1.1 into
-build/handoff/. The partition's views are the same in both. The views are
-listed below, with LEVEL for ``snap_lane`` or ``snap_top`` and CORNER for SS,
-TT or FF.
+``make handoff`` writes the views of release 1.3 from each level's routed
+database into build/handoff/snap_lane/ and build/handoff/snap_top/, with a
+manifest of every file's size, checksum, run and commit. The views of
+releases 1.1 and 1.2 are rebuilt at commit 96dcf8a. The views are listed
+below, with LEVEL for ``snap_lane`` or ``snap_top`` and CORNER for SS, TT or
+FF.
 
 ============================  ==============================================
 View                          Content
@@ -492,12 +494,16 @@ View                          Content
 ``hold_buffers.txt``          hold-buffer area of the level
 ``check_views.txt``           the check of the abstract and models against
                               the layout
+``spare_list.txt``            every spare cell with its place, cluster and
+                              tie net, and each spare flop's nearest clock
+                              leaves (section 10.3)
 ============================  ==============================================
 
 9 Restore lane mask
 ===================
 
-Release 1.2 adds RESTORE_MASK at address 0x000B of the register ring. Bit N
+Release 1.2 added RESTORE_MASK at address 0x000B of the register ring, and
+release 1.3 has it in its RTL. Bit N
 leaves lane N out of a restore, so that the flits saved for a lane whose far
 end has been reset are not injected again. The replay takes the register at
 the edge at which the sequencer enters RESTORE. A masked lane reads nothing
@@ -526,6 +532,167 @@ The chip's software should use the register as follows.
   only. A masked lane still drops and counts the received flits that reach
   its tap during RESTORE.
 
-Release 1.1 answered an access to 0x000B with BAD_ADDRESS, and release 1.2
-answers OK. Software that probed 0x000B for an unimplemented address must
-use another one, such as 0x000C.
+Release 1.1 answered an access to 0x000B with BAD_ADDRESS, and releases 1.2
+and 1.3 answer OK. Software that probed 0x000B for an unimplemented address
+must use another one, such as 0x000C.
+
+10 Spare cells
+==============
+
+Both levels carry clusters of spare cells, so that a late change of the logic
+can be made in the metal masks alone. The spares are part of the layouts
+signed off in runs 094 and 095. Their inputs are tied, their outputs are
+open, and each spare flop has its clock tied low and stands in no scan chain.
+
+10.1 Places
+-----------
+
+The partition holds 32 clusters on a lattice of 8.5 um pitch over its core.
+The lattice has a point at the core's lower left corner and at every whole
+multiple of the pitch in both axes whose two multiples add up to an even
+number, and a point outside the core is moved into it. The top holds 55
+clusters near its control registers, in the band, the channels and the south
+strip. Of these, 52 stand at the points of a 12.5 um lattice nearest those
+registers, at least 3 um from the bank macros and 6 um from their pin edges,
+and 3 were added for registers that the lattice left out of reach (run 089).
+
+The spare check measures the distance along the axes from every control
+register to the farthest cell of the nearest full cluster, and the routing
+tracks left free over each cluster and 1 um round it. Its results on the
+layouts of release 1.3 are listed below (run 089). The limit is the distance
+of the Tojil-SNAP implementation specification, section 11.3.
+
+==========  =========  ========  ==========  ========  ===========
+Level       Control    Clusters  Worst       Limit     Fewest free
+            registers            distance              M3 and M4
+                                                       tracks
+==========  =========  ========  ==========  ========  ===========
+snap_lane   4,041      32        9.94 um     10.5 um   12
+snap_top    3,174      55        14.80 um    17.0 um   11
+==========  =========  ========  ==========  ========  ===========
+
+The spares take 544 cells and 55.1 um2 in each partition and 935 cells and
+94.6 um2 at the top. They raise the partition's utilization from 62.4% to
+64.0% and the top's, counted flat, from 56.1% to 57.2% (run 096).
+
+10.2 Cluster
+------------
+
+Every cluster holds the seventeen cells below. Each cell is named
+``spare_xI_yJ_ROLE`` after the point of its cluster, with an index for roles
+of several cells (``spare_x02_y04_nand2_0``). Each cluster has its own tie
+cells, which drive the nets ``spare_xI_yJ_lo`` and ``spare_xI_yJ_hi``.
+
+======  ====================  =====  ==================================
+Role    Cell                  Count  Inputs tied to
+======  ====================  =====  ==================================
+nand2   NAND2x1_ASAP7_75t_L   2      high
+nor2    NOR2x1_ASAP7_75t_L    2      low
+inv     INVx1_ASAP7_75t_L     3      low
+ao21    AO21x1_ASAP7_75t_L    1      low
+oa21    OA21x2_ASAP7_75t_L    1      low
+ao22    AO22x1_ASAP7_75t_L    2      low
+xor2    XOR2x2_ASAP7_75t_L    1      low
+buf     BUFx2_ASAP7_75t_L     1      low
+hold    HB4xp67_ASAP7_75t_L   1      low
+flop    SDFHx1_ASAP7_75t_L    1      low (D, SI, SE and CLK)
+tielo   TIELOx1_ASAP7_75t_L   1      none, drives ``spare_xI_yJ_lo``
+tiehi   TIEHIx1_ASAP7_75t_L   1      none, drives ``spare_xI_yJ_hi``
+======  ====================  =====  ==================================
+
+The spare flop, like every ASAP7 scan flop, has an inverted output only and
+no reset. A new register built from it therefore takes an inverter for its
+true output and a NOR2 as reset term ahead of its data input.
+
+10.3 Spare lists
+----------------
+
+The hand-off views of each level include a spare list (``spare_list.txt``)
+with one line for every spare cell. Its columns are listed below.
+
+=================  ============================================================
+Column             Content
+=================  ============================================================
+``instance``       instance name in the level
+``cell``           library cell
+``x``, ``y``       placed origin of the cell in um from the level's lower left
+                   corner
+``orientation``    orientation of the cell (N or FS)
+``cluster``        cluster that the cell belongs to
+``tie_net``        tie net on the cell's inputs, or the net that a tie cell
+                   drives
+``used``           ``yes`` for a cell listed in flow/spares_used.txt
+``DOMAIN_leaf``    for a spare flop, the nearest ungated leaf net of each
+                   clock domain (``clk_core`` and ``rx_clk`` in the
+                   partition, ``clk_core`` and ``ring_clk`` at the top)
+``DOMAIN_um``      distance along the axes from the flop's clock pin to the
+                   nearest pin on that leaf net
+=================  ============================================================
+
+The partition's list is in the partition's own coordinates. Each instance
+``u_laneN`` stands unrotated at x 3.024 + 60.912 N, y 4.320 in the top. The
+distances from the spare flops to the nearest ungated leaf of each domain are
+summarized below (spare lists of the layouts of runs 094 and 095).
+
+==========  ============  ==========  ==========
+Level       Domain        Median      Largest
+==========  ============  ==========  ==========
+snap_lane   ``clk_core``  8.9 um      24.9 um
+snap_lane   ``rx_clk``    18.4 um     58.9 um
+snap_top    ``clk_core``  1.7 um      10.6 um
+snap_top    ``ring_clk``  47.0 um     164.6 um
+==========  ============  ==========  ==========
+
+Most spare flops of the top lie far from every ``ring_clk`` leaf, so a change
+in that domain should take the flop with the shortest listed distance.
+
+10.4 Metal-only changes
+-----------------------
+
+A change that uses the spares keeps every cell where it stands and follows
+the rules below.
+
+- It may touch V1 to V5 and M2 to M6 in the partition, and V1 to V6 and M2
+  to M7 at the top, in signal shapes only. M1 with the cells' pins and
+  rails, every power strap, and V7, M8 and M9 stay as they are.
+- Each tie wire reaches its input from M2, so an input is freed by cutting
+  its branch on M2 or above.
+- A used spare flop takes its clock from an ungated leaf of its domain, or
+  from the leaf behind the clock gate of the logic that it joins. It never
+  takes it from a bank macro's clock chain, whose offset is scheduled
+  (section 2.3). The leaf then drives one more sink, so setup, hold and skew
+  must be checked again at every sink of that leaf.
+- A used spare flop is always stitched into a scan chain of its domain, next
+  to flops of the same leaf, with its scan input from one chain flop, its
+  output to the next and its scan enable on the chain's enable net. That
+  chain is then one flop longer than section 4 gives.
+- No stage may be added between the count compare and the partitions' halt
+  inputs, because halt already acts exactly three cycles after the count
+  reaches H, the most that the specification allows. A change of the halt
+  condition is combinational and goes ahead of the halt register, whose path
+  from the counter keeps 196.7 ps of setup slack at SS (run 096).
+- Each used cell is listed in flow/spares_used.txt as LEVEL/INSTANCE
+  (``snap_lane/spare_x02_y04_nand2_0``), because both levels name their
+  spares alike. The checks then leave the listed cells out and report the
+  coverage that they take away, and the spare list marks them as used.
+
+A change through a spare gate adds the gate and two wires to its path. The
+Tojil-SNAP implementation specification, section 11.3, gives the setup slack
+that each spare cell and its wires cost at SS, and the distance within which
+a change through one gate, other than the hold delay cell, fits the slack of
+the level's control registers. A change of two gates in series, or one on a
+path with less slack than that section assumes, must be timed on its own
+path. On the layouts of release 1.3 the enable of the clock gate of the
+lane's receive skid buffer (``u_rx_out.u_skid_gate``) is such a path. It
+keeps 97.0 ps of setup slack at SS (run 094), under the 109.5 ps on which
+the lane's distance is based, and it is the lane's only control endpoint
+below that basis. The top's worst control endpoint (``u_cycle``, 162.3 ps,
+run 095) lies above its basis of 156.8 ps.
+
+The partition's spares lie inside its hardened layout, which the top places
+four times. A change there is made once, in the partition, and it changes the
+partition's masks and every view of it for all four instances, so the same
+change reaches every lane.
+
+No metal-only change has yet been made with the spares, and the checks of a
+used spare have run on hand-edited layouts only.

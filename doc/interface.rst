@@ -675,7 +675,7 @@ sliced by lane with no change of function, proven equal from reset to that
 of 156a5c3 (run 067), and ring read data reaches the registers through the
 bank pairs (section 7.1). Release 1.1 was built from commit 1dfa83e. RESTORE_MASK
 (sections 6 and 7.3) was added for release 1.2 as a functional change on the
-routed top of release 1.1. The RTL files keep their 1.1 content, and the
-change stands as a patch to them that the build applies to a copy. The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A
-later change to the RTL needs a reason from a report, a review or a failing
-test.
+routed top of release 1.1, with the RTL change kept as a patch, and release
+1.3 took that change into the RTL, which is frozen at commit 178eee4. The die
+is 241.380 x 120.690 um, an area of 29,132.15 um2. A later change to the RTL
+needs a reason from a report, a review or a failing test.

@@ -358,6 +358,12 @@ The channels are kept for wires and repair buffers by soft placement
 blockages, because the band's logic placed in them left global routing
 overflowed at their mouths (run 028).
 
+The RTL was frozen again at commit 178eee4 for release 1.3. It is release
+1.1's RTL with the restore mask change of release 1.2 (section 10), which
+that release kept as a patch and which is now taken into the RTL for a new
+base layout of both levels with spare cells (section 11). The outline stays
+as sized at the first freeze.
+
 9.3 Results at freeze
 ---------------------
 

@@ -1,27 +1,168 @@
 ..
    ===========================================================================
-   release.rst  Tojil-SNAP releases 1.2, 1.1 and 1.0
+   release.rst  Tojil-SNAP releases 1.3, 1.2, 1.1 and 1.0
    ===========================================================================
 
 ========================
-Tojil-SNAP release 1.2
+Tojil-SNAP release 1.3
 ========================
 
-Release 1.2 is the third hand-off of Tojil-SNAP, the four-lane link snapshot
-and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
-a register that leaves chosen lanes out of a restore, to the routed top of
-release 1.1 as a functional ECO. It is declared on the release run of section
-3 (run 085), made from a clean checkout of commit 1468059. The lane
-partition, the outline, the pins, the ports, the clocks, the constraints and
-every limit are those of release 1.1, and so is the placement of every cell
-of release 1.1's top that the change kept.
+Release 1.3 is the fourth hand-off of Tojil-SNAP, the four-lane link snapshot
+and restore engine, as a routed ASAP7 block at 1.0 GHz. It takes release
+1.2's restore mask into the RTL and is a new base layout of both levels with
+spare cells, so that a later change of the logic needs new metal masks only.
+It is declared on the release run of section 3 (run 098), made from a clean
+checkout of commit 65e900e. The outline, the partitions, the pins, the
+ports, the clocks, the constraints, the floorplan, the power grid, the clock
+plan and every limit are those of release 1.1.
 
 1 Contents
 ==========
 
-The release holds the items below. The views are rebuilt by ``make
-handoff-eco`` and listed, with their checksums, in the manifest that it
-writes.
+The release holds the items below. The views are rebuilt by ``make handoff``
+and listed, with their checksums, in the manifest that it writes.
+
+=========================  ====================================================
+Item                       Where
+=========================  ====================================================
+RTL, frozen                rtl/, at commit 178eee4
+testbench                  tb/, with the restore mask cases, and the bad
+                           copies in tests/cases/mask_*.patch
+constraints                constraints/, as in release 1.1
+layout flow                flow/ and tools/, with the spare stage
+spare cells                flow/scripts/spare_cells.tcl, the spare sections
+                           of flow/snap_lane/config.mk and
+                           flow/snap_top/config.mk, the checks in
+                           flow/spares.mk
+hand-off views             build/handoff/snap_lane/ and build/handoff/snap_top/,
+                           with a spare list for each level
+integration notes          doc/integration.rst, section 10 for the spares
+implementation spec        doc/plan.rst, section 11 for the spares
+sign-off configuration     signoff/snap_lane.toml, signoff/snap_top.toml
+run records                runs/, run 087 for this release
+=========================  ====================================================
+
+2 Changes from release 1.2
+==========================
+
+Release 1.2 added RESTORE_MASK to the routed top of release 1.1 as an ECO
+that needed new base layers, because neither level held a spare cell. This
+release takes the change into the RTL (commit 178eee4, whose replay and
+registers are proven equal to release 1.1's away from the mask) and lays out
+both levels again with spare cells designed for the changes that this block
+is likely to take (implementation specification, section 11): a register
+field or decode, a condition of the sequencer or the halt path, an enable of
+capture, replay, deskew release or transmit, a new pipeline stage, and a
+hold or slew fix. Each cluster holds seventeen cells, 1.72 um2: NAND2, NOR2,
+inverters, AND-OR and OR-AND gates, two AO22, an XOR2, a buffer, a hold delay
+cell, a scan flop and a tie cell of each level. Gates and ties may not be
+touched, inputs are tied, outputs are open, and the flops keep a tied clock
+and stay out of the scan chains.
+
+The clusters go in at the end of placement, before the clock tree. The lane
+fills an 8.5 um lattice over its core (32 clusters, 2.6% of its cell area)
+and the top the points of a 12.5 um lattice nearest its control registers,
+3 um from the bank macros and 6 um from their pin sides, with a cluster of
+its own for any register left out of reach (55 clusters, 2.8%). Global
+routing of the top keeps half the M3 and M4 capacity over each cluster. The
+bank clock chains' lengths are now chosen again once all chains stand, since
+the chains move the registers' mean. The table gives the top and the lane
+before and after (runs 069, 081 and 082 against 094, 095 and 096).
+
+===============================  ==================  ==================
+Figure                           1.2                 1.3
+===============================  ==================  ==================
+setup slack, SS, lane / top      +110.3 / +71.5 ps   +97.3 / +80.1 ps
+hold slack, FF, lane / top       +8.3 / +5.6 ps      +9.1 / +5.6 ps
+flat setup SS, hold FF           +117.7, +5.6 ps     +115.2, +5.6 ps
+bank clock offset, slow          71.9 to 81.2 ps     72.6 to 79.9 ps
+hold buffers, lane / top         3.07 / 3.58%        2.97 / 4.84%
+utilization, lane / top flat     62.5 / 56.1%        62.4 / 56.1%,
+                                                     64.0 / 57.2% with
+                                                     spares
+static IR drop, lane / top       0.23 / 1.19%        0.17 / 1.20%
+power, top, workload at TT       59.82 mW            60.27 mW
+global route overflow, top       60 (1.1)            45 tracks
+spare clusters, lane / top       none                32 / 55
+===============================  ==================  ==================
+
+Releases 1.1 and 1.2 are rebuilt from commit 96dcf8a, the last that builds
+them, and release 1.0 from commit 3e0d23e. Their records stay in runs/.
+
+3 Results
+=========
+
+``make release`` was run from a clean checkout of commit 65e900e (run 098),
+with an empty build folder and the specification's lock beside it. It built
+both levels from RTL to GDS, equal to the layouts of runs 094 and 095 (DEF
+8eff88ad and 5160f326), passed the sign-off command under its release bars
+at both levels, passed the floorplan check of both placed levels with their
+spares, the spare check of both routed levels and every own check, and built
+and checked the hand-off views with a spare list for each level, in 24.0
+minutes on 15 cores beside DRC draws. The table gives its main figures.
+
+===============================  =================  ==================
+Figure                           Limit              Run 098
+===============================  =================  ==================
+sign-off, snap_lane              SIGNOFF PASS       SIGNOFF PASS
+sign-off, snap_top               SIGNOFF PASS       SIGNOFF PASS
+setup slack, SS, lane and top    0 ps               +97.3 ps, +80.1 ps
+hold slack, FF, lane and top     0 ps               +9.1 ps, +5.6 ps
+static IR drop, top              2.5%               1.20%
+hold buffers, lane and top       8%                 2.97%, 4.84%
+bank clock offset, slow          80 ± 15 ps         72.6 to 79.9 ps
+flat timing, SS setup, FF hold   0 ps               +115.2 ps, +5.6 ps
+spare distance, lane and top     10.5 um, 17.0 um   9.94 um, 14.80 um
+free M3 and M4 tracks, fewest    10                 12, 11
+view check, lane and top         3 ps               -1.99 ps, -1.74 ps
+===============================  =================  ==================
+
+4 Open items
+============
+
+No sign-off item is open. The items below carry a limit that the chip must
+know, or a check that was not made.
+
+- The lane's worst control endpoint, the enable of the receive skid buffer's
+  clock gate, keeps 97.0 ps of setup slack, under the 109.5 ps on which the
+  lane's spare distance is based, so a change through it must be timed on
+  its own path.
+- No metal-only change has been made with the spares, and the checks of a
+  used spare were tried on hand-edited layouts only.
+- The top's global route has 45 tracks over capacity at the pin edges of
+  lane 1's stamp macro and lane 2's payload macro, and the figure moved
+  between 45 and 97 over the layout attempts of run 089. Detailed routing
+  ends clean.
+- DRC coverage: every window of the partition and 156 of the top's 325
+  windows have been checked, with no marker (run 097). Three windows of the
+  top that hold spare cells, all of clusters ``spare_x05_y03`` and
+  ``spare_x10_y08``, are not among them.
+- The restore mask's end of an empty restore is checked by a bound check
+  only, and its proofs against release 1.1 go one way.
+- Mutant survivors with assertion evidence only, those of earlier releases.
+- The bank macros have typical timing views only, and the top's IR drop
+  counts their Liberty power on top of the requirements' figure.
+- Power-up needs all resets asserted together for at least eight ring_clk
+  periods.
+
+5 Release 1.2
+=============
+
+Release 1.2 was the third hand-off of Tojil-SNAP, the four-lane link snapshot
+and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
+a register that leaves chosen lanes out of a restore, to the routed top of
+release 1.1 as a functional ECO. It was declared on the release run of section
+5.3 (run 085), made from a clean checkout of commit 1468059. The lane
+partition, the outline, the pins, the ports, the clocks, the constraints and
+every limit are those of release 1.1, and so is the placement of every cell
+of release 1.1's top that the change kept.
+
+5.1 Contents
+------------
+
+The release held the items below, all at commit 96dcf8a, from which release
+1.2 is rebuilt. Its views are rebuilt there by ``make handoff-eco`` and
+listed, with their checksums, in the manifest that it writes.
 
 =========================  ====================================================
 Item                       Where
@@ -41,8 +182,8 @@ sign-off configuration     signoff/snap_top-restore_mask.toml
 run records                runs/, run 080 for this release
 =========================  ====================================================
 
-2 Changes from release 1.1
-==========================
+5.2 Changes from release 1.1
+----------------------------
 
 The chip needs to restore only some of a block's lanes, for example when the
 board at the far end of one lane has been reset and the flits saved for it
@@ -80,13 +221,13 @@ static IR drop, top              1.19%         1.19%
 wire length                      234,352 um    238,718 um
 ===============================  ============  ============
 
-Release 1.1 is built by the same checkout (``make route-top``), since none of
-its files changed, and was declared on run 077 at commit 1dfa83e. Its
+Release 1.1 was built by the same checkout (``make route-top``), since none
+of its files changed, and was declared on run 077 at commit 1dfa83e. Its
 records, and those of release 1.0, which is rebuilt from commit 3e0d23e, stay
 in runs/.
 
-3 Results
-=========
+5.3 Results
+-----------
 
 ``make release`` was run from a clean checkout of commit 1468059 (run 085),
 with an empty build folder and the specification's lock beside it. It built
@@ -117,8 +258,8 @@ flat timing, SS setup, FF hold   0 ps               +117.7 ps, +5.6 ps
 view check, lane and top         3 ps               -1.99 ps, -1.75 ps
 ===============================  =================  ==================
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 No sign-off item is open. The items below carry a limit that the chip must
 know. The integration notes, section 7, give them in full.
@@ -143,18 +284,18 @@ know. The integration notes, section 7, give them in full.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz: the lane partition
 ``snap_lane``, placed four times, and the top ``snap_top`` with its eight
-bank macros. It was declared on the release run of section 5.3 (run 077), made
+bank macros. It was declared on the release run of section 6.3 (run 077), made
 from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -174,7 +315,7 @@ sign-off configuration     signoff/
 run records                runs/
 =========================  ====================================================
 
-5.2 Changes from release 1.0
+6.2 Changes from release 1.0
 ----------------------------
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
@@ -218,7 +359,7 @@ wire length                  264,112 um    234,350 um
 Release 1.0 is rebuilt from commit 3e0d23e with ``make release``, and its
 records (runs 048 to 064) stay in runs/.
 
-5.3 Results
+6.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1dfa83e (run
@@ -247,7 +388,7 @@ flat timing, SS setup, FF hold   0 ps               +117.3 ps, +5.8 ps
 view check, lane and top         3 ps               pass, pass
 ===============================  =================  ==================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must

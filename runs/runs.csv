@@ -83,3 +83,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 084,snap_top-restore_mask,drc draws,,,,,0,,seeds 22 1 first for the 24 windows of new cells then 2 7 10 11 18 19 27 32: 196 of 325 windows with the default draw; no marker
 085,all,make release,71.5,0,5.6,,0,,clean checkout at 1468059: layouts equal to runs 069 074 081; lane and both tops SIGNOFF PASS under the release bars; every own check and the view check pass; 30.7 minutes; release 1.2
 086,both,ci,,,,,,,fresh clone at c7e4689 with the lock beside it and an empty environment: 19 passed; the change's bench coverage and mutants after the lane's; make ci 604 s
+087,both,bench and equivalence,,,,,,,RTL with the restore mask at 178eee4: 12 runs and 12 runs with assertions pass; 12 bad copies caught; replay and registers proven equal to 1.1 away from the mask; 3 bad copies differ
+088,both,spare budget,,,,,,,cost of each spare cell with both wires at SS; worst control endpoints of 1.2 by unit: lane u_rx_out 109.5 ps and top u_cycle 156.8 ps; clusters added after global placement moved up to 9 um in the control gap
+089,both,layouts with spares,69.8,0,6.2,45,0,3384.7,14 attempts judged at global route and by the spare check; final: lane 32 and top 55 clusters; worst distance 9.94 and 14.80 um; free M3+M4 tracks 12 and 11; bank offsets 73.4 to 80.6 ps slow
+090,snap_lane,signoff --record,88.0,0,8.9,,0,2127.3,SIGNOFF PASS on attempt 5's lane; superseded by run 094
+091,snap_top,signoff --record,59.7,0,4.7,57,0,3471.9,SIGNOFF PASS on an earlier top; superseded by run 095
+092,both,own checks,94.1,0,4.6,,,,every own check passes on runs 090 and 091; superseded by run 096
+093,snap_top,mutant draws,,,,,,,draws 1 and 2 at 178eee4: 96.7% and 100% over all modules; 90% and 95% in control; survivors 8 101 107 and 99 as in 1.2
+094,snap_lane,signoff --record,97.3,0,9.1,,0,2132.1,SIGNOFF PASS on the final lane; IR 0.17%; draw 0 survivors 5 98
+095,snap_top,signoff --record,80.1,0,5.6,45,0,3479.3,SIGNOFF PASS on the final top; IR 1.20%; 60.27 mW; draw 0 survivors 10 28
+096,both,own checks,115.2,0,5.6,,,,every own check and the port report pass on runs 094 and 095; bank offsets within 7.4 ps of plan; hold buffers 2.97% and 4.84%; spare flops out of the chains
+097,both,drc draws,,,,,0,,lane default and seed 1: 42 of 42 windows; top default and seeds 1 32 7 22 36: 156 of 325 windows and 59 of 62 windows with spare cells; no marker
+098,all,make release,80.1,0,5.6,45,0,,clean checkout at 65e900e: layouts equal to runs 094 and 095; both levels SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 24.0 minutes; release 1.3
+099,both,ci,,,,,,,fresh clone at 65e900e with the lock beside it and an empty environment: 16 passed; make ci 391 s
