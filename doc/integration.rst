@@ -428,14 +428,16 @@ mean arrival needs its hold checked again with the chip's own minimum delay.
 7.3 DRC coverage
 ----------------
 
-Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run.
-On the layouts of release 1.3 the default draw checked 36 of the partition's
-42 windows (run 094) and 65 of the top's 325 (run 095), with no violation.
-The coverage gathered on the layouts of earlier releases does not carry over
-to these. The partition's own layers are checked at the partition, but the
-top's layers in the windows left unchecked, its M7 wires and the M7 to M9
-straps and vias included, have not been checked. The chip's full-die DRC must
-cover them.
+Sign-off's DRC deck runs on a sample of the die's 10 um windows in each run,
+and further draws by seed add others. On the layouts of release 1.3 all 42
+of the partition's windows and 220 of the top's 325 have been checked, every
+window that holds a spare cell among them, with no violation (runs 094, 095
+and 097). The coverage gathered on the layouts of earlier releases does not
+carry over to these. Of the top's 105 windows left, 94 lie below the band,
+over the partitions and channels. The partition's own layers are checked at
+the partition, but the top's layers in the windows left unchecked, its M7
+wires and the M7 to M9 straps and vias included, have not been checked. The
+chip's full-die DRC must cover them.
 
 7.4 Timing models at the outputs
 --------------------------------

@@ -133,10 +133,9 @@ know, or a check that was not made.
   lane 1's stamp macro and lane 2's payload macro, and the figure moved
   between 45 and 97 over the layout attempts of run 089. Detailed routing
   ends clean.
-- DRC coverage: every window of the partition and 156 of the top's 325
-  windows have been checked, with no marker (run 097). Three windows of the
-  top that hold spare cells, all of clusters ``spare_x05_y03`` and
-  ``spare_x10_y08``, are not among them.
+- DRC coverage: every window of the partition and 220 of the top's 325
+  windows, every one that holds a spare cell among them, have been checked
+  with no marker (run 097). Of the 105 left, 94 lie below the band.
 - The restore mask's end of an empty restore is checked by a bound check
   only, and its proofs against release 1.1 go one way.
 - Mutant survivors with assertion evidence only, those of earlier releases.

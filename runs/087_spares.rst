@@ -200,23 +200,26 @@ the evidence of an assertion that holds in every run. The lane's draws 1 and
 ===============
 
 Sign-off's DRC checks a sample of each die's 10 um windows, and further
-draws by seed (``make drc-draws-LEVEL``, four jobs each, one at a time) were
-chosen from the windows that earlier draws of the same seeds had taken, so
-that windows holding spare cells came first. A seed's windows moved by up
-to four of 65 between layouts, so every draw's windows were read back from
-its clipped GDS (``make drc-coverage-LEVEL``)::
+draws by seed (``make drc-draws-LEVEL``, four jobs each) were chosen from the
+windows that earlier draws of the same seeds had taken, so that windows
+holding spare cells came first. A seed's windows moved by up to four of 65
+between layouts, so every draw's windows were read back from its clipped GDS
+(``make drc-coverage-LEVEL``). Seeds 37 to 84 of the top were probed first
+(``flow/scripts/drc_probe.py``), which found the seeds that draw the last
+three windows with spare cells::
 
    drc_windows_snap_lane PASS  2 draws, 42 of 42 windows checked, no marker
-   drc_windows_snap_top  FAIL  6 draws, 156 of 325 windows checked; 169 windows never checked
+   drc_windows_snap_top  FAIL  15 draws, 220 of 325 windows checked; 105 windows never checked
 
 The lane's spares reach all 42 of its windows, and the default draw and seed
-1 checked them all. At the top 59 of the 62 windows that hold spare cells
-were checked by the default draw and seeds 1, 32, 7, 22 and 36 (664 to
-705 s each). Windows 81 and 106, which hold cluster ``spare_x05_y03``, and
-window 262, which holds ``spare_x10_y08``, were not drawn by any seed known.
-No draw found a marker that sign-off judges. Draws made on earlier GDS files
-of the same day were discarded. One draw stopped when the disk filled,
-leaving an empty report that its rule kept; it was drawn again.
+1 checked them all. At the top the default draw and seeds 1, 32, 7, 22, 36,
+38, 43, 64, 54, 69, 62, 76, 50 and 84 (653 to 705 s each, up to three side
+by side) checked all 62 windows that hold spare cells and 220 windows in
+all. Of the 105 left, 94 lie below the band, over the partitions and the
+channels, and 11 in the band. No draw found a marker that sign-off judges.
+Draws made on earlier GDS files of the same day were discarded. One draw
+stopped when the disk filled, leaving an empty report that its rule kept; it
+was drawn again.
 
 9 Release (run 098) and CI (run 099)
 ====================================

@@ -93,6 +93,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 094,snap_lane,signoff --record,97.3,0,9.1,,0,2132.1,SIGNOFF PASS on the final lane; IR 0.17%; draw 0 survivors 5 98
 095,snap_top,signoff --record,80.1,0,5.6,45,0,3479.3,SIGNOFF PASS on the final top; IR 1.20%; 60.27 mW; draw 0 survivors 10 28
 096,both,own checks,115.2,0,5.6,,,,every own check and the port report pass on runs 094 and 095; bank offsets within 7.4 ps of plan; hold buffers 2.97% and 4.84%; spare flops out of the chains
-097,both,drc draws,,,,,0,,lane default and seed 1: 42 of 42 windows; top default and seeds 1 32 7 22 36: 156 of 325 windows and 59 of 62 windows with spare cells; no marker
+097,both,drc draws,,,,,0,,lane default and seed 1: 42 of 42 windows; top default and 14 seeds chosen from probes of seeds 37 to 84: 220 of 325 windows and all 62 with spare cells; no marker
 098,all,make release,80.1,0,5.6,45,0,,clean checkout at 65e900e: layouts equal to runs 094 and 095; both levels SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 24.0 minutes; release 1.3
 099,both,ci,,,,,,,fresh clone at 65e900e with the lock beside it and an empty environment: 16 passed; make ci 391 s
