@@ -293,14 +293,32 @@ The halt cycle H is armed by CTRL.arm and held in HALT_CYCLE. The counter's next
 value is compared with H, so a pause or a load can neither skip nor anticipate
 the match. Let E_H be the edge at which the counter takes the value H while
 armed and the sequencer is in RUN. At E_H the sequencer enters HALT, the arm is
-cleared and HALT_STAMP takes H[15:0]. All four lanes act on halt at edge E_H+3:
-at that edge ``fab_txN_ready`` and ``fab_rxN_valid`` go low in every lane.
-``fab_txN_ready`` stays low until release, and ``fab_rxN_valid`` until restore
-or release. The last fabric transfers in either direction happen at edge
-E_H+3 at the latest.
+cleared unless HALT_CYCLE.REPEAT is set, and HALT_STAMP takes H[15:0]. All four
+lanes act on halt at edge E_H+3: at that edge ``fab_txN_ready`` and
+``fab_rxN_valid`` go low in every lane. ``fab_txN_ready`` stays low until
+release, and ``fab_rxN_valid`` until restore or release. The last fabric
+transfers in either direction happen at edge E_H+3 at the latest.
 
-A match while the sequencer is not in RUN is ignored, clears the arm and sets
-STATUS.halt_missed.
+A match while the sequencer is not in RUN is ignored and sets
+STATUS.halt_missed. It clears the arm unless REPEAT is set.
+
+REPEAT lets one arm serve a loop of halts at the same H. A halt taken in RUN
+with REPEAT set leaves the arm set, and is in every other respect the halt
+described above. The block then halts again at every later edge at which the
+counter takes the value H while the sequencer is in RUN, with no further
+CTRL.arm. Software normally loads the counter back below H between two halts.
+A match outside RUN keeps the arm while REPEAT is set, because the emulation
+normally stops at the halt. The counter then holds H with ``sync_run`` low, and
+its next value equals H in every cycle from the halt until the counter is
+loaded back, so clearing the arm on such a match would end the loop at its
+first halt. In such a loop STATUS.halt_missed is set after every halt for as
+long as the counter holds H, and software that uses the bit writes CTRL.clear
+after the counter has left H. The counter must leave H before CTRL.release, or
+the block halts again at the first edge after the release. The loop ends with
+CTRL.disarm or a core reset.
+
+With REPEAT at zero the block behaves as in release 1.3, except that bit 48 of
+HALT_CYCLE is stored and read back, where a 1 written to it was ignored.
 
 5.2 Capture
 -----------
@@ -514,7 +532,7 @@ Address  Name            Type  Fields
 0x0002   STATUS          RO    [2:0] state, [3] armed, [7:4] overflow[3:0],
                                [11:8] parity_error[3:0], [15:12]
                                rx_reset[3:0], [16] halt_missed
-0x0003   HALT_CYCLE      RW    [47:0] H
+0x0003   HALT_CYCLE      RW    [47:0] H, [48] REPEAT
 0x0004   PRELOAD         RW    [47:0] counter load value
 0x0005   CYCLE           RO    [47:0] counter
 0x0006   LATENCY         RW    [15:0] release latency in cycles
@@ -566,11 +584,51 @@ update of the same register (CYCLE,            at which the core serves it; a
 counters, STATUS)                              read-only register ignores it
 ring write to HALT_CYCLE after the halt        the stored H changes; replay
                                                order uses HALT_STAMP
-halt match during HALT, CAPTURE, HALTED,       ignored; arm cleared;
-RESTORE or RESTORED                            STATUS.halt_missed set
+halt match outside RUN                         ignored; STATUS.halt_missed
+                                               set; arm cleared unless REPEAT
+                                               is set (section 5.1)
 CTRL write with both restore and release       restore acts
 CTRL write with both arm and disarm            disarm acts
 arm in the cycle of a match                    the match acts; the arm stays
+HALT_CYCLE write in the cycle of a match       the write lands at the edge at
+                                               which the core serves it; a
+                                               match at that edge acts on H
+                                               and REPEAT as they were before
+                                               the edge
+disarm in the cycle of a match, REPEAT set     the match acts (halt in RUN,
+                                               STATUS.halt_missed outside
+                                               RUN); disarm wins and the arm
+                                               is cleared
+counter load of H in RUN, armed, REPEAT set    the edge of a load with
+                                               PRELOAD = H is E_H; the
+                                               block halts and the arm stays;
+                                               while the counter then holds H
+                                               each cycle is a match outside
+                                               RUN (STATUS.halt_missed set,
+                                               arm kept), and after release
+                                               the block halts again at the
+                                               next edge, so software loads
+                                               the counter away from H
+                                               before release
+write that clears REPEAT with the arm set      the arm stays set until the
+                                               next match; a match in RUN
+                                               halts the block once more and
+                                               clears the arm; a match
+                                               outside RUN, as in every cycle
+                                               in which the counter holds H
+                                               after a halt, clears the arm
+                                               and sets STATUS.halt_missed
+                                               with no further halt; to stop
+                                               without either, write
+                                               CTRL.disarm
+REPEAT and RESTORE_MASK                        independent; the mask holds
+                                               through every halt of the
+                                               loop, and each restore leaves
+                                               the masked lanes out
+core reset with REPEAT set                     REPEAT and the arm are cleared
+                                               with the other core registers;
+                                               a ring reset alone changes
+                                               neither
 ``sync_run`` and ``sync_load`` in one cycle    load wins
 ``sync_run`` or ``sync_load`` at any time      counter follows section 4.1;
 during capture or restore                      capture and restore do not
@@ -676,6 +734,8 @@ of 156a5c3 (run 067), and ring read data reaches the registers through the
 bank pairs (section 7.1). Release 1.1 was built from commit 1dfa83e. RESTORE_MASK
 (sections 6 and 7.3) was added for release 1.2 as a functional change on the
 routed top of release 1.1, with the RTL change kept as a patch, and release
-1.3 took that change into the RTL, which is frozen at commit 178eee4. The die
-is 241.380 x 120.690 um, an area of 29,132.15 um2. A later change to the RTL
-needs a reason from a report, a review or a failing test.
+1.3 took that change into the RTL, which is frozen at commit 178eee4.
+HALT_CYCLE.REPEAT (sections 5.1 and 7.3) is added for release 1.4 in the same
+way, as a change on the routed top of release 1.3 with the RTL change kept as
+a patch. The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A later
+change to the RTL needs a reason from a report, a review or a failing test.

@@ -650,3 +650,43 @@ output and enable), so at least ten tracks of M3 and M4 together must be free
 over the cluster and 1 um round it. Global routing of the top gets half its
 M3 and M4 capacity over each cluster and 1 um round it, because clusters in
 the control gap were otherwise left with three free tracks (run 089).
+
+12 Repeat halt
+==============
+
+HALT_CYCLE.REPEAT (interface specification, sections 5.1 and 7.3) keeps the
+halt armed through its halts, so that a debug loop which loads the counter back
+below H after each halt stops at H again with no new CTRL.arm. Release 1.4 adds
+the bit to the routed top of release 1.3 with the spare cells of section 11, so
+only metal masks change. The RTL change is kept as a patch apart from the RTL,
+as release 1.2 did for the restore lane mask (section 10.2). The lane
+partition, the outline, the pins, the ports, the clocks, the resets, the modes,
+the constraints and every limit stay as in release 1.3.
+
+12.1 Function
+-------------
+
+REPEAT is bit 48 of HALT_CYCLE in ``snap_regs``. It is written with H, read
+back with it, and cleared by a core reset with the other core registers, and it
+goes to ``snap_seq`` beside the low bits of H. The halt take stays the arm and
+the match, and only the arm's next value changes: a disarm clears the arm, else
+an arm sets it, else a halt take clears it only while REPEAT is clear. The
+state machine, STATUS.halt_missed and HALT_STAMP are unchanged, so a halt with
+REPEAT set is in every other respect a halt of release 1.3, and with REPEAT at
+zero the block is that of release 1.3.
+
+In the netlist of release 1.3 the ring read data of bits 48 and 50 to 56
+passes a product term of the form (not loading a register value OR lane data),
+and one spare OA21 adds REPEAT to such a term, so the read costs one gate. Bit
+48 is the lowest of these bits and lies next to H. The other free bits above H
+(49 and 57 to 63) have no such term and need two gates or more.
+
+The arm is also kept on a match outside RUN while REPEAT is set. The emulation
+normally stops at the halt, so the counter holds H, and its next value equals
+H in every cycle from the halt until the counter is loaded back. A match there
+that cleared the arm would end the loop at its first halt. Such a match still
+sets STATUS.halt_missed, in every cycle in which the counter holds H, so
+software that uses the bit clears it after the counter has been loaded back.
+The halt model (Tojil-SNAP protocol models, section 3) checks the arm against a
+counter that pauses and loads freely, and reaches the loop's second pass
+without an arm write.

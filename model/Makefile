@@ -10,9 +10,10 @@ CFLAGS     ?= -std=c11 -O2 -mcx16
 THREADS    ?= 4
 TIME_LIMIT ?= 300
 
-MODELS := snap_messages snap_replay
+MODELS := snap_messages snap_replay snap_halt
 
-# Each entry switches one fix off, and the run must then report an error.
+# Each entry switches one fix off, or bounds a case that must be reachable,
+# and the run must then report an error.
 COUNTEREXAMPLES := \
 	snap_messages:FIX_R2_SIGNED_ORDER=0 \
 	snap_messages:FIX_R5_SKID_FIRST=0 \
@@ -26,7 +27,10 @@ COUNTEREXAMPLES := \
 	snap_replay:RESTORED_RULE=0 \
 	snap_replay:RESTORED_RULE=1 \
 	snap_replay:REINJECT_DEPTH=6 \
-	snap_replay:MASK_READS=0
+	snap_replay:MASK_READS=0 \
+	snap_halt:FIX_REPEAT_KEEP_ARM=0 \
+	snap_halt:FIX_REPEAT_OUTSIDE_RUN=0 \
+	snap_halt:PASSES_PER_ARM=1
 
 .PHONY: model counterexamples clean FORCE
 
