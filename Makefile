@@ -17,6 +17,7 @@ include flow/ci.mk
 include flow/own.mk
 include flow/spares.mk
 include flow/handoff.mk
+include eco/repeat_halt/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
