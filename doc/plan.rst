@@ -690,3 +690,19 @@ software that uses the bit clears it after the counter has been loaded back.
 The halt model (Tojil-SNAP protocol models, section 3) checks the arm against a
 counter that pauses and loads freely, and reaches the loop's second pass
 without an arm write.
+
+12.2 Change on the routed top of release 1.3
+--------------------------------------------
+
+The change plan of release 1.4 (Repeat halt on the routed top of 1.3) maps
+REPEAT onto five cells of cluster ``spare_x10_y08``: the flop, an inverter for
+its true output, an AO22 for its load and reset, an AO21 that holds the arm
+and an OA21 that adds the bit to the read data. It names the sixteen nets that
+change, their wire lengths and costs at SS from the table of section 11.3, the
+clock leaf and scan chain of the flop, and the bounds of the change's goals.
+No cell is added, removed, resized or moved.
+
+Each new connection lands a V1 via on an M1 pin, and the via's pad is an M1
+shape, so a change that section 11.5 allows still cuts the M1 mask again at
+those pads. Section 11.5 holds for M1 wires and patches, which the change may
+not add.
