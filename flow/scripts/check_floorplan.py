@@ -476,6 +476,16 @@ def check_chains(findings, level, layout, netlist, settings, expected_chains, us
     spares = sorted(flop for flop in chained if spare.match(flop) and flop not in used)
     findings.expect(not spares, f"{level} scan: no spare flop in a chain",
                     f"{level} scan: {len(spares)} spare flops in chains, first {spares[0] if spares else ''}")
+
+    # A spare flop that a change uses must join a chain of its clock. On a
+    # layout older than the change its clock is still tied, and it is left out.
+    used_flops = sorted(name for name in used if spare.match(name) and spare.match(name).group(4) == "flop"
+                        and layout.net_of.get((name, "CLK")) not in (None, f"{spare.match(name).group(1)}_lo"))
+    unchained = [name for name in used_flops if chained.get(name, 0) != 1]
+    if used_flops:
+        findings.expect(not unchained, f"{level} scan: used spare flops chained once: {' '.join(used_flops)}",
+                        f"{level} scan: used spare flop {unchained[0] if unchained else ''} is chained "
+                        f"{chained.get(unchained[0], 0) if unchained else 0} times, it must join one chain")
     return lengths
 
 

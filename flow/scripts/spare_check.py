@@ -444,6 +444,12 @@ def read_clusters(layout, listed, roles, masters, used):
             placed = layout.components.get(name)
             if name in used:
                 taken.append(name)
+            else:
+                # A cell wired into the logic must be listed as used.
+                ties = (f"{cluster}_lo", f"{cluster}_hi")
+                wired = sorted(f"{pin} on {net}" for pin, net in layout.connections.get(name, {}).items() if net not in ties)
+                if wired:
+                    problems.append(f"{name} is wired into the logic ({', '.join(wired[:3])}) but not listed as used")
             if placed and placed[0] == master and placed[1]:
                 cells.append(placed)
             elif name not in used:
