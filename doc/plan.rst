@@ -703,6 +703,6 @@ clock leaf and scan chain of the flop, and the bounds of the change's goals.
 No cell is added, removed, resized or moved.
 
 Each new connection lands a V1 via on an M1 pin, and the via's pad is an M1
-shape, so a change that section 11.5 allows still cuts the M1 mask again at
-those pads. Section 11.5 holds for M1 wires and patches, which the change may
-not add.
+shape of the net, which the change's frozen check counts as an M1 change.
+Every pad lies inside the M1 of its pin, so the merged M1 mask is unchanged.
+Section 11.5 holds for M1 wires and patches, which the change may not add.

@@ -129,8 +129,9 @@ except = [
     # where release 1.3 tied its clock low.
     "spare_x10_y08_flop",
     # The sixteen changed nets reach the cells' M1 pins through V1 vias, whose
-    # M1 landing pads count as M1 shapes. The splice stage fails any M1 wire
-    # or patch, so a via pad is the only M1 shape these nets may change.
+    # M1 pads count as M1 shapes of the nets. Each pad lies inside its pin, so
+    # the merged M1 mask is unchanged, and the splice stage fails any M1 wire
+    # or patch of these nets.
     "_00527_", "_07582_", "_09039_", "_10292_", "_13440_",
     "clknet_leaf_89_clk_core", "eco_arm_term", "eco_read_term", "eco_repeat",
     "eco_repeat_d", "eco_repeat_n", "net1499", "net4310", "net7866",

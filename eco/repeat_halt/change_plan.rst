@@ -121,15 +121,26 @@ clock pin on the leaf               0.6 um    < 1 ps      ..          ..
 
 Every estimate keeps more than the third of the top's control slack
 (52.3 ps) that plan section 11.3 leaves for the difference to extraction.
-The hold slack of the HALT_CYCLE write path was 109.4 ps at SS in release
-1.3 (bit 47), and REPEAT's data path from ``held_data[48]`` is the same
-gates with 21 um more wire, so no hold cell is planned. The cluster's
-HB4xp67 stays free for a hold fix on that path if sign-off shows one.
 
-The armed net ``_09039_`` also feeds the halt take, so it gains the AO21's
-input and 25.6 um of wire. That path starts at a register and is not the
-match path that sets the halt's timing, so the halt still acts at E_H+3;
-the sign-off reads it (``u_seq.state`` setup slack 229.6 ps in 1.3).
+Hold binds at FF. The HALT_CYCLE bits' own hold path (bit 47) has 51.8 ps
+there in release 1.3. REPEAT's data path starts at ``held_data[48]`` on
+``clknet_leaf_95_clk_core`` and ends at the flop on leaf 89, through the
+inverter ``_18779_``, about 21 um of wire and the AO22, and a separate
+extraction of the changed layout gave 43.8 ps at FF for it and 37.7 ps for
+the flop's own loop through the AO22. No hold cell is planned, and the
+cluster's HB4xp67 stays free for a hold fix on that path if sign-off shows
+one.
+
+Three nets of the halt path gain a pin. The armed net ``_09039_`` gains the
+AO21's input and 25.6 um of wire, and also feeds the halt take, the halt
+register ``u_seq.halt`` (202.3 ps of setup in 1.3), ``halt_stamp``,
+``capture_clear`` and ``halt_missed``. Its path starts at the armed register
+and is not the match path that sets the halt's timing. ``_00527_``
+(``count[22]`` QN) feeds the next-value compare and gains the spare flop's
+SI 0.6 um away. ``_13440_`` leaves the AND3 for the AO21. The match net
+``_09413_`` gains nothing. The change's path report reads the halt register,
+the state, ``halt_stamp`` and ``count[24]`` at SS and FF, so that the halt
+still acting at E_H+3 rests on sign-off's extraction.
 
 4 Clock and scan
 ================
@@ -145,7 +156,10 @@ The flop joins scan chain 17 between ``u_cycle.count[22]`` and
 ``u_cycle.count[24]``, which stand 0.6 and 1.1 um from it on the same leaf:
 SI from ``count[22]`` QN, QN to ``count[24]`` SI, SE on
 ``scan_enable_branch186``, the chain's enable net there. Chain 17 grows from
-1,518 to 1,519 flops, as long as chain 18.
+1,518 to 1,519 flops, as long as chain 18. Every SDFHx1 shifts out its
+inverted state, so the added flop inverts the data at ``scan_out[17]``
+against release 1.3, and the test patterns of chain 17 must be generated
+again.
 
 5 Routing and bound
 ===================
@@ -180,10 +194,9 @@ ports, pins, pin order, outline, placement, base layers and the clock tree
 (with the new sink), and the layers M1, V7, M8, V8 and M9.
 
 Every pin of the kit's cells is on M1, so each new connection lands a V1 via
-on a pin, and the via's M1 pad is an M1 shape. Plan section 11.5 took M1 as
-untouched by a change, which holds for wires but not for these pads. The
-frozen check counts them as M1 changes of the sixteen nets, so those nets
-are listed in its exception with that reason, and the splice stage fails any
-M1 wire or patch of a changed net, which leaves a via pad as the only M1
-shape the change may alter. The M1 mask is therefore cut again, and the mask
-list of the hand-off shows it.
+on a pin, and the via's M1 pad is an M1 shape of the net. The frozen check
+counts these pads as M1 changes of the sixteen nets, so those nets are
+listed in its exception with that reason, and the splice stage fails any M1
+wire or patch of a changed net. Each pad lies inside the M1 of the pin that
+it lands on, so the merged M1 layer is the same in both GDS files, and the
+hand-off's mask list, which compares merged layers, shows no M1 change.

@@ -165,7 +165,7 @@ $(ECO_EXPORT)/final.def: $(ECO_DIR)/final.done flow/scripts/gds_pins.py flow/scr
 	@cp $(ECO_RESULTS)/6_final.def $@
 
 .PHONY: eco route-eco
-eco route-eco: $(ECO_EXPORT)/final.def
+eco route-eco: $(ECO_EXPORT)/final.def $(ECO_NETLIST)
 	@cat $(ECO_EXPORT)/routed.rpt $(ECO_EXPORT)/routed_func.rpt $(ECO_EXPORT)/routed_shift.rpt
 
 # ----------------------------------------------------------------------------
@@ -226,8 +226,10 @@ check-own-eco:
 		BENCH_RTL='$(ECO_BENCH_RTL)' TOP_NETLIST=$(ECO_NETLIST) \
 		OWN_XCHECK_BENCH='tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_L.sv $(ECO_DIR)/tb/snap_xcheck_tb.sv'
 
+# The sign-off reads the patched sources and their netlist as well as the
+# layout.
 .PHONY: signoff-eco
-signoff-eco: route-lane route-eco
+signoff-eco: route-lane route-eco eco-sources eco-synth
 	signoff run $(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory eco-floorplan eco-spare-check
 	$(MAKE) --no-print-directory check-own-eco
@@ -258,11 +260,13 @@ eco-mask-list: $(ECO_EXPORT)/final.def
 # ----------------------------------------------------------------------------
 # DRC draws of the changed top
 # ----------------------------------------------------------------------------
-# Further seeds of sign-off's DRC, each in its own folder, those that reach
-# the windows of the changed nets first. A draw is kept while the GDS is
-# unchanged.
+# Further seeds of sign-off's DRC, each in its own folder. With the default
+# draw, seeds 1 and 64 reach all eleven windows that the changed nets cross
+# (212, 237, 261 to 264, 287 to 289, 312 and 313). A probe of seed 1 on the
+# changed GDS drew the windows of its draw on release 1.3's, so seed 64's are
+# taken from release 1.3's record. A draw is kept while the GDS is unchanged.
 ECO_DRC_DIR   := build/signoff-drc-repeat_halt
-ECO_DRC_SEEDS ?= 1
+ECO_DRC_SEEDS ?= 1 64
 
 $(ECO_DRC_DIR)/%/report.json: FORCE
 	@mkdir -p $(ECO_DRC_DIR)

@@ -38,7 +38,10 @@ if {$::env(ECO_MODE) eq "func"} {
             "into armed"          {u_seq.armed$_SDFFE_PP0P_/D} \
             "into ack_read_data 48" {u_regs.ack_read_data[48]$_DFFE_PP_/D} \
             "into REPEAT"         $flop/D \
-            "into halt state"     {u_seq.state[*]$_SDFF_PP0_/D}] {
+            "into halt state"     {u_seq.state[*]$_SDFF_PP0_/D} \
+            "into halt"           {u_seq.halt$_SDFF_PP0_/D} \
+            "into halt_stamp"     {u_seq.halt_stamp[*]$_SDFFE_PP0P_/D} \
+            "into count 24"       {u_cycle.count[24]$_SDFFE_PP0P_/D}] {
         foreach delay {max min} {
             worst $label $delay -to [get_pins $pin]
         }

@@ -54,19 +54,33 @@ def shapes(layout, key):
     walk.select_cells(args.top)
     return db.Region(walk)
 
+# Wiring is compared first, then each difference is held against the other
+# file's whole layer round it, cells included, so that a via pad inside a
+# cell's pin counts as no change of the mask.
+def flat(layout, key, box):
+    index = layout.find_layer(*key)
+    if index is None:
+        return db.Region()
+    return db.Region(db.RecursiveShapeIterator(layout, layout.cell(args.top), index, box)).merged()
+
+
 keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
 rows = []
 for key in keys:
     old, new = shapes(before, key), shapes(after, key)
     added = (new - old).merged()
     removed = (old - new).merged()
+    if not added.is_empty():
+        added = added - flat(before, key, added.bbox().enlarged(1000, 1000))
+    if not removed.is_empty():
+        removed = removed - flat(after, key, removed.bbox().enlarged(1000, 1000))
     if added.is_empty() and removed.is_empty():
         continue
     rows.append((names.get(key, "-"), f"{key[0]}/{key[1]}", added.count(), added.area() * before.dbu ** 2,
                  removed.count(), removed.area() * before.dbu ** 2))
 
 with open(args.output, "w") as output:
-    output.write(f"Layers of {args.top} whose shapes differ, read from the two GDS files\n")
+    output.write(f"Layers of {args.top} whose merged shapes differ, read from the two GDS files\n")
     output.write(f"before  {args.before}\nafter   {args.after}\n")
     output.write(f"cells placed in {args.top}: {len(placements(after))}, the same in both\n\n")
     output.write(f"{'layer':10s} {'GDS':8s} {'added':>7s} {'um2':>9s} {'removed':>8s} {'um2':>9s}\n")
