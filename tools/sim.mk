@@ -16,6 +16,9 @@ SIM_OPT      := OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1
 # takes the bench with its bound assertions from 13 minutes to under 3.
 SIM_OPT_QUICK := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 SIM4_FLAGS   := --timescale 1ns/1ps
+# Plusarg of a built bench that lifts the stop at the first assertion, so
+# that a run on a bad copy reports the testbench's own error
+SIM_RUN_NO_STOP := +verilator+error+limit+1000
 
 # ----------------------------------------------------------------------------
 # Recipes
