@@ -105,7 +105,7 @@ $(addprefix bench-bad-,$(BENCH_BAD_NAMES)): bench-bad-%: $(BENCH_BAD_DIR)/%/obj/
 	assertion=$$(sed -n 's/^assertion: *//p' tests/cases/$*.patch); \
 	for name in $$cases; do \
 		log=$(BENCH_BAD_DIR)/$*/$$name.log; \
-		$< +test=$$name +seed=1 +verilator+error+limit+1000 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+		$< +test=$$name +seed=1 $(SIM_RUN_NO_STOP) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
 		if grep -q -E '^ERROR|BENCH FAIL' $$log; then \
 			echo "$*: $$name fails, $$(grep -m 1 -E '^ERROR|BENCH FAIL' $$log)"; \
 		else \
