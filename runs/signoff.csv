@@ -37,6 +37,25 @@ snap_top,setup_slack_ns,0.080101
 snap_top,synth_cells,13040
 snap_top,timed_endpoints,23552
 snap_top,wire_length_um,238112
+snap_top-repeat_halt,bench_capture_rate,1
+snap_top-repeat_halt,bench_cycles,10360
+snap_top-repeat_halt,bench_restore_cycles,261
+snap_top-repeat_halt,bench_restore_rate,1
+snap_top-repeat_halt,bench_rx_rate,1
+snap_top-repeat_halt,bench_tx_rate,1
+snap_top-repeat_halt,cell_area_um2,3479.31
+snap_top-repeat_halt,core_area_um2,28354.7
+snap_top-repeat_halt,die_area_um2,29132.2
+snap_top-repeat_halt,excepted_endpoints,656
+snap_top-repeat_halt,exceptions,16
+snap_top-repeat_halt,hold_slack_ns,0.005617
+snap_top-repeat_halt,max_delays_ns,1
+snap_top-repeat_halt,period_ns,1
+snap_top-repeat_halt,power_mw,60.2762
+snap_top-repeat_halt,setup_slack_ns,0.080101
+snap_top-repeat_halt,synth_cells,13059
+snap_top-repeat_halt,timed_endpoints,23556
+snap_top-repeat_halt,wire_length_um,238264
 snap_top-restore_mask,bench_capture_rate,1
 snap_top-restore_mask,bench_cycles,10360
 snap_top-restore_mask,bench_restore_cycles,261
