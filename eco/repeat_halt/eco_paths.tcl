@@ -26,7 +26,7 @@ proc worst {label delay args} {
     }
     set path [lindex $paths 0]
     puts $::report [format "%-34s %-5s %8.1f ps  %s -> %s" $label [expr {$delay eq "max" ? "setup" : "hold"}] \
-        [sta::time_sta_ui [$path slack]] [get_full_name [[$path start_path] pin]] [get_full_name [$path endpoint]]]
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,7 @@ if {$::env(ECO_MODE) eq "func"} {
         }
     }
     foreach delay {max min} {
+        worst "REPEAT data from held_data 48" $delay -from [get_cells {u_regs.held_data[48]*}] -to [get_pins $flop/D]
         worst "from REPEAT" $delay -from [get_pins $flop/CLK]
         worst "through the arm term" $delay -through [get_pins spare_x10_y08_ao21/Y]
         worst "through the read term" $delay -through [get_pins spare_x10_y08_oa21/Y]
