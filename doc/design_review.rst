@@ -22,7 +22,14 @@ fault in the patched RTL, and the four faults below are in the text. The rows
 P1 to P14 come from the review of the spare cells of release 1.3, in which the
 requirements and the plan's spare section were worked through ten cases of
 later changes, from a new register bit to a hold fix, and through the checks,
-power and utilization with spares present.
+power and utilization with spares present. The rows R1 to R7 come from the
+repeat halt change of release 1.4. R7 was found while the interface
+specification was written, by a variant of the halt model. The others come
+from a review in which the requirements, the plan, the interface
+specification, the patch and the change plan were worked through eleven
+cases, from two passes of the debug loop to the hold of the new register. It
+found no fault in the patched function, which it evaluated exhaustively on
+the changed cones of both netlists.
 
 1 Severity
 ==========
@@ -454,3 +461,57 @@ report the counterexample, and the run with every fix on, which must pass.
        and the stage stops with an error where none lies near.
      - spare stage on both levels; floorplan check of each cluster's anchor
        (run 089)
+   * - R1
+     - The change's sign-off named a design file that did not exist, and the
+       make targets that build the changed layout did not build the patched
+       sources or their netlist, which the sign-off reads.
+     - serious
+     - The change's design file names the patched RTL and testbench, and
+       the changed layout's target builds the patched netlist too.
+     - change's sign-off with --record (run 101); make release from a clean
+       checkout (run 105)
+   * - R2
+     - No directed case ran REPEAT, so the loop, the meetings of section 8
+       and the read-back rested on the model and the proofs at REPEAT zero.
+     - serious
+     - The test patch adds a directed case for each case of section 1 of the
+       change, each seen to fail on a bad copy of the patched RTL.
+     - make eco-bench, eco-bench-checks, eco-bench-bad (run 100)
+   * - R3
+     - The plan and the change plan said that the M1 mask is cut again,
+       from the V1 pads that the frozen check counts as M1 shapes, though
+       every pad lies inside its pin's M1.
+     - minor
+     - The mask list compares merged layers, cells included, and both plans
+       say that the merged M1 mask is unchanged.
+     - make eco-mask-list: V1 to V6 and M2 to M7, no M1 (run 105)
+   * - R4
+     - The change plan costed the new load on the armed net against the
+       state register only, and named neither the halt register nor the
+       scan pin on ``count[22]``'s output, which feeds the match.
+     - minor
+     - The change plan names every halt-path net that gains a pin, and the
+       path report reads the halt register, ``halt_stamp`` and ``count[24]``.
+     - make eco-paths on sign-off's parasitics (run 102)
+   * - R5
+     - The hold estimate of the new register's data path was the SS figure
+       of another path, where FF binds.
+     - minor
+     - The change plan gives the FF estimate of the path from
+       ``held_data[48]``.
+     - make eco-paths, FF minimum delay (run 102)
+   * - R6
+     - The added inverting flop inverts the data of scan chain 17 at its
+       output against release 1.3, and the change plan did not say so.
+     - minor
+     - The change plan and the integration notes say so, and the patterns
+       of chain 17 are generated again.
+     - scan shift of every chain on the changed top (run 102)
+   * - R7
+     - A write that clears REPEAT in HALTED, with the counter holding H, was
+       said to allow one more halt. The next cycle is a match outside RUN,
+       which clears the arm with no further halt.
+     - minor
+     - Section 8 of the interface specification states both outcomes, and
+       the debug loop ends with CTRL.disarm.
+     - halt model (make -C model model); directed case repeat_cleared

@@ -15,8 +15,13 @@ and M9. Port and register behaviour is given in the Tojil-SNAP interface
 specification, and structure and budgets in the Tojil-SNAP implementation
 specification. These notes give what the chip needs at the block's edge.
 
-Every figure names the run that made it. The layouts are those of release
-1.3, built from the RTL of commit 178eee4 with spare cells (section 10). The
+Every figure names the run that made it. Release 1.4 adds
+HALT_CYCLE.REPEAT (section 11) to the routed top of release 1.3 in the metal
+masks M2 to M7 and V1 to V6 alone; its sign-off is run 101 and its own
+checks run 102, which give the same figures as below but where section 11
+and the scan table of section 4 say otherwise. The layouts are otherwise
+those of release 1.3, built from the RTL of commit 178eee4 with spare cells
+(section 10). The
 lane partition signed off in run 094 and the top in run 095. The project's
 own checks ran on those layouts in run 096, which read both routed levels
 flat, with sign-off's netlists and parasitics, for the clock, scan and hold
@@ -30,7 +35,9 @@ Release 1.0 was the first hand-off of both levels. Release 1.1 changed the
 top's floorplan and part of its RTL, moving the bank macros and gathering the
 top's control logic between lanes 1 and 2, and kept the lane partition of
 release 1.0. Release 1.2 added RESTORE_MASK (section 9) to the routed top of
-release 1.1 without a new layout. Release 1.0 is built at commit 3e0d23e,
+release 1.1 without a new layout, and release 1.4 added REPEAT (section 11)
+to the routed top of release 1.3 in the same way, with spare cells. Release
+1.0 is built at commit 3e0d23e,
 and releases 1.1 and 1.2 at commit 96dcf8a. The die, the core, the
 partitions, all 1,378 signal pins, the supply pins, the bump sites and the
 power grid of release 1.3 are those of release 1.1. The floorplan, macro,
@@ -277,10 +284,12 @@ in a chain. Each chain stays in one clock domain, so each clock must pulse
 during shift and no lockup latch is needed.
 
 The 20 chains are listed below, with the lengths and output polarity measured
-by the scan shift simulation of the routed netlists of release 1.3 (run 096).
-The spare flops, 32 in each partition and 55 at the top, are left out. The
-lengths are those of release 1.2, and release 1.1's top chains 16 to 18 were
-each two flops shorter. An inverted chain presents the complement of the
+by the scan shift simulation of the routed netlists of release 1.3 (run 096)
+and, for the top, of release 1.4 (run 102). The spare flops, 32 in each
+partition and 54 at the top, are left out. Release 1.4 stitched the used
+spare flop into chain 17, which was 1,518 flops long with its output as input
+in releases 1.2 and 1.3, and release 1.1's top chains 16 to 18 were each two
+flops shorter than in 1.2. An inverted chain presents the complement of the
 shifted-in bit at ``scan_out``.
 
 ============  =============  ======================  ==============  ==========
@@ -288,7 +297,8 @@ Chains        Clock          Registers               Length          Output
 ============  =============  ======================  ==============  ==========
 4N to 4N+2    ``clk_core``   lane N core             1,100 each      as input
 4N+3          ``rx_clkN``    lane N receive          741             inverted
-16, 17        ``clk_core``   top core                1,518 each      as input
+16            ``clk_core``   top core                1,518           as input
+17            ``clk_core``   top core                1,519           inverted
 18            ``clk_core``   top core                1,519           inverted
 19            ``ring_clk``   register ring node      215             inverted
 ============  =============  ======================  ==============  ==========
@@ -696,5 +706,75 @@ four times. A change there is made once, in the partition, and it changes the
 partition's masks and every view of it for all four instances, so the same
 change reaches every lane.
 
-No metal-only change has yet been made with the spares, and the checks of a
-used spare have run on hand-edited layouts only.
+Release 1.4 made the first metal-only change with the spares (section 11):
+five cells of the top's cluster ``spare_x10_y08``, listed in
+flow/spares_used.txt. The partition's spares are all still free.
+
+11 Repeated halt
+================
+
+Release 1.4 adds HALT_CYCLE.REPEAT, bit 48 of the register at address
+0x0003, as a metal-only change on the routed top of release 1.3 (interface
+specification, sections 5.1, 7.3 and 8). With REPEAT set, a halt leaves the
+arm set, so that one CTRL.arm serves a debug loop that halts the emulation at
+the same cycle H again and again. With REPEAT at zero the block behaves as
+release 1.3, except that bit 48 is stored and read back, where release 1.3
+read it as zero. Software that wrote HALT_CYCLE with bit 48 set and relied on
+its being ignored must write it as zero.
+
+11.1 Debug loop
+---------------
+
+The chip's software runs the loop as follows.
+
+1. Write HALT_CYCLE with H in bits 47:0 and bit 48 set, then CTRL.arm.
+2. Wait for STATUS to show HALTED (state 3). The block has saved the flits
+   in flight, and HALT_STAMP holds H[15:0].
+3. Restore as in any snapshot: write RESTORE_MASK if lanes are to be left
+   out (section 9), then CTRL.restore, and wait for RESTORED. The arm stays
+   set throughout.
+4. With the emulation still stopped (``sync_run`` low), load the counter
+   below H (PRELOAD, then ``sync_load``), and read CYCLE to confirm that it
+   has left H. While the counter holds H every cycle is a match outside
+   RUN, which keeps the arm with REPEAT set and sets STATUS.halt_missed.
+5. Write CTRL.clear if STATUS.halt_missed is used, after the counter has
+   left H, so that the bit reports a real missed halt only.
+6. Write CTRL.release and start the emulation. The block halts again when
+   the counter reaches H in RUN, and the loop goes back to step 2.
+7. End the loop with CTRL.disarm, best written after step 4 of the last
+   pass, before the release. A core reset ends it too, and clears REPEAT.
+
+The counter must leave H before CTRL.release, or the block halts again at
+the first edge after the release. Clearing REPEAT does not end the loop by
+itself: the arm stays set until the next match, which in RUN halts the block
+once more and outside RUN, as in every cycle in which the counter still holds
+H, clears the arm with STATUS.halt_missed and no halt. CTRL.disarm ends it
+in either case. A HALT_CYCLE write that lands in the cycle of a match acts
+from the next edge; the match at that edge uses H and REPEAT as they were.
+
+11.2 What changed in the layout
+-------------------------------
+
+The change uses five spare cells of the top's cluster ``spare_x10_y08`` at
+(123.7, 101.3) um: its scan flop holds REPEAT, and an inverter, an AO22, an
+AO21 and an OA21 make the register's input, the arm's hold term and the
+read-back of bit 48. Sixteen nets were routed again on M2 to M7, and no cell
+was added, removed, resized or moved. The masks of M2 to M7 and V1 to V6
+change; M1, V7, M8, M9 and the partition's masks do not. The record of runs
+100 to 106 in runs/ gives the nets, the masks and the timing of each new
+path.
+
+- Scan chain 17 of the top gains the REPEAT flop between ``u_cycle.count[22]``
+  and ``u_cycle.count[24]``. It is now 1,519 flops long, and its output is
+  inverted against release 1.3 (section 4), because the added flop shifts
+  out its inverted state. Chain 17's test patterns must be generated again.
+- The new flop is a sink of ``clknet_leaf_89_clk_core``, an ungated leaf of
+  ``clk_core``, which now drives 20 sinks.
+- The spare list of the top's hand-off views marks the five cells as used.
+  The cluster keeps its other twelve cells, among them the hold delay cell,
+  and the top's spare check reports 54 of 55 clusters full and the
+  registers whose nearest full cluster is now further away.
+- The hand-off views of the partition are those of release 1.3. The
+  changed top's views, as listed in section 8, are built by ``make
+  handoff-eco`` into build/handoff-repeat_halt/snap_top/, with the mask list
+  of the layers that differ from release 1.3's GDS (run 105).
