@@ -15,9 +15,11 @@ OWN_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fake
 OWN_LEF       := $(CELL_LEF) $(OWN_MACRO_LEF)
 OWN_CASES     := tests/cases
 # Spare cells are left out of the counts of logic. A spare flop that a change
-# took and stitched into a chain is listed as used.
+# took and stitched into a chain is listed as used. The used list belongs to
+# the changed layout that took the cells: the base layouts of release 1.3
+# have none, and a change's own checks name flow/spares_used.txt.
 OWN_SPARES    := --spare-prefix $(SPARE_PREFIX)
-OWN_USED      := $(wildcard flow/spares_used.txt)
+OWN_USED      ?=
 
 # ----------------------------------------------------------------------------
 # Step recipe

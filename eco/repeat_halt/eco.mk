@@ -219,7 +219,7 @@ ECO_SIGNOFF := signoff/snap_top-repeat_halt.toml
 ECO_OWN_DIR := build/own-repeat_halt
 
 .PHONY: check-own-eco
-ECO_OWN_VARIABLES = OWN_DIR=$(ECO_OWN_DIR) OWN_TOP_EXPORT=$(ECO_EXPORT) \
+ECO_OWN_VARIABLES = OWN_DIR=$(ECO_OWN_DIR) OWN_TOP_EXPORT=$(ECO_EXPORT) OWN_USED=flow/spares_used.txt \
 	OWN_TOP_NAME=snap_top-repeat_halt OWN_SKEW_FILE=runs/skew_schedule_repeat_halt.txt \
 	OWN_SLACK_FILE=runs/slack_table_repeat_halt.rst \
 	BENCH_RTL='$(ECO_BENCH_RTL)' TOP_NETLIST=$(ECO_NETLIST) \
