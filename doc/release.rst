@@ -1,23 +1,159 @@
 ..
    ===========================================================================
-   release.rst  Tojil-SNAP releases 1.3, 1.2, 1.1 and 1.0
+   release.rst  Tojil-SNAP releases 1.4, 1.3, 1.2, 1.1 and 1.0
    ===========================================================================
 
 ========================
-Tojil-SNAP release 1.3
+Tojil-SNAP release 1.4
 ========================
 
-Release 1.3 is the fourth hand-off of Tojil-SNAP, the four-lane link snapshot
+Release 1.4 is the fifth hand-off of Tojil-SNAP, the four-lane link snapshot
+and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds
+HALT_CYCLE.REPEAT to the routed top of release 1.3 as a metal-only change
+with the top's spare cells. It is declared on the release run of section 3
+(run 105), made from a clean checkout of commit 7495257. The lane
+partition and its views, the outline, the pins, the ports, the clocks, the
+constraints, the placement of every cell, the clock tree but for one sink,
+the power grid and every limit are those of release 1.3.
+
+1 Contents
+==========
+
+The release holds the items below. The changed top's views are rebuilt by
+``make handoff-eco`` and listed, with their checksums, in the manifest that
+it writes; the lane's views are release 1.3's, built by ``make handoff``.
+
+=========================  ====================================================
+Item                       Where
+=========================  ====================================================
+RTL                        rtl/ at commit 178eee4, as in release 1.3, with the
+                           patch eco/repeat_halt/rtl.patch
+testbench                  tb/ with the patch eco/repeat_halt/tb.patch, and
+                           the bad copies in tests/cases/eco_repeat_*.patch
+change plan                eco/repeat_halt/change_plan.rst, and the
+                           implementation specification, section 12
+layout change              the stage scripts and make include in
+                           eco/repeat_halt/, starting from release 1.3's
+                           routed top (eco/repeat_halt/start.md5)
+hand-off views             build/handoff-repeat_halt/snap_top/, with the spare
+                           list and the mask list, and build/handoff/snap_lane/
+integration notes          section 11 for REPEAT and the debug loop
+sign-off configuration     signoff/snap_top-repeat_halt.toml
+run records                runs/, runs 100 to 106 for this release
+=========================  ====================================================
+
+2 Changes from release 1.3
+==========================
+
+REPEAT, bit 48 of HALT_CYCLE, keeps the arm set through a halt, so that one
+CTRL.arm serves a debug loop that halts the emulation at the same cycle H
+again and again, with the counter loaded back below H between passes
+(interface specification, sections 5.1, 7.3 and 8). Release 1.3 cleared the
+arm at every halt, and a match while the emulation stood still at H, outside
+RUN, cleared it too, so a loop needed a new arm write in every pass. With
+REPEAT at zero the block behaves as release 1.3, except that bit 48 is
+stored and read back; the patched sequencer and registers are proven equal
+to release 1.3's in both directions under that condition (run 100).
+
+The change uses five cells of the top's spare cluster ``spare_x10_y08``,
+between the arm logic, the read-back and the HALT_CYCLE enables: the scan
+flop holds REPEAT, and an inverter, an AO22, an AO21 and an OA21 make its
+input, the arm's hold term and the read term of bit 48. Sixteen nets were
+routed again on M2 to M7 with every other net's wiring held, and no cell was
+added, removed, resized or moved. The new flop takes its clock from an
+ungated ``clk_core`` leaf and joins scan chain 17 beside the counter's
+flops, so chain 17 is 1,519 flops long with its output inverted.
+
+The masks changed are M2 to M7 and V1 to V6 (12 layers, ``make
+eco-mask-list``). M1, V7 to M9, the base layers and every mask of the
+partition are those of release 1.3. The change starts from release 1.3's
+routed top as make rebuilds it (DEF 5160f326, runs 095 and 098).
+
+===============================  ==================  ==================
+Figure                           1.3 (095, 096)      1.4 (101, 102)
+===============================  ==================  ==================
+setup slack, SS, top             +80.1 ps            +80.1 ps
+hold slack, FF, top              +5.6 ps             +5.6 ps
+flat setup SS, hold FF           +115.2, +5.6 ps     +116.0, +5.6 ps
+halt path setup, SS              +196.7 ps           +196.3 ps
+static IR drop, top              1.20%               1.20%
+power, top, workload at TT       60.27 mW            60.28 mW
+wire length, top                 238,112 um          238,264 um
+scan chain 17                    1,518, as input     1,519, inverted
+spare clusters full, top         55 of 55            54 of 55
+===============================  ==================  ==================
+
+3 Results
+=========
+
+``make release`` was run from a clean checkout of commit 7495257 (run 105),
+with an empty build folder and the specification's lock beside it. It built
+the lane and release 1.3's top from RTL to GDS, equal to the layouts of runs
+094 and 095 (DEF 8eff88ad and 5160f326), then the change on that top, equal
+to run 100's (DEF 0dc24bd0, GDS 7d74a875). It passed the sign-off command
+under its release bars for the lane, release 1.3's top and the changed top,
+the floorplan and spare checks of both tops, every own check of both, and
+built and checked the changed top's hand-off views with the spare list and
+the mask list, in 36.1 minutes on 15 cores. Release 1.3 is thereby rebuilt
+from the same checkout. The table gives its main figures, and the record of
+runs 100 to 106 the rest.
+
+===============================  =================  ==================
+Figure                           Limit              Run 105
+===============================  =================  ==================
+sign-off, snap_lane              SIGNOFF PASS       SIGNOFF PASS
+sign-off, snap_top (1.3)         SIGNOFF PASS       SIGNOFF PASS
+sign-off, snap_top-repeat_halt   SIGNOFF PASS       SIGNOFF PASS
+cells added, removed, resized,   0 each             0 each
+moved
+nets rerouted                    16                 16
+setup slack, SS, changed top     0 ps               +80.1 ps
+hold slack, FF, changed top      0 ps               +5.6 ps
+new paths, SS setup (worst)      0 ps               +258.9 ps, arm
+new paths, FF hold (worst)       0 ps               +17.3 ps, scan
+static IR drop, top              2.5%               1.20%
+spare distance, top              17.0 um            16.85 um, 6 over
+                                                    near the used
+                                                    cluster
+view check, lane and top         3 ps               pass, pass
+masks kept: M1, V7 to M9         unchanged          unchanged
+masks changed                    ..                 M2 to M7, V1 to V6
+===============================  =================  ==================
+
+4 Open items
+============
+
+No sign-off item is open. The items below carry a limit that the chip must
+know, or a check that was not made.
+
+- Scan chain 17's test patterns must be generated again for its new length
+  and polarity (integration notes, sections 4 and 11).
+- Six control registers of the top are now 17.06 to 18.20 um from the
+  nearest full spare cluster, over the 17.0 um of the top's spare distance,
+  and 4 to 8 um from the used cluster's twelve free cells (run 102).
+- The proofs against release 1.3 hold REPEAT at zero; with REPEAT set the
+  function rests on the halt model and the directed cases (run 100).
+- DRC coverage of the changed top: the default draw and seeds 1 and 64
+  checked 118 of the 325 windows, all eleven that the changed nets cross
+  among them, with no marker (runs 101 and 104). The other windows hold
+  release 1.3's shapes, of which 220 were checked (run 097).
+- The items of release 1.3 (section 5.4) stand, but for the one on
+  metal-only changes, which this release made.
+
+5 Release 1.3
+=============
+
+Release 1.3 was the fourth hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It takes release
 1.2's restore mask into the RTL and is a new base layout of both levels with
 spare cells, so that a later change of the logic needs new metal masks only.
-It is declared on the release run of section 3 (run 098), made from a clean
+It was declared on the release run of section 5.3 (run 098), made from a clean
 checkout of commit 65e900e. The outline, the partitions, the pins, the
 ports, the clocks, the constraints, the floorplan, the power grid, the clock
 plan and every limit are those of release 1.1.
 
-1 Contents
-==========
+5.1 Contents
+------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
 and listed, with their checksums, in the manifest that it writes.
@@ -42,8 +178,8 @@ sign-off configuration     signoff/snap_lane.toml, signoff/snap_top.toml
 run records                runs/, run 087 for this release
 =========================  ====================================================
 
-2 Changes from release 1.2
-==========================
+5.2 Changes from release 1.2
+----------------------------
 
 Release 1.2 added RESTORE_MASK to the routed top of release 1.1 as an ECO
 that needed new base layers, because neither level held a spare cell. This
@@ -89,8 +225,8 @@ spare clusters, lane / top       none                32 / 55
 Releases 1.1 and 1.2 are rebuilt from commit 96dcf8a, the last that builds
 them, and release 1.0 from commit 3e0d23e. Their records stay in runs/.
 
-3 Results
-=========
+5.3 Results
+-----------
 
 ``make release`` was run from a clean checkout of commit 65e900e (run 098),
 with an empty build folder and the specification's lock beside it. It built
@@ -117,8 +253,8 @@ free M3 and M4 tracks, fewest    10                 12, 11
 view check, lane and top         3 ps               -1.99 ps, -1.74 ps
 ===============================  =================  ==================
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 No sign-off item is open. The items below carry a limit that the chip must
 know, or a check that was not made.
@@ -127,8 +263,8 @@ know, or a check that was not made.
   clock gate, keeps 97.0 ps of setup slack, under the 109.5 ps on which the
   lane's spare distance is based, so a change through it must be timed on
   its own path.
-- No metal-only change has been made with the spares, and the checks of a
-  used spare were tried on hand-edited layouts only.
+- No metal-only change had been made with the spares, and the checks of a
+  used spare were tried on hand-edited layouts only (release 1.4 made one).
 - The top's global route has 45 tracks over capacity at the pin edges of
   lane 1's stamp macro and lane 2's payload macro, and the figure moved
   between 45 and 97 over the layout attempts of run 089. Detailed routing
@@ -144,19 +280,19 @@ know, or a check that was not made.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 was the third hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
 a register that leaves chosen lanes out of a restore, to the routed top of
 release 1.1 as a functional ECO. It was declared on the release run of section
-5.3 (run 085), made from a clean checkout of commit 1468059. The lane
+6.3 (run 085), made from a clean checkout of commit 1468059. The lane
 partition, the outline, the pins, the ports, the clocks, the constraints and
 every limit are those of release 1.1, and so is the placement of every cell
 of release 1.1's top that the change kept.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release held the items below, all at commit 96dcf8a, from which release
@@ -181,7 +317,7 @@ sign-off configuration     signoff/snap_top-restore_mask.toml
 run records                runs/, run 080 for this release
 =========================  ====================================================
 
-5.2 Changes from release 1.1
+6.2 Changes from release 1.1
 ----------------------------
 
 The chip needs to restore only some of a block's lanes, for example when the
@@ -225,7 +361,7 @@ of its files changed, and was declared on run 077 at commit 1dfa83e. Its
 records, and those of release 1.0, which is rebuilt from commit 3e0d23e, stay
 in runs/.
 
-5.3 Results
+6.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1468059 (run 085),
@@ -257,7 +393,7 @@ flat timing, SS setup, FF hold   0 ps               +117.7 ps, +5.6 ps
 view check, lane and top         3 ps               -1.99 ps, -1.75 ps
 ===============================  =================  ==================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -283,18 +419,18 @@ know. The integration notes, section 7, give them in full.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz: the lane partition
 ``snap_lane``, placed four times, and the top ``snap_top`` with its eight
-bank macros. It was declared on the release run of section 6.3 (run 077), made
+bank macros. It was declared on the release run of section 7.3 (run 077), made
 from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -314,7 +450,7 @@ sign-off configuration     signoff/
 run records                runs/
 =========================  ====================================================
 
-6.2 Changes from release 1.0
+7.2 Changes from release 1.0
 ----------------------------
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
@@ -358,7 +494,7 @@ wire length                  264,112 um    234,350 um
 Release 1.0 is rebuilt from commit 3e0d23e with ``make release``, and its
 records (runs 048 to 064) stay in runs/.
 
-6.3 Results
+7.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1dfa83e (run
@@ -387,7 +523,7 @@ flat timing, SS setup, FF hold   0 ps               +117.3 ps, +5.8 ps
 view check, lane and top         3 ps               pass, pass
 ===============================  =================  ==================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must

@@ -96,3 +96,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 097,both,drc draws,,,,,0,,lane default and seed 1: 42 of 42 windows; top default and 14 seeds chosen from probes of seeds 37 to 84: 220 of 325 windows and all 62 with spare cells; no marker
 098,all,make release,80.1,0,5.6,45,0,,clean checkout at 65e900e: layouts equal to runs 094 and 095; both levels SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 24.0 minutes; release 1.3
 099,both,ci,,,,,,,fresh clone at 65e900e with the lock beside it and an empty environment: 16 passed; make ci 391 s
+100,snap_top,repeat halt change: build bench proofs model,82.3,0,6.1,,0,,REPEAT on release 1.3's routed top with 5 spares of spare_x10_y08; 16 nets rerouted on M2-M7; cells added removed resized moved 0; 12 runs and 12 with assertions pass; 13 bad copies caught; 4 proofs equivalent; halt model and 16 counterexamples
+101,snap_top-repeat_halt,signoff --record,80.1,0,5.6,45,0,3479.3,SIGNOFF PASS with frozen layers and goals judged; nets_rerouted 16 of 16; IR 1.20%; 60.28 mW; draw 0 survivors 10 28
+102,snap_top-repeat_halt,own checks,116.0,0,5.6,,,,every own check and the port report pass; chain 17 1519 inverted; spare check 54 of 55 full and 6 registers lost to the used cluster; new paths: arm 258.9 ps SS and REPEAT data 41.9 ps FF hold
+103,snap_top-repeat_halt,mutant draws,,,,,,,draws 1 and 2: 96.7% and 100% over all modules; 90% and 95% in control; survivors 9 101 107 and 99 as in 1.3
+104,snap_top-repeat_halt,drc draws,,,,,0,,default and seeds 1 64: 118 of 325 windows and all 11 crossed by changed nets; no marker
+105,all,make release,80.1,0,5.6,45,0,,clean checkout at 7495257: layouts equal to runs 094 095 100; lane and both tops SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 36.1 minutes; release 1.4
+106,both,ci,,,,,,,fresh clone at 7495257 with the lock beside it and an empty environment: 19 passed; make ci 958 s
