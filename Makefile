@@ -17,7 +17,6 @@ include flow/ci.mk
 include flow/own.mk
 include flow/spares.mk
 include flow/handoff.mk
-include eco/repeat_halt/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -100,32 +99,26 @@ clean:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Each level from its RTL to GDS and the repeat halt change on the routed
-# top, then the whole sign-off of the lane, of the top of release 1.3, which
-# reads the lane's passing run, and of the changed top, and the project's own
-# checks of both tops. The top's placed views let the floorplan check hold it
-# too.
+# Each level from its RTL to GDS, then the whole sign-off of the lane and of
+# the top, which reads the lane's passing run, and the project's own checks.
+# The top's placed views let the floorplan check hold it too.
 .PHONY: signoff
-signoff: route-lane route-top route-eco $(TOP_EXPORT)/placed.def
+signoff: route-lane route-top $(TOP_EXPORT)/placed.def
 	signoff run signoff/snap_lane.toml
 	signoff run signoff/snap_top.toml
-	signoff run $(ECO_SIGNOFF)
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check eco-floorplan eco-spare-check
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory check-own-eco
 
 # A release is the same sequence under the release bars, which fail on any
-# open item, followed by the hand-off views of the changed top, with its mask
-# list, and their check. RELEASE_RUN names the run in the hand-off manifest.
+# open item, followed by the hand-off views and their check. RELEASE_RUN
+# names the run in the hand-off manifest.
 RELEASE_RUN ?= unrecorded
 
 .PHONY: release
-release: route-lane route-top route-eco $(TOP_EXPORT)/placed.def
+release: route-lane route-top $(TOP_EXPORT)/placed.def
 	signoff run signoff/snap_lane.toml --release
 	signoff run signoff/snap_top.toml --release
-	signoff run $(ECO_SIGNOFF) --release
-	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check eco-floorplan eco-spare-check
+	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory check-own-eco
-	$(MAKE) --no-print-directory handoff-eco HANDOFF_RUN=$(RELEASE_RUN)
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RELEASE_RUN)
 	@echo "release built from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"

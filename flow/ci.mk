@@ -22,8 +22,7 @@ CI_FLOW_STEPS  := synth place-lane placed-lane equivalence-lane early-lane early
                   reset-stages bench-checks
 CI_STEPS       := bench-top bench-lane bench-checks synth place-lane placed-lane equivalence-lane \
                   early-lane early-top floorplan floorplan-bad reset-stages \
-                  coverage-top coverage-lane mutants-top mutants-lane \
-                  bench-eco coverage-eco mutants-eco
+                  coverage-top coverage-lane mutants-top mutants-lane
 
 # ----------------------------------------------------------------------------
 # All steps
@@ -36,8 +35,7 @@ CI_STEPS       := bench-top bench-lane bench-checks synth place-lane placed-lane
 ci:
 	@rm -rf $(CI_DIR)/steps && mkdir -p $(CI_DIR)/steps $(CI_DIR)/logs
 	@$(MAKE) --no-print-directory ci-signoff-top THREADS=$(CI_TOP_THREADS) & \
-	{ $(MAKE) --no-print-directory ci-signoff-lane THREADS=$(CI_LANE_THREADS); \
-	  $(MAKE) --no-print-directory ci-signoff-eco THREADS=$(CI_LANE_THREADS); } & \
+	$(MAKE) --no-print-directory ci-signoff-lane THREADS=$(CI_LANE_THREADS) & \
 	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_FLOW_THREADS) FLOW_CORES=$(CI_FLOW_THREADS) & \
 	wait
 	@echo "=== summary"
@@ -101,20 +99,6 @@ ci-signoff-top ci-signoff-lane: ci-signoff-%:
 	$(call ci_signoff_step,bench-$*,$(CI_DIR)/signoff_$*/report.json,lock design bench)
 	$(call ci_signoff_step,coverage-$*,$(CI_DIR)/signoff_$*/report.json,coverage)
 	$(call ci_signoff_step,mutants-$*,$(CI_DIR)/signoff_$*/report.json,mutants)
-
-# The repeat halt change runs the same checks on its patched sources after
-# the lane's run, on the lane's threads.
-.PHONY: ci-signoff-eco
-ci-signoff-eco:
-	@rm -rf $(CI_DIR)/signoff_eco && mkdir -p $(CI_DIR)/steps $(CI_DIR)/logs
-	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/logs/eco-sources.log 2>&1 || true
-	@signoff run $(ECO_SIGNOFF) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_eco \
-		> $(CI_DIR)/logs/signoff-eco.log 2>&1 || true
-	@cat $(CI_DIR)/logs/eco-sources.log >> $(CI_DIR)/logs/signoff-eco.log
-	@$(call ci_show,signoff-eco)
-	$(call ci_signoff_step,bench-eco,$(CI_DIR)/signoff_eco/report.json,lock design bench)
-	$(call ci_signoff_step,coverage-eco,$(CI_DIR)/signoff_eco/report.json,coverage)
-	$(call ci_signoff_step,mutants-eco,$(CI_DIR)/signoff_eco/report.json,mutants)
 
 # ----------------------------------------------------------------------------
 # Internal assertions

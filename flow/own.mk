@@ -16,8 +16,8 @@ OWN_LEF       := $(CELL_LEF) $(OWN_MACRO_LEF)
 OWN_CASES     := tests/cases
 # Spare cells are left out of the counts of logic. A spare flop that a change
 # took and stitched into a chain is listed as used. The used list belongs to
-# the changed layout that took the cells: the base layouts of release 1.3
-# have none, and a change's own checks name flow/spares_used.txt.
+# a changed layout that took the cells: a layout built from the RTL has none,
+# and a change's own checks name flow/spares_used.txt.
 OWN_SPARES    := --spare-prefix $(SPARE_PREFIX)
 OWN_USED      ?=
 
@@ -334,60 +334,120 @@ risk-paths-bad:
 own-bad: risk-paths-bad
 
 # ----------------------------------------------------------------------------
-# Equivalence against release 1.1
+# Equivalence against releases 1.1 and 1.3
 # ----------------------------------------------------------------------------
 # The replay and the registers are proven equal from reset to those of
-# release 1.1 wherever the restore mask leaves the function as it was.
-# The replay of 1.1 was proven equal to that of 156a5c3 in run 067.
-EQUIVALENCE_RELEASE  := ac29e4d
-EQUIVALENCE_DIR      := build/equivalence
-EQUIVALENCE_WRAPPERS := tb/equivalence
-EQUIVALENCE_GOLDEN   := $(EQUIVALENCE_DIR)/release
+# release 1.1 wherever the restore mask and REPEAT leave the function as it
+# was, and the sequencer and the registers to those of release 1.3 wherever
+# REPEAT does. The replay of 1.1 was proven equal to that of 156a5c3 in run
+# 067. Release 1.3's RTL is read from 9126dc9, the commit from which
+# releases 1.3 and 1.4 are rebuilt.
+EQUIVALENCE_RELEASE_11 := ac29e4d
+EQUIVALENCE_RELEASE_13 := 9126dc9
+EQUIVALENCE_DIR        := build/equivalence
+EQUIVALENCE_WRAPPERS   := tb/equivalence
+EQUIVALENCE_GOLDEN_11  := $(EQUIVALENCE_DIR)/release_1.1
+EQUIVALENCE_GOLDEN_13  := $(EQUIVALENCE_DIR)/release_1.3
 
-$(EQUIVALENCE_GOLDEN)/%.sv:
+# $(call equivalence_golden,commit) writes a unit of that commit's RTL
+define equivalence_golden
 	@mkdir -p $(@D)
-	@git show $(EQUIVALENCE_RELEASE):rtl/$*.sv > $@.new || { rm -f $@.new; echo "no RTL of $(EQUIVALENCE_RELEASE) in this checkout"; exit 1; }
+	@git show $(1):rtl/$*.sv > $@.new || { rm -f $@.new; echo "no RTL of $(1) in this checkout"; exit 1; }
 	@mv $@.new $@
+endef
 
-# In both proofs the registers of release 1.1 that the reset leaves unset
-# may start in whatever state serves. Synthesis drops such a register where
-# the RTL never sets it to one, as bit 2 of the registers' ack_status, and a
-# compare from every start state then fails even on two copies of 1.1.
+$(EQUIVALENCE_GOLDEN_11)/%.sv:
+	$(call equivalence_golden,$(EQUIVALENCE_RELEASE_11))
 
-# replay with the mask at zero
-REPLAY_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_replay_release.sv $(EQUIVALENCE_GOLDEN)/snap_replay.sv rtl/snap_clock_gate.sv
+$(EQUIVALENCE_GOLDEN_13)/%.sv:
+	$(call equivalence_golden,$(EQUIVALENCE_RELEASE_13))
+
+# In the proofs of the registers, the golden's registers that the reset
+# leaves unset may start in whatever state serves. Synthesis drops such a
+# register where the RTL never sets it to one, as bit 2 of the registers'
+# ack_status, and a compare from every start state then fails even on two
+# copies of one release.
+
+# replay with the mask at zero, against release 1.1
+REPLAY_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_replay_release.sv $(EQUIVALENCE_GOLDEN_11)/snap_replay.sv rtl/snap_clock_gate.sv
 REPLAY_CANDIDATE := $(EQUIVALENCE_WRAPPERS)/equivalence_replay.sv rtl/snap_replay.sv rtl/snap_clock_gate.sv
 REPLAY_RUN       := $(EQUIVALENCE_DIR)/replay
 
 .PHONY: equivalence-replay
-equivalence-replay: $(EQUIVALENCE_GOLDEN)/snap_replay.sv
+equivalence-replay: $(EQUIVALENCE_GOLDEN_11)/snap_replay.sv
 	$(call rtl_equivalence,equivalence_replay,$(REPLAY_GOLDEN),$(REPLAY_CANDIDATE),clk,rst,$(REPLAY_RUN),golden_free)
 
 # The registers answer at 0x000B by design, so both designs get the same
-# wrapper, which sends register-space requests for 0x000B to 0x000C. The
-# wrapper of release 1.1 drives the restore mask port at zero, so the mask
-# is proven to stay zero.
-REGS_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_release.sv $(EQUIVALENCE_GOLDEN)/snap_regs.sv rtl/snap_sync.sv
+# wrapper, which sends register-space requests for 0x000B to 0x000C and
+# clears bit 48 of HALT_CYCLE writes. The wrapper of release 1.1 drives the
+# restore mask and REPEAT at zero, so both are proven to stay zero.
+REGS_GOLDEN    := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_release.sv $(EQUIVALENCE_GOLDEN_11)/snap_regs.sv rtl/snap_sync.sv
 REGS_CANDIDATE := $(EQUIVALENCE_WRAPPERS)/equivalence_regs.sv rtl/snap_regs.sv rtl/snap_sync.sv
 REGS_RUN       := $(EQUIVALENCE_DIR)/regs
 
 .PHONY: equivalence-regs
-equivalence-regs: $(EQUIVALENCE_GOLDEN)/snap_regs.sv
+equivalence-regs: $(EQUIVALENCE_GOLDEN_11)/snap_regs.sv
 	$(call rtl_equivalence,equivalence_regs,$(REGS_GOLDEN),$(REGS_CANDIDATE),clk,rst,$(REGS_RUN),golden_free)
 
-# both proofs in turn within THREADS, the second even when the first fails
+# The recipe reads its golden as RTL and synthesizes its candidate, and
+# where the golden starts free the claim goes one way. The units against
+# release 1.3 are therefore proven twice: the targets that end in -rtl
+# synthesize the unit of rtl/, and those that end in -release the unit of
+# release 1.3.
+
+# sequencer with REPEAT at zero, against release 1.3; every register of the
+# sequencer is reset, so both designs start from reset
+SEQ_RTL     := $(EQUIVALENCE_WRAPPERS)/equivalence_seq.sv rtl/snap_seq.sv
+SEQ_RELEASE := $(EQUIVALENCE_WRAPPERS)/equivalence_seq_release.sv $(EQUIVALENCE_GOLDEN_13)/snap_seq.sv
+SEQ_RUN     := $(EQUIVALENCE_DIR)/seq
+
+.PHONY: equivalence-seq equivalence-seq-rtl equivalence-seq-release
+equivalence-seq-rtl: $(EQUIVALENCE_GOLDEN_13)/snap_seq.sv
+	$(call rtl_equivalence,equivalence_seq,$(SEQ_RELEASE),$(SEQ_RTL),clk,rst,$(SEQ_RUN)/rtl)
+
+equivalence-seq-release: $(EQUIVALENCE_GOLDEN_13)/snap_seq.sv
+	$(call rtl_equivalence,equivalence_seq,$(SEQ_RTL),$(SEQ_RELEASE),clk,rst,$(SEQ_RUN)/release)
+
+equivalence-seq:
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-seq-rtl || status=1; \
+	$(MAKE) --no-print-directory equivalence-seq-release || status=1; \
+	exit $$status
+
+# registers with REPEAT written as zero, against release 1.3
+REPEAT_RTL     := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_repeat.sv rtl/snap_regs.sv rtl/snap_sync.sv
+REPEAT_RELEASE := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_repeat_release.sv $(EQUIVALENCE_GOLDEN_13)/snap_regs.sv rtl/snap_sync.sv
+REPEAT_RUN     := $(EQUIVALENCE_DIR)/regs_repeat
+
+.PHONY: equivalence-regs-repeat equivalence-regs-repeat-rtl equivalence-regs-repeat-release
+equivalence-regs-repeat-rtl: $(EQUIVALENCE_GOLDEN_13)/snap_regs.sv
+	$(call rtl_equivalence,equivalence_regs_repeat,$(REPEAT_RELEASE),$(REPEAT_RTL),clk,rst,$(REPEAT_RUN)/rtl,golden_free)
+
+equivalence-regs-repeat-release: $(EQUIVALENCE_GOLDEN_13)/snap_regs.sv
+	$(call rtl_equivalence,equivalence_regs_repeat,$(REPEAT_RTL),$(REPEAT_RELEASE),clk,rst,$(REPEAT_RUN)/release,golden_free)
+
+equivalence-regs-repeat:
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-regs-repeat-rtl || status=1; \
+	$(MAKE) --no-print-directory equivalence-regs-repeat-release || status=1; \
+	exit $$status
+
+# every proof in turn within THREADS, each even when one before it fails
 .PHONY: equivalence
 equivalence:
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-replay || status=1; \
 	$(MAKE) --no-print-directory equivalence-regs || status=1; \
+	$(MAKE) --no-print-directory equivalence-seq || status=1; \
+	$(MAKE) --no-print-directory equivalence-regs-repeat || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence bad cases
 # ----------------------------------------------------------------------------
 # Each must end as a proven difference (exit 1). A run that gives no answer
-# or cannot start does not count as a failure found.
+# or cannot start does not count as a failure found. Each direction of the
+# proofs against release 1.3 is seen to fail once per unit.
 EQUIVALENCE_BAD := $(EQUIVALENCE_DIR)/bad
 
 # $(call equivalence_bad,target,variable overrides,folder,what it is)
@@ -416,11 +476,42 @@ $(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv: rtl/snap_regs.sv
 	@sed "s/restore_mask <= 4'd0;/restore_mask <= 4'd1;/" $< > $@
 	@! cmp -s $< $@ || { echo "the copy of the registers with a set mask is unchanged"; exit 1; }
 
-.PHONY: equivalence-bad equivalence-replay-bad equivalence-regs-bad
+# sequencer with REPEAT tied to one, so a halt keeps the arm
+$(EQUIVALENCE_BAD)/seq_repeat/equivalence_seq.sv: $(EQUIVALENCE_WRAPPERS)/equivalence_seq.sv
+	@mkdir -p $(@D)
+	@sed "/\.halt_repeat/s/1'b0/1'b1/" $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the sequencer wrapper with REPEAT set is unchanged"; exit 1; }
+
+# REPEAT taken from bit 49, which the wrapper leaves as written
+$(EQUIVALENCE_BAD)/repeat_bit/snap_regs.sv: rtl/snap_regs.sv
+	@mkdir -p $(@D)
+	@sed 's/halt_repeat <= held_data\[48\];/halt_repeat <= held_data[49];/' $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the registers with REPEAT on bit 49 is unchanged"; exit 1; }
+
+# REPEAT read back inverted
+$(EQUIVALENCE_BAD)/repeat_read/snap_regs.sv: rtl/snap_regs.sv
+	@mkdir -p $(@D)
+	@sed 's/\(read_source\[ADDRESS_HALT_CYCLE\]\[48\] *= \)halt_repeat;/\1!halt_repeat;/' $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the registers that reads REPEAT inverted is unchanged"; exit 1; }
+
+# REPEAT reset to one
+$(EQUIVALENCE_BAD)/repeat_reset/snap_regs.sv: rtl/snap_regs.sv
+	@mkdir -p $(@D)
+	@sed "s/halt_repeat <= 1'b0;/halt_repeat <= 1'b1;/" $< > $@
+	@! cmp -s $< $@ || { echo "the copy of the registers with REPEAT reset to one is unchanged"; exit 1; }
+
+BAD_SEQ_REPEAT   := $(EQUIVALENCE_BAD)/seq_repeat/equivalence_seq.sv rtl/snap_seq.sv
+BAD_REPEAT_BIT   := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_repeat.sv $(EQUIVALENCE_BAD)/repeat_bit/snap_regs.sv rtl/snap_sync.sv
+BAD_REPEAT_READ  := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_repeat.sv $(EQUIVALENCE_BAD)/repeat_read/snap_regs.sv rtl/snap_sync.sv
+BAD_REPEAT_RESET := $(EQUIVALENCE_WRAPPERS)/equivalence_regs_repeat.sv $(EQUIVALENCE_BAD)/repeat_reset/snap_regs.sv rtl/snap_sync.sv
+
+.PHONY: equivalence-bad equivalence-replay-bad equivalence-regs-bad equivalence-seq-bad equivalence-regs-repeat-bad
 equivalence-bad:
 	@status=0; \
 	$(MAKE) --no-print-directory equivalence-replay-bad || status=1; \
 	$(MAKE) --no-print-directory equivalence-regs-bad || status=1; \
+	$(MAKE) --no-print-directory equivalence-seq-bad || status=1; \
+	$(MAKE) --no-print-directory equivalence-regs-repeat-bad || status=1; \
 	exit $$status
 
 equivalence-replay-bad: $(EQUIVALENCE_BAD)/replay_inverted/snap_replay.sv $(EQUIVALENCE_BAD)/replay_count/snap_replay.sv
@@ -432,3 +523,20 @@ equivalence-replay-bad: $(EQUIVALENCE_BAD)/replay_inverted/snap_replay.sv $(EQUI
 equivalence-regs-bad: $(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv
 	$(call equivalence_bad,equivalence-regs,REGS_CANDIDATE='$(EQUIVALENCE_WRAPPERS)/equivalence_regs.sv $(EQUIVALENCE_BAD)/regs_reset/snap_regs.sv rtl/snap_sync.sv' \
 		REGS_RUN=$(EQUIVALENCE_BAD)/regs_reset/run,$(EQUIVALENCE_BAD)/regs_reset,registers whose mask leaves reset at one)
+
+equivalence-seq-bad: $(EQUIVALENCE_BAD)/seq_repeat/equivalence_seq.sv
+	$(call equivalence_bad,equivalence-seq-rtl,SEQ_RTL='$(BAD_SEQ_REPEAT)' \
+		SEQ_RUN=$(EQUIVALENCE_BAD)/seq_repeat,$(EQUIVALENCE_BAD)/seq_repeat/rtl,a sequencer with REPEAT set as candidate)
+	$(call equivalence_bad,equivalence-seq-release,SEQ_RTL='$(BAD_SEQ_REPEAT)' \
+		SEQ_RUN=$(EQUIVALENCE_BAD)/seq_repeat,$(EQUIVALENCE_BAD)/seq_repeat/release,a sequencer with REPEAT set as golden)
+
+equivalence-regs-repeat-bad: $(EQUIVALENCE_BAD)/repeat_bit/snap_regs.sv $(EQUIVALENCE_BAD)/repeat_read/snap_regs.sv \
+		$(EQUIVALENCE_BAD)/repeat_reset/snap_regs.sv
+	$(call equivalence_bad,equivalence-regs-repeat-rtl,REPEAT_RTL='$(BAD_REPEAT_BIT)' \
+		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_bit,$(EQUIVALENCE_BAD)/repeat_bit/rtl,registers with REPEAT on bit 49 as candidate)
+	$(call equivalence_bad,equivalence-regs-repeat-release,REPEAT_RTL='$(BAD_REPEAT_BIT)' \
+		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_bit,$(EQUIVALENCE_BAD)/repeat_bit/release,registers with REPEAT on bit 49 as golden)
+	$(call equivalence_bad,equivalence-regs-repeat-rtl,REPEAT_RTL='$(BAD_REPEAT_RESET)' \
+		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_reset,$(EQUIVALENCE_BAD)/repeat_reset/rtl,registers with REPEAT reset to one as candidate)
+	$(call equivalence_bad,equivalence-regs-repeat-rtl,REPEAT_RTL='$(BAD_REPEAT_READ)' \
+		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_read,$(EQUIVALENCE_BAD)/repeat_read/rtl,registers that read REPEAT inverted as candidate)

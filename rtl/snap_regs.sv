@@ -20,6 +20,7 @@ module snap_regs (
 
     // configuration
     output logic [47:0] halt_cycle,
+    output logic        halt_repeat,
     output logic [47:0] preload,
     output logic [15:0] latency,
     output logic [15:0] drain_time,
@@ -274,6 +275,7 @@ module snap_regs (
     always_ff @(posedge clk) begin
         if (rst) begin
             halt_cycle <= 48'd0;
+            halt_repeat <= 1'b0;
             preload    <= 48'd0;
             latency      <= 16'd0;
             drain_time   <= 16'd0;
@@ -281,6 +283,7 @@ module snap_regs (
         end else begin
             if (write_strobe[ADDRESS_HALT_CYCLE]) begin
                 halt_cycle <= held_data[47:0];
+                halt_repeat <= held_data[48];
             end
             if (write_strobe[ADDRESS_PRELOAD]) begin
                 preload <= held_data[47:0];
@@ -378,6 +381,7 @@ module snap_regs (
         read_source[ADDRESS_STATUS][15:12]       = rx_reset;
         read_source[ADDRESS_STATUS][16]          = halt_missed;
         read_source[ADDRESS_HALT_CYCLE][47:0]    = halt_cycle;
+        read_source[ADDRESS_HALT_CYCLE][48]      = halt_repeat;
         read_source[ADDRESS_PRELOAD][47:0]       = preload;
         read_source[ADDRESS_CYCLE][47:0]         = cycle;
         read_source[ADDRESS_LATENCY][15:0]       = latency;

@@ -9,6 +9,7 @@ module snap_seq (
     // halt compare
     input  logic        halt_match,
     input  logic [15:0] halt_cycle_low,
+    input  logic        halt_repeat,
 
     // commands
     input  logic        cmd_arm,
@@ -73,7 +74,7 @@ module snap_seq (
                 armed <= 1'b0;
             end else if (cmd_arm) begin
                 armed <= 1'b1;
-            end else if (halt_take) begin
+            end else if (halt_take && !halt_repeat) begin
                 armed <= 1'b0;
             end
 

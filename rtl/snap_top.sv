@@ -161,6 +161,7 @@ module snap_top (
 
     // configuration
     logic [47:0]            cfg_halt_cycle;
+    logic                   cfg_halt_repeat;
     logic [47:0]            cfg_preload;
     logic [15:0]            cfg_latency;
     logic [15:0]            cfg_drain_time;
@@ -490,6 +491,7 @@ module snap_top (
         .rst                 (core_rst_q2),
         .halt_match          (halt_match),
         .halt_cycle_low      (cfg_halt_cycle[15:0]),
+        .halt_repeat         (cfg_halt_repeat),
         .cmd_arm             (cmd_arm),
         .cmd_disarm          (cmd_disarm),
         .cmd_restore         (cmd_restore),
@@ -879,6 +881,7 @@ module snap_top (
         .ack_read_data     (ack_read_data),
         .core_in_reset     (core_in_reset),
         .halt_cycle        (cfg_halt_cycle),
+        .halt_repeat       (cfg_halt_repeat),
         .preload           (cfg_preload),
         .latency           (cfg_latency),
         .drain_time        (cfg_drain_time),

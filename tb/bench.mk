@@ -78,13 +78,13 @@ bench-checks-%: $(BENCH_CHECKS_DIR)/obj/V$(BENCH_TOP)
 # ----------------------------------------------------------------------------
 # Deliberately bad copies
 # ----------------------------------------------------------------------------
-# Each tests/cases/mask_NAME.patch breaks a copy of the RTL. Its header names
-# the cases that must fail on it ("cases:") and, with "assertion: yes", asks
-# for the restore mask assertion to fire as well. A case counts as caught
-# only when the testbench itself reports the fault, so the runs lift the
-# simulator's stop at the first assertion.
+# Each tests/cases/mask_NAME.patch and repeat_NAME.patch breaks a copy of the
+# RTL. Its header names the cases that must fail on it ("cases:") and, with
+# "assertion: yes", asks for the restore mask assertion to fire as well. A
+# case counts as caught only when the testbench itself reports the fault, so
+# the runs lift the simulator's stop at the first assertion.
 BENCH_BAD_DIR      ?= build/bench_bad
-BENCH_BAD_NAMES    := $(patsubst tests/cases/%.patch,%,$(sort $(wildcard tests/cases/mask_*.patch)))
+BENCH_BAD_NAMES    := $(patsubst tests/cases/%.patch,%,$(sort $(wildcard tests/cases/mask_*.patch tests/cases/repeat_*.patch)))
 BENCH_BAD_PROGRAMS := $(foreach name,$(BENCH_BAD_NAMES),$(BENCH_BAD_DIR)/$(name)/obj/V$(BENCH_TOP))
 BENCH_BAD_MESSAGE  := masked at restore start
 
@@ -103,6 +103,7 @@ $(addprefix bench-bad-,$(BENCH_BAD_NAMES)): bench-bad-%: $(BENCH_BAD_DIR)/%/obj/
 	@missed=0; fired=0; \
 	cases=$$(sed -n 's/^cases: *//p' tests/cases/$*.patch | tr ',' ' '); \
 	assertion=$$(sed -n 's/^assertion: *//p' tests/cases/$*.patch); \
+	if [ -z "$$cases" ]; then echo "$*: no cases named"; exit 1; fi; \
 	for name in $$cases; do \
 		log=$(BENCH_BAD_DIR)/$*/$$name.log; \
 		$< +test=$$name +seed=1 $(SIM_RUN_NO_STOP) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \

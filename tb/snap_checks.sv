@@ -360,6 +360,44 @@ module snap_restore_end_checks (
 
 endmodule
 
+// ============================================================================
+// Halt entry
+// ============================================================================
+
+module snap_halt_entry_checks (
+    input logic        clk,
+    input logic        rst,
+    input logic [2:0]  state,
+    input logic        armed,
+    input logic [47:0] count,
+    input logic [47:0] halt_cycle
+);
+
+    localparam logic [2:0] RUN  = 3'd0;
+    localparam logic [2:0] HALT = 3'd1;
+
+    logic [2:0]  state_before;
+    logic        armed_before;
+    logic [47:0] halt_cycle_before;
+    logic [1:0]  settled = '0;
+
+    // The sequencer enters HALT exactly at the edges at which the counter
+    // takes the armed H in RUN. The first edge after a release with the
+    // counter holding H is one, and the ports cannot show it.
+    always @(posedge clk) begin
+        if (settled == 2'd2 && !rst)
+            assert ((state == HALT && state_before == RUN) ==
+                    (state_before == RUN && armed_before && count == halt_cycle_before))
+                else $error("%m: state %0d after %0d, counter %0d, H %0d, armed %b", state, state_before, count,
+                            halt_cycle_before, armed_before);
+        settled           <= rst ? 2'd0 : settled + 2'(settled != 2'd2);
+        state_before      <= state;
+        armed_before      <= armed;
+        halt_cycle_before <= halt_cycle;
+    end
+
+endmodule
+
 bind lane_rx_fifo snap_rx_fifo_checks u_checks (
     .clk         (clk),
     .rst         (rst),
@@ -462,4 +500,13 @@ bind snap_top snap_restore_end_checks u_restore_end_checks (
     .state         (u_seq.state),
     .restore_mask  (restore_mask),
     .capture_count (capture_count)
+);
+
+bind snap_top snap_halt_entry_checks u_halt_entry_checks (
+    .clk        (clk_core),
+    .rst        (core_rst_q2),
+    .state      (u_seq.state),
+    .armed      (u_seq.armed),
+    .count      (u_cycle.count),
+    .halt_cycle (u_cycle.halt_cycle)
 );

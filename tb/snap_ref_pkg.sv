@@ -58,6 +58,8 @@ package snap_ref_pkg;
     localparam logic [63:0] CTRL_RELEASE = 64'h08;
     localparam logic [63:0] CTRL_CLEAR   = 64'h10;
 
+    localparam logic [63:0] HALT_REPEAT  = 64'h0001_0000_0000_0000;
+
     typedef logic [79:0] flit_t;
 
     // ========================================================================
@@ -412,6 +414,7 @@ package snap_ref_pkg;
 
     class register_model;
         logic [47:0] halt_cycle;
+        bit          halt_repeat;
         logic [47:0] preload;
         logic [15:0] latency;
         logic [15:0] drain_time;
@@ -423,6 +426,7 @@ package snap_ref_pkg;
 
         function void reset();
             halt_cycle = '0;
+            halt_repeat = 0;
             preload = '0;
             latency = '0;
             drain_time = '0;
@@ -436,7 +440,10 @@ package snap_ref_pkg;
 
         function void write(logic [15:0] address, logic [63:0] data);
             case (address)
-                REG_HALT_CYCLE:   halt_cycle = data[47:0];
+                REG_HALT_CYCLE: begin
+                    halt_cycle = data[47:0];
+                    halt_repeat = data[48];
+                end
                 REG_PRELOAD:      preload = data[47:0];
                 REG_LATENCY:      latency = data[15:0];
                 REG_DRAIN_TIME:   drain_time = data[15:0];
@@ -451,7 +458,7 @@ package snap_ref_pkg;
             case (address)
                 REG_ID:           value = ID_VALUE;
                 REG_CTRL:         value = '0;
-                REG_HALT_CYCLE:   value = 64'(halt_cycle);
+                REG_HALT_CYCLE:   value = {15'd0, halt_repeat, halt_cycle};
                 REG_PRELOAD:      value = 64'(preload);
                 REG_LATENCY:      value = 64'(latency);
                 REG_DRAIN_TIME:   value = 64'(drain_time);

@@ -1,10 +1,11 @@
 // ============================================================================
-// equivalence_regs.sv  registers without address 0x000B
+// equivalence_regs.sv  registers without address 0x000B and REPEAT
 // ============================================================================
 
 // Every register-space request to 0x000B, where the registers now hold the
-// restore mask, is sent to 0x000C instead. The same remap stands in front
-// of the registers of release 1.1, so both designs see alike requests.
+// restore mask, is sent to 0x000C instead, and bit 48 of every register
+// write to HALT_CYCLE, where they hold REPEAT, is cleared. The same requests
+// reach the registers of release 1.1, so both designs see alike requests.
 module equivalence_regs (
     input  logic        clk,
     input  logic        rst,
@@ -24,6 +25,7 @@ module equivalence_regs (
 
     // configuration
     output logic [47:0] halt_cycle,
+    output logic        halt_repeat,
     output logic [47:0] preload,
     output logic [15:0] latency,
     output logic [15:0] drain_time,
@@ -64,9 +66,19 @@ module equivalence_regs (
     // The registers have no scan port, but the proof holds scan_en low, so
     // the wrapper takes one and leaves it unread.
     logic [15:0] register_address;
+    logic        halt_cycle_write;
+    logic [63:0] write_data;
 
     // register address 0x000B goes to 0x000C, unimplemented in both releases
     assign register_address = (!req_space && req_address == 16'h000B) ? 16'h000C : req_address;
+
+    // REPEAT written as zero
+    assign halt_cycle_write = req_write && !req_space && req_address == 16'h0003;
+
+    always_comb begin
+        write_data     = req_write_data;
+        write_data[48] = req_write_data[48] && !halt_cycle_write;
+    end
 
     snap_regs u_regs (
         .clk               (clk),
@@ -75,13 +87,14 @@ module equivalence_regs (
         .req_write         (req_write),
         .req_space         (req_space),
         .req_address       (register_address),
-        .req_write_data    (req_write_data),
+        .req_write_data    (write_data),
         .ring_in_reset     (ring_in_reset),
         .ack_toggle        (ack_toggle),
         .ack_status        (ack_status),
         .ack_read_data     (ack_read_data),
         .core_in_reset     (core_in_reset),
         .halt_cycle        (halt_cycle),
+        .halt_repeat       (halt_repeat),
         .preload           (preload),
         .latency           (latency),
         .drain_time        (drain_time),

@@ -1,5 +1,5 @@
 // ============================================================================
-// equivalence_regs_release.sv  release 1.1 registers without address 0x000B
+// equivalence_regs_release.sv  release 1.1 registers, 0x000B and REPEAT left out
 // ============================================================================
 
 module equivalence_regs (
@@ -21,6 +21,7 @@ module equivalence_regs (
 
     // configuration
     output logic [47:0] halt_cycle,
+    output logic        halt_repeat,
     output logic [47:0] preload,
     output logic [15:0] latency,
     output logic [15:0] drain_time,
@@ -61,12 +62,23 @@ module equivalence_regs (
     // The registers have no scan port, but the proof holds scan_en low, so
     // the wrapper takes one and leaves it unread.
     logic [15:0] register_address;
+    logic        halt_cycle_write;
+    logic [63:0] write_data;
 
     // register address 0x000B goes to 0x000C, unimplemented in both releases
     assign register_address = (!req_space && req_address == 16'h000B) ? 16'h000C : req_address;
 
-    // no restore mask in release 1.1
+    // REPEAT written as zero
+    assign halt_cycle_write = req_write && !req_space && req_address == 16'h0003;
+
+    always_comb begin
+        write_data     = req_write_data;
+        write_data[48] = req_write_data[48] && !halt_cycle_write;
+    end
+
+    // no restore mask and no REPEAT in release 1.1
     assign restore_mask = 4'b0000;
+    assign halt_repeat  = 1'b0;
 
     snap_regs u_regs (
         .clk               (clk),
@@ -75,7 +87,7 @@ module equivalence_regs (
         .req_write         (req_write),
         .req_space         (req_space),
         .req_address       (register_address),
-        .req_write_data    (req_write_data),
+        .req_write_data    (write_data),
         .ring_in_reset     (ring_in_reset),
         .ack_toggle        (ack_toggle),
         .ack_status        (ack_status),

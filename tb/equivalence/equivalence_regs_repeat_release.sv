@@ -1,14 +1,10 @@
 // ============================================================================
-// equivalence_regs.sv  patched registers with REPEAT written as zero
+// equivalence_regs_repeat_release.sv  release 1.3 registers without REPEAT
 // ============================================================================
 
-// Bit 48 of every register write to HALT_CYCLE is cleared on its way in.
-// bank_write_data shows the held write data in every cycle, so the same mask
-// stands in front of the registers of release 1.3, and the bit goes unseen
-// in such writes on both sides. halt_repeat is compared with the zero that
-// the wrapper of release 1.3 drives, so the stored REPEAT is proven to stay
-// zero.
-module equivalence_regs (
+// Bit 48 of register writes to HALT_CYCLE is cleared as in front of the
+// registers with REPEAT, so both designs see alike requests.
+module equivalence_regs_repeat (
     input  logic        clk,
     input  logic        rst,
     input  logic        scan_en,
@@ -78,6 +74,9 @@ module equivalence_regs (
         write_data[48] = req_write_data[48] && !halt_cycle_write;
     end
 
+    // no REPEAT in release 1.3
+    assign halt_repeat = 1'b0;
+
     snap_regs u_regs (
         .clk               (clk),
         .rst               (rst),
@@ -92,7 +91,6 @@ module equivalence_regs (
         .ack_read_data     (ack_read_data),
         .core_in_reset     (core_in_reset),
         .halt_cycle        (halt_cycle),
-        .halt_repeat       (halt_repeat),
         .preload           (preload),
         .latency           (latency),
         .drain_time        (drain_time),

@@ -1,5 +1,5 @@
 // ============================================================================
-// equivalence_seq.sv  patched sequencer with REPEAT at zero
+// equivalence_seq.sv  sequencer with REPEAT at zero
 // ============================================================================
 
 module equivalence_seq (

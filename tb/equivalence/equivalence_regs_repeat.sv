@@ -1,10 +1,14 @@
 // ============================================================================
-// equivalence_regs_release.sv  release 1.3 registers beside the patched ones
+// equivalence_regs_repeat.sv  registers with REPEAT written as zero
 // ============================================================================
 
-// Bit 48 of register writes to HALT_CYCLE is cleared as in front of the
-// patched registers, so both designs see alike requests.
-module equivalence_regs (
+// Bit 48 of every register write to HALT_CYCLE is cleared on its way in.
+// bank_write_data shows the held write data in every cycle, so the same mask
+// stands in front of the registers of release 1.3, and the bit goes unseen
+// in such writes on both sides. halt_repeat is compared with the zero that
+// the wrapper of release 1.3 drives, so the stored REPEAT is proven to stay
+// zero.
+module equivalence_regs_repeat (
     input  logic        clk,
     input  logic        rst,
     input  logic        scan_en,
@@ -74,9 +78,6 @@ module equivalence_regs (
         write_data[48] = req_write_data[48] && !halt_cycle_write;
     end
 
-    // no REPEAT in release 1.3
-    assign halt_repeat = 1'b0;
-
     snap_regs u_regs (
         .clk               (clk),
         .rst               (rst),
@@ -91,6 +92,7 @@ module equivalence_regs (
         .ack_read_data     (ack_read_data),
         .core_in_reset     (core_in_reset),
         .halt_cycle        (halt_cycle),
+        .halt_repeat       (halt_repeat),
         .preload           (preload),
         .latency           (latency),
         .drain_time        (drain_time),
