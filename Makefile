@@ -17,6 +17,7 @@ include flow/ci.mk
 include flow/own.mk
 include flow/spares.mk
 include flow/handoff.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -34,6 +35,11 @@ TOP_SDC_FILES  := constraints/snap_drivers.sdc $(filter-out constraints/snap_top
 SDC_HELPER_DIR := /opt/signoff
 export SNAP_CONSTRAINTS := $(abspath constraints)
 
+# Functional period of the core and receive clocks, in ps. Synthesis and
+# layout work at the 1.2 GHz grade, and each grade's sign-off sets its own.
+SNAP_PERIOD ?= 833
+export SNAP_PERIOD
+
 LANE_NETLIST  := build/synth/snap_lane/synth.v
 TOP_NETLIST   := build/synth/snap_top/synth.v
 
@@ -46,14 +52,14 @@ SYNTH_LIBERTY  = $(SLOW_LIBERTY)
 SYNTH_DONT_USE = $(CELL_DONT_USE) SDF*
 
 build/synth/snap_lane/inputs.md5: FORCE
-	$(call content_stamp,$(LANE_SOURCES) $(LANE_SDC) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE))
+	$(call content_stamp,$(LANE_SOURCES) $(LANE_SDC) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) SNAP_PERIOD=$(SNAP_PERIOD))
 
 build/synth/snap_lane/synth.v: build/synth/snap_lane/inputs.md5
 	$(call synthesize,snap_lane,$(LANE_SOURCES),$(LANE_SDC),,,$(@D))
 	@python3 flow/scripts/cell_count.py --slvt-limit $(SLVT_LIMIT) $@ $(SYNTH_LIBERTY) | tee $(@D)/cell_count.rpt
 
 build/synth/snap_top/inputs.md5: FORCE
-	$(call content_stamp,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) $(MACRO_LIBERTY))
+	$(call content_stamp,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) $(MACRO_LIBERTY) SNAP_PERIOD=$(SNAP_PERIOD))
 
 build/synth/snap_top/synth.v: SYNTH_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 build/synth/snap_top/synth.v: build/synth/snap_top/inputs.md5
@@ -66,7 +72,7 @@ DESKEW_NETLISTS := $(foreach depth,$(DESKEW_DEPTHS),build/synth/snap_lane_depth$
 
 .PRECIOUS: build/synth/snap_lane_depth%/inputs.md5
 build/synth/snap_lane_depth%/inputs.md5: FORCE
-	$(call content_stamp,$(LANE_SOURCES) $(LANE_SDC) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) DESKEW_DEPTH=$*)
+	$(call content_stamp,$(LANE_SOURCES) $(LANE_SDC) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) DESKEW_DEPTH=$* SNAP_PERIOD=$(SNAP_PERIOD))
 
 build/synth/snap_lane_depth%/synth.v: build/synth/snap_lane_depth%/inputs.md5
 	$(call synthesize,snap_lane,$(LANE_SOURCES),$(LANE_SDC),DESKEW_DEPTH=$*,,$(@D))
@@ -100,14 +106,17 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Each level from its RTL to GDS, then the whole sign-off of the lane and of
-# the top, which reads the lane's passing run, and the project's own checks.
-# The top's placed views let the floorplan check hold it too.
+# the top, which reads the lane's passing run, at each grade, and the
+# project's own checks at each grade. The top's placed views let the
+# floorplan check hold it too.
 .PHONY: signoff
-signoff: route-lane route-top $(TOP_EXPORT)/placed.def
+signoff: route-lane route-top $(TOP_EXPORT)/placed.def grade-designs
 	signoff run signoff/snap_lane.toml
 	signoff run signoff/snap_top.toml
+	signoff run signoff/snap_lane-1200.toml
+	signoff run signoff/snap_top-1200.toml
 	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
-	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-own-grades
 
 # A release is the same sequence under the release bars, which fail on any
 # open item, followed by the hand-off views and their check. RELEASE_RUN
@@ -115,10 +124,12 @@ signoff: route-lane route-top $(TOP_EXPORT)/placed.def
 RELEASE_RUN ?= unrecorded
 
 .PHONY: release
-release: route-lane route-top $(TOP_EXPORT)/placed.def
+release: route-lane route-top $(TOP_EXPORT)/placed.def grade-designs
 	signoff run signoff/snap_lane.toml --release
 	signoff run signoff/snap_top.toml --release
+	signoff run signoff/snap_lane-1200.toml --release
+	signoff run signoff/snap_top-1200.toml --release
 	$(MAKE) --no-print-directory ci-floorplan ci-reset-stages spare-check
-	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-own-grades
 	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RELEASE_RUN)
 	@echo "release built from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # rx_clk and clk_core are asynchronous. Each crossing keeps a bound of one
-# core period on its data path alone, so that a synchronizer sees a settled
-# value within a cycle and Gray pointer bits cannot skew by a whole cycle. Its
-# hold check is dropped because the launch and capture edges have no fixed
-# relation.
-set bound 1000
+# core period of the 1.2 GHz grade on its data path alone, in both grades, so
+# that a synchronizer sees a settled value within a cycle and Gray pointer
+# bits cannot skew by a whole cycle. Its hold check is dropped because the
+# launch and capture edges have no fixed relation.
+set bound 833
 
 # ----------------------------------------------------------------------------
 # Reset input

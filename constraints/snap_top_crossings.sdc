@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Every clock is asynchronous to every other. Each crossing keeps a bound of
-# one core period on its data path alone, so that a synchronizer sees a settled
-# value within a cycle, and its hold check is dropped because the launch and
-# capture edges have no fixed relation.
-set bound 1000
+# one core period of the 1.2 GHz grade on its data path alone, in both grades,
+# so that a synchronizer sees a settled value within a cycle, and its hold
+# check is dropped because the launch and capture edges have no fixed
+# relation.
+set bound 833
 
 # ----------------------------------------------------------------------------
 # Reset inputs

@@ -9,7 +9,7 @@
 # lane's bounds from its constraints stand here on its instance. The receive
 # reset is bounded from the top's port, since a flat read has no partition
 # pin to end at.
-set bound 1000
+set bound 833
 
 foreach lane {0 1 2 3} {
     set rx_clock    rx_clk$lane

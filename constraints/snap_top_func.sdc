@@ -19,9 +19,18 @@ set_case_analysis 0 [get_ports test_mode]
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 1000  [get_ports clk_core]
+# The functional period is set by each grade's configuration and by the
+# flow, in ps (1000 or 833). It has no default, so that no tool times a grade
+# by accident.
+if {![info exists ::env(SNAP_PERIOD)]} {
+    error "SNAP_PERIOD (functional period in ps) is not set"
+}
+set period $::env(SNAP_PERIOD)
+set half   [expr {$period / 2.0}]
+
+create_clock -name clk_core -period $period [get_ports clk_core]
 foreach lane $lanes {
-    create_clock -name rx_clk$lane -period 1000 [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period $period [get_ports rx_clk$lane]
 }
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -69,9 +78,9 @@ foreach chain {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18} {
     lappend scan_inputs  "scan_in\[$chain\]"
     lappend scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core -max 500 [get_ports $scan_inputs]
+set_input_delay  {*}$core -max $half [get_ports $scan_inputs]
 set_input_delay  {*}$core -min 0   [get_ports $scan_inputs]
-set_output_delay {*}$core -max 500 [get_ports $scan_outputs]
+set_output_delay {*}$core -max $half [get_ports $scan_outputs]
 set_output_delay {*}$core -min 0   [get_ports $scan_outputs]
 
 # ----------------------------------------------------------------------------
@@ -87,9 +96,9 @@ foreach lane $lanes {
 
     # scan chain 4N+3
     set chain [expr {4 * $lane + 3}]
-    set_input_delay  {*}$rx($lane) -max 500 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$rx($lane) -max $half [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$rx($lane) -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$rx($lane) -max 500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$rx($lane) -max $half [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$rx($lane) -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
@@ -117,7 +126,7 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[19]}]
 
 # scan_en and test_mode are timed from clk_core into every domain. This
 # matters only where the two are left free, as in the flow.
-set_input_delay  {*}$core -max 500 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max $half [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------

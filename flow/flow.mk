@@ -189,7 +189,7 @@ LANE_VIEW_SDC ?= constraints/snap_lane_func.sdc
 # a second time.
 .SECONDEXPANSION:
 $(LANE_FLOW)/inputs.md5: FORCE | $$(LANE_NETLIST)
-	$(call content_stamp,$(LANE_NETLIST) $(LANE_SDC) $(LANE_SDC_FILES) $(LANE_FLOW_FILES),$(CELL_DONT_USE) $(FLOW_CORES) $(call settings_before,$(LANE_CONFIG),Clock tree))
+	$(call content_stamp,$(LANE_NETLIST) $(LANE_SDC) $(LANE_SDC_FILES) $(LANE_FLOW_FILES),$(CELL_DONT_USE) $(FLOW_CORES) SNAP_PERIOD=$(SNAP_PERIOD) $(call settings_before,$(LANE_CONFIG),Clock tree))
 
 $(LANE_FLOW)/placed.done: $(LANE_FLOW)/inputs.md5
 	$(call layout_flow,snap_lane,$(LANE_FLOW),$(LANE_NETLIST),$(LANE_SDC))
@@ -254,7 +254,7 @@ $(LANE_FLOW)/final.done: $(LANE_FLOW)/eco.done $(LANE_FLOW)/final.md5
 	@touch $@
 
 $(LANE_FLOW)/views.md5: FORCE
-	$(call content_stamp,flow/scripts/routed_report.tcl flow/scripts/export_views.tcl flow/scripts/clock_report.tcl flow/scripts/gds_pins.py $(LANE_VIEW_SDC) constraints/snap_lane_crossings.sdc constraints/snap_drivers.sdc,)
+	$(call content_stamp,flow/scripts/routed_report.tcl flow/scripts/export_views.tcl flow/scripts/clock_report.tcl flow/scripts/gds_pins.py $(LANE_VIEW_SDC) constraints/snap_lane_crossings.sdc constraints/snap_drivers.sdc,SNAP_PERIOD=$(SNAP_PERIOD))
 
 $(LANE_EXPORT)/final.def: $(LANE_FLOW)/final.done $(LANE_FLOW)/views.md5 $(LANE_EXPORT)/placed.def
 	$(call routed_views,snap_lane,$(LANE_RESULTS),$(LANE_EXPORT),$(LANE_VIEW_SDC))
@@ -280,7 +280,7 @@ TOP_SLOW_VIEWS = $(MACRO_LIBERTY) $(LANE_EXPORT)/snap_lane_SS.lib
 
 # The top is placed with the routed partition's abstract and timing views.
 $(TOP_FLOW)/inputs.md5: FORCE | $$(TOP_NETLIST) $(LANE_EXPORT)/final.def
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_FILES) flow/snap_top/config.mk $(TOP_FLOW_FILES) $(LANE_EXPORT)/snap_lane.lef $(LANE_EXPORT)/snap_lane_SS.lib $(LANE_EXPORT)/snap_lane_FF.lib,$(CELL_DONT_USE) $(FLOW_CORES))
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_FILES) flow/snap_top/config.mk $(TOP_FLOW_FILES) $(LANE_EXPORT)/snap_lane.lef $(LANE_EXPORT)/snap_lane_SS.lib $(LANE_EXPORT)/snap_lane_FF.lib,$(CELL_DONT_USE) $(FLOW_CORES) SNAP_PERIOD=$(SNAP_PERIOD))
 
 $(TOP_FLOW)/placed.done: $(TOP_FLOW)/inputs.md5
 	$(call layout_flow,snap_top,$(TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC))

@@ -7,6 +7,7 @@ OWN_SIGNOFF   := build/signoff
 # The top's sign-off configuration and the files written to runs/, which a
 # changed top of its own replaces
 OWN_TOP_NAME  := snap_top
+OWN_LANE_NAME := snap_lane
 OWN_TOP_EXPORT = $(TOP_EXPORT)
 OWN_SKEW_FILE := runs/skew_schedule.txt
 OWN_SLACK_FILE := runs/slack_table.rst
@@ -72,14 +73,14 @@ own-cells:
 # partition's by its instance path, one corner a session.
 OWN_CORNER_FILE = $(if $(filter slow,$(1)),SS,FF)
 OWN_FLAT_SPEF = {} $(2)/$(OWN_TOP_NAME)/parasitics/$(call OWN_CORNER_FILE,$(1)).spef \
-	$(foreach lane,0 1 2 3,u_lane$(lane) $(2)/snap_lane/parasitics/$(call OWN_CORNER_FILE,$(1)).spef)
+	$(foreach lane,0 1 2 3,u_lane$(lane) $(2)/$(OWN_LANE_NAME)/parasitics/$(call OWN_CORNER_FILE,$(1)).spef)
 OWN_FUNC_SDC  := constraints/snap_drivers.sdc constraints/snap_top_flat.sdc
 OWN_SHIFT_SDC := constraints/snap_drivers.sdc constraints/snap_top_flat_shift.sdc
 
 # $(call own_flat,script,corner,report,hook,sign-off folder,mode)
 own_flat = FLAT_LEF='$(OWN_LEF)' \
 	FLAT_LIBERTY='$(if $(filter slow,$(2)),$(SLOW_LIBERTY),$(FAST_LIBERTY)) $(MACRO_LIBERTY)' \
-	FLAT_NETLISTS='$(or $(5),$(OWN_SIGNOFF))/snap_lane/layout/final.v $(or $(5),$(OWN_SIGNOFF))/$(OWN_TOP_NAME)/layout/final.v' \
+	FLAT_NETLISTS='$(or $(5),$(OWN_SIGNOFF))/$(OWN_LANE_NAME)/layout/final.v $(or $(5),$(OWN_SIGNOFF))/$(OWN_TOP_NAME)/layout/final.v' \
 	FLAT_SPEF='$(call OWN_FLAT_SPEF,$(2),$(or $(5),$(OWN_SIGNOFF)))' \
 	FLAT_SDC='$(if $(filter shift,$(6)),$(OWN_SHIFT_SDC),$(OWN_FUNC_SDC))' \
 	FLAT_MODE=$(or $(6),func) \
@@ -166,7 +167,7 @@ OWN_FLAT_REPORTS := $(foreach corner,slow fast,func:$(corner)=$(OWN_DIR)/flat_ti
 .PHONY: slack-table
 slack-table:
 	$(call own_step,slack_table,python3 flow/scripts/slack_table.py \
-		--signoff snap_lane=$(OWN_SIGNOFF)/snap_lane/report.json --signoff snap_top=$(OWN_SIGNOFF)/$(OWN_TOP_NAME)/report.json \
+		--signoff snap_lane=$(OWN_SIGNOFF)/$(OWN_LANE_NAME)/report.json --signoff snap_top=$(OWN_SIGNOFF)/$(OWN_TOP_NAME)/report.json \
 		$(addprefix --flat ,$(OWN_FLAT_REPORTS)) --output $(OWN_SLACK_FILE))
 
 own-bad: slack-table-bad
@@ -315,7 +316,7 @@ RISK_ROUTE_REPORTS := $(TOP_FLOW)/reports/asap7/snap_top/base
 
 # $(call risk_paths,corner,report,hook,sign-off folder)
 risk_paths = RISK_TOP_DEF=$(or $(4),$(OWN_SIGNOFF))/$(OWN_TOP_NAME)/layout/final.def \
-	RISK_LANE_DEF=$(or $(4),$(OWN_SIGNOFF))/snap_lane/layout/final.def \
+	RISK_LANE_DEF=$(or $(4),$(OWN_SIGNOFF))/$(OWN_LANE_NAME)/layout/final.def \
 	RISK_CONGESTION='$(RISK_ROUTE_REPORTS)/congestion.rpt $(RISK_ROUTE_REPORTS)/congestion_post_repair.rpt' \
 	$(call own_flat,risk_paths.tcl,$(1),$(2),$(3),$(4),func)
 
@@ -540,3 +541,17 @@ equivalence-regs-repeat-bad: $(EQUIVALENCE_BAD)/repeat_bit/snap_regs.sv $(EQUIVA
 		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_reset,$(EQUIVALENCE_BAD)/repeat_reset/rtl,registers with REPEAT reset to one as candidate)
 	$(call equivalence_bad,equivalence-regs-repeat-rtl,REPEAT_RTL='$(BAD_REPEAT_READ)' \
 		REPEAT_RUN=$(EQUIVALENCE_BAD)/repeat_read,$(EQUIVALENCE_BAD)/repeat_read/rtl,registers that read REPEAT inverted as candidate)
+
+# ----------------------------------------------------------------------------
+# Both grades
+# ----------------------------------------------------------------------------
+# The own checks run once at each grade on the one layout, each grade with
+# its own sign-off folders, report folder and tables in runs/.
+.PHONY: check-own-grades
+check-own-grades:
+	@status=0; \
+	$(MAKE) --no-print-directory check-own SNAP_PERIOD=1000 || status=1; \
+	$(MAKE) --no-print-directory check-own SNAP_PERIOD=833 OWN_DIR=build/own-1200 \
+		OWN_LANE_NAME=snap_lane-1200 OWN_TOP_NAME=snap_top-1200 \
+		OWN_SKEW_FILE=runs/skew_schedule_1200.txt OWN_SLACK_FILE=runs/slack_table_1200.rst || status=1; \
+	exit $$status

@@ -1,8 +1,8 @@
 # ============================================================================
-# snap_top.toml  top sign-off configuration
+# snap_top.toml  top sign-off, 1.0 GHz grade
 # ============================================================================
 
-include = ["signoff/snap_top.limits.toml", "signoff/snap_top_power.toml"]
+include = ["signoff/snap_top.limits.toml", "signoff/snap_top_power.toml", "signoff/snap_top_common.toml"]
 design  = "design.json"
 
 [files]
@@ -17,6 +17,7 @@ gds   = "build/snap_top/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/snap_drivers.sdc", "constraints/snap_top_func.sdc"]
+vars = { SNAP_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
@@ -38,71 +39,6 @@ lef  = "build/snap_lane/snap_lane.lef"
 gds  = "build/snap_lane/final.gds"
 lib  = { SS = "build/snap_lane/snap_lane_SS.lib", TT = "build/snap_lane/snap_lane_TT.lib", FF = "build/snap_lane/snap_lane_FF.lib" }
 report = "build/signoff/snap_lane/report.json"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "core and ring reset inputs, asserted asynchronously and released through their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test mode passes each reset port around its synchronizer, so that the tester controls it"
-
-[[crossing]]
-scheme = "other"
-from   = ["rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
-reason = "receive reset inputs, passed straight to each lane partition, whose own sign-off checks its receive reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.req_toggle", "u_regs.ack_toggle"]
-reason = "request and acknowledge toggles of the ring handshake, each into a two-flop synchronizer of the other side"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.ring_in_reset", "u_regs.core_in_reset"]
-reason = "reset state of the ring and core domains, each into a two-flop synchronizer of the other side"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.req_write", "u_ring.req_space", "u_ring.req_address", "u_ring.req_write_data"]
-reason = "request fields, held while the request toggle differs from the acknowledge and loaded after the synchronized toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.ack_status", "u_regs.ack_read_data"]
-reason = "acknowledge status and read data, held with the acknowledge toggle and loaded after the synchronized toggle changes"
-
-# ----------------------------------------------------------------------------
-# Inserted logic
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in", "scan_out"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "snap_seq"
-text   = ["default: begin"]
-reason = "the state register leaves reset at RUN and takes only the six state codes, so no input leads to codes 6 and 7"
-
-[[coverage.exclude]]
-module = "snap_ring_node"
-text   = ["default: begin"]
-reason = "the node state leaves reset at idle and takes only its six state codes, so no input leads to the two unused codes"
 
 # ----------------------------------------------------------------------------
 # Generated files

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+# ============================================================================
+# grade_design.py  design file of a faster grade
+# ============================================================================
+
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("output")
+parser.add_argument("--period-ns", type=float, required=True)
+parser.add_argument("--clocks", nargs="+", required=True)
+arguments = parser.parse_args()
+
+with open(arguments.source) as file:
+    design = json.load(file)
+
+# The named clocks take the grade's period, every other entry is the source's
+found = set()
+for clock in design["clocks"]:
+    if clock["port"] in arguments.clocks:
+        clock["period_ns"] = arguments.period_ns
+        clock["target_ns"] = arguments.period_ns
+        found.add(clock["port"])
+missing = sorted(set(arguments.clocks) - found)
+if missing:
+    raise SystemExit(f"grade_design: no clock {' '.join(missing)} in {arguments.source}")
+
+with open(arguments.output, "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
