@@ -706,3 +706,136 @@ Each new connection lands a V1 via on an M1 pin, and the via's pad is an M1
 shape of the net, which the change's frozen check counts as an M1 change.
 Every pad lies inside the M1 of its pin, so the merged M1 mask is unchanged.
 Section 11.5 holds for M1 wires and patches, which the change may not add.
+
+13 The 1.2 GHz grade
+====================
+
+One layout of both levels serves a 1.0 GHz grade and a 1.2 GHz grade of the
+same die. It is closed at the faster grade and signed off at both, with one
+RTL (release 1.4's, with HALT_CYCLE.REPEAT) and one set of constraints whose
+functional period is a variable (``SNAP_PERIOD``, in ps) that each grade's
+sign-off configuration and the flow set. This section derives the grade's
+budgets from the survey of release 1.4 at 833 ps (run 107).
+
+13.1 Periods
+------------
+
+The periods of both grades are listed below. Uncertainty (30 ps setup, 8 ps
+hold), derates, skew and insertion budgets, the offset rules, the hold-buffer
+and SLVT budgets, utilization and the outline are those of the 1.0 GHz grade.
+
+==================  ==========  ==========  ==========
+Clock               1.0 GHz     1.2 GHz     Shift
+==================  ==========  ==========  ==========
+clk_core            1.0 ns      0.833 ns    10 ns
+rx_clk0..3          1.0 ns      0.833 ns    10 ns
+ring_clk            10 ns       10 ns       10 ns
+==================  ==========  ==========  ==========
+
+13.2 Top ports
+--------------
+
+The port delays stay at their values in ns, because the neighbours' launch
+and the wires between them do not shrink with this block's clock. What is
+left inside the block at 833 ps, after the 30 ps of uncertainty, is given
+below.
+
+==============================  =========  ============  ============
+Interface                       Outside    Inside, 1.0   Inside, 1.2
+==============================  =========  ============  ============
+fabric, each way                550 ps     420 ps        253 ps
+PHY receive                     400 ps     570 ps        403 ps
+PHY transmit                    450 ps     520 ps        353 ps
+cycle sync                      500 ps     470 ps        303 ps
+ring, on ring_clk               5 ns       4.97 ns       4.97 ns
+scan ports in functional mode   50%        470 ps        386.5 ps
+==============================  =========  ============  ============
+
+The crossings keep a maximum delay of one period of the faster grade,
+833 ps, in both grades and both modes.
+
+13.3 Partition ports
+--------------------
+
+Each partition budget is the top's budget plus the top's delay between its
+port and the partition pin, read on release 1.4 at 833 ps (run 107). The
+grade changes three of them.
+
+===========================  ========  ========  ==========================================
+Partition ports              1.0       1.2       Derivation
+===========================  ========  ========  ==========================================
+PHY inputs                   440 ps    440 ps    400 + strip buffer (33 ps read, without
+                                                 the hold buffers that pad these paths)
+PHY outputs                  490 ps    490 ps    450 + strip buffer (35 ps read)
+fabric ready and valid in    630 ps    600 ps    550 + 50 (49 ps read; ports above the pins)
+other fabric ports           630 ps    630 ps    550 + about 80 for 50 um through the band
+scan out of rx chain 3       50%       50% +     the top's wire from lane 3 to the west
+                                       100 ps    edge (100 ps read), since the top's mean
+                                                 rx_clk arrival lies at the partition pin
+other ports, each way        50%       50%       flop to flop, half a cycle each side
+===========================  ========  ========  ==========================================
+
+The fabric ready and valid inputs end on clock-gate enables (the skid and
+output gates and the two transmit entry gates). A gate's clock pin arrives
+about 75 to 90 ps ahead of its registers, and its enable setup is about
+85 ps in LVT, so these four gates take SLVT in the flow before repair. The skid
+buffer stays clock gated, as section 7 requires.
+
+13.4 Known risks
+----------------
+
+The table gives the risk paths of section 9.3 at 833 ps on release 1.4
+(run 107, SS setup and FF hold, flat).
+
+===================================  ============  ==========  ===========================
+Path                                 Setup (SS)    Hold (FF)   Plan at the grade
+===================================  ============  ==========  ===========================
+fabric ready into the skid gate      -51.0 ps      >150 ps     SLVT gate, budget 600 ps
+bank read data to the prefetch       >150 ps       111.1 ps    offset kept
+bank inputs (address, write data)    81.3 ps       23.7 ps     offset kept
+counter to the halt compare          29.3 ps       6.5 ps      sizing
+48-bit counter                       -4.6 ps       6.5 ps      sizing
+capture buses to the banks           >150 ps       >100 ps     none
+===================================  ============  ==========  ===========================
+
+The bank read path has the macro's 218 ps access (240 ps with the 10%
+derate) and the 80 ps clock offset of section 5.2, so it keeps more than
+150 ps at 833 ps. The offset stays at 80 ps at SS and about 50 ps at FF,
+since hold does not depend on the period and the macros' 50 ps input hold
+still needs it. The macro inputs lose the offset on their setup side and keep
+81 ps. The halt reaches all four lanes at E_H+3 through the lanes' halt
+inputs, at half a period each side of the partition pin; the sequencer's
+compare from the counter is its longest stage, at 29 ps. The four capture
+buses run straight up into their own banks and keep over 150 ps.
+
+13.5 Spares
+-----------
+
+Section 11.3 lets a change spend on its wires and gate two thirds of the
+worst control slack at SS. At 833 ps the worst control endpoints of both
+levels lie near the flow's setup margin (release 1.4 at the grade: the lane's
+fabric ready at -51.0 ps, the top's counter at -4.6 ps), so that rule leaves
+no reach at all for them, however dense the lattice. The grade therefore
+keeps the lattices of section 11.4 (pitches 8.5 and 12.5 um, distances 10.5
+and 17.0 um), and the rule is read the other way: a single-gate change at
+that distance costs at most 63.7 ps in the lane and 77.4 ps at the top
+(XOR2), so it is covered where the endpoint's grade slack is at least 1.5
+times that, 95.6 ps and 116.1 ps. On release 1.4 at the grade, 222 endpoints
+of one lane and 151 control endpoints of the top lie below. A change that
+reaches one of them is timed on its own path, and may hold at the 1.0 GHz
+grade only. The grade's layout lists its own count.
+
+13.6 Cell selection and power
+-----------------------------
+
+SLVT is planned at under 10% of cells at each level, against the limit of
+35%. Release 1.4 used 0.87% in the lane and 3.32% at the top. The grade's
+repair adds SLVT only on the paths it closes, and its leakage counts in the
+power figure of each grade's sign-off.
+
+Sign-off's IR analysis uses the requirements' macro power of 4.0 and 2.5 mW,
+at either grade. Release 1.4 dropped 1.20% at the top and 0.17% in the lane.
+At 1.2 GHz the logic's switching power rises by 1.2, and a macro accessed in
+every cycle draws 1.2 times its figure, so the drop with the macro share
+scaled is estimated at 1.2 times the 1.0 GHz figure, about 1.45% at the top,
+within its 2.5%.

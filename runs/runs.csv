@@ -103,3 +103,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 104,snap_top-repeat_halt,drc draws,,,,,0,,default and seeds 1 64: 118 of 325 windows and all 11 crossed by changed nets; no marker
 105,all,make release,80.1,0,5.6,45,0,,clean checkout at 7495257: layouts equal to runs 094 095 100; lane and both tops SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 36.1 minutes; release 1.4
 106,both,ci,,,,,,,fresh clone at 7495257 with the lock beside it and an empty environment: 19 passed; make ci 958 s
+107,both,release 1.4 rebuilt and timed at 833 ps,-51.0,,5.6,,,,clean clone of 9126dc9: layouts equal to run 105 (8eff88ad 5160f326 0dc24bd0); flat at 833 ps: 80 failing setup ends in three classes (fabric ready into clock gates -51.0; deskew age compare -19.9; counter -4.6); top alone -3.5 on scan_out[15]; no hold miss
