@@ -552,9 +552,9 @@ if {$spare::places eq "core"} {
         if {$nearest <= $reach_limit} {
             continue
         }
-        set spot [spare::nearest_free $x $y 4]
+        set spot [spare::nearest_free $x $y [spare::setting SPARE_OWN_SEARCH]]
         if {$spot eq ""} {
-            utl::error FLW 9410 "spare cells: no free spot within 4 um of the register at ($x, $y)"
+            utl::error FLW 9410 "spare cells: no free spot within [spare::setting SPARE_OWN_SEARCH] um of the register at ($x, $y)"
         }
         set i [expr {int(round(([lindex $spot 0] - $spare::core_x0) / $spare::pitch))}]
         set j [expr {int(round(([lindex $spot 1] - $spare::core_y0) / $spare::pitch))}]

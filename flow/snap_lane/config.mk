@@ -155,10 +155,16 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/lane_post_cts.tcl
 export TREE_SDC_FILE           = $(FLOW_SDC)
 
+# The skid and output gates and the two transmit entry gates have a fabric
+# input on their enable, so they take SLVT before repair.
+export SLVT_CLOCK_GATES        = u_rx_out.u_skid_gate.u_icg u_rx_out.u_out_gate.u_icg \
+                                 u_tx_pipe.g_entry*.u_entry_gate.u_icg
+export SLVT_CLOCK_GATE_COUNT   = 4
+
 # Most hold paths are scan links straight from one flop to the next, which
 # meet hold by 1 to 4 ps on the placement's estimate. Any margin here would
 # buffer a thousand of them, so hold gets its margin after global routing.
-export SETUP_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN      = 25
 export HOLD_SLACK_MARGIN       = 0
 
 # ----------------------------------------------------------------------------

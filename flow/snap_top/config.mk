@@ -116,6 +116,9 @@ export SPARE_KEEPOUT_MASTERS   = fakeram*
 export SPARE_REACH             = 2
 export SPARE_DISTANCE          = 17.0
 export SPARE_CELL_REACH        = 2.5
+# A register's own cluster is searched for within 6 um. At 4 um a control
+# register beside a macro's pin edge found no spot outside the keepouts.
+export SPARE_OWN_SEARCH        = 6.0
 export SPARE_TIE_LOW_CELL      = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_HIGH_CELL     = TIEHIx1_ASAP7_75t_L
 export SPARE_TIE_HIGH          = nand2_*
