@@ -95,11 +95,13 @@ set_input_delay  {*}$rx -max 440 [get_ports {phy_rx_data* phy_rx_valid}]
 set_input_delay  {*}$rx -min 0   [get_ports {phy_rx_data* phy_rx_valid}]
 
 # scan chain 3
-# The top's mean arrival of rx_clk lies at the partition pin, so the top's
-# wire to its west edge, up to 100 ps from lane 3, comes out of this budget.
+# The top has no register on rx_clk, so its budget counts from the port's
+# edge, while this one counts from the partition's mean arrival, about 95 ps
+# after its pin at SS. That and the top's wire to its west edge, 30 ps of
+# clock and 100 ps of wire from lane 3, come out of this budget.
 set_input_delay  {*}$rx -max $half [get_ports {scan_in[3]}]
 set_input_delay  {*}$rx -min 0   [get_ports {scan_in[3]}]
-set_output_delay {*}$rx -max [expr {$half + 100}] [get_ports {scan_out[3]}]
+set_output_delay {*}$rx -max [expr {$half + 225}] [get_ports {scan_out[3]}]
 set_output_delay {*}$rx -min 0   [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------

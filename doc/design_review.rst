@@ -515,3 +515,62 @@ report the counterexample, and the run with every fix on, which must pass.
      - Section 8 of the interface specification states both outcomes, and
        the debug loop ends with CTRL.disarm.
      - halt model (make -C model model); directed case repeat_cleared
+   * - G1
+     - The partition's budget of ``scan_out[3]`` (half a period plus
+       100 ps) counts from the lane's own mean ``rx_clk`` arrival, about
+       95 ps after its pin, while the top counts from the port's edge, so it
+       did not bind the top's path. On release 1.4 at 833 ps the lane alone
+       passed by 109.3 ps where the top alone failed by 3.45 ps, and the
+       grade's first layout failed at the top by 5.7 ps.
+     - serious
+     - The budget is half a period plus 225 ps: the top's wire (100 ps),
+       its clock to the pin (30 ps) and the lane's mean arrival (95 ps).
+     - top sign-off at 1.2 GHz on ``scan_out[15]`` (run 109)
+   * - G2
+     - Lane 3's other scan ports cross 190 to 196 ps of top wire to the west
+       edge and keep 50% in the partition, so the lane alone shows 194 ps
+       more slack on them than flat.
+     - minor
+     - As G1, section 13.3 names them among the paths held by the top and
+       the flat check.
+     - top sign-off at 1.2 GHz (run 109) and own flat timing (run 110)
+   * - G3
+     - The risk table's hold column gave a scan link's 6.5 ps for the halt
+       compare and the counter, and more than 150 ps for the skid gate,
+       where the paths hold by 54.3, 34.4 and 67.0 ps, and it did not say
+       that the grade's faster fabric inputs lower their hold margin.
+     - minor
+     - Section 13.4 gives each path's own hold, adds the fabric inputs' row
+       and states the lower margin.
+     - risk paths and flat hold at FF on the grade's layout (run 110)
+   * - G4
+     - The fabric data and output budgets keep 80 ps for the top, where the
+       top took 134.6 and 108.2 ps on release 1.4, so the partition's
+       173 ps and the top's share added to more than 253 ps.
+     - minor
+     - Section 13.3 says so, and the fabric paths are held by the top's
+       sign-off and the flat check.
+     - top's share on the grade's layout (make grade-port-share, run 110)
+       and flat setup at SS
+   * - G5
+     - The plan kept the port-register spread at 50 ps, which is 41.65 ps at
+       833 ps, and its budget table showed release 1.4's values as those of
+       the 1.0 GHz grade, though one set of constraints serves both grades.
+     - minor
+     - Section 13.4 gives the spread of each grade, and table 13.3 compares
+       release 1.4 with both grades of 1.5.
+     - sign-off's port skew at both grades (run 109)
+   * - G6
+     - The top's 1.2 GHz configuration named a design file that was not in
+       the tree.
+     - serious
+     - designs/snap_top-1200.json is committed with its generator, and both
+       grade configurations compare it with the one that the build writes.
+     - sign-off's rebuilt check at 1.2 GHz (run 109)
+   * - G7
+     - The interface specification gave the core clock at 1.0 GHz only, and
+       the ring's answer time was not read again at 833 ps.
+     - minor
+     - The port table gives both grades. The bench runs every case,
+       the ring's included, at 0.833 ns in the grade's sign-off.
+     - bench of snap_top-1200 and snap_lane-1200 (run 109)

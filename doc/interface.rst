@@ -61,9 +61,10 @@ The top-level ports are listed below by interface. N is the lane number, 0 to 3.
 ==========================  ====  ======  ==========  ===========================
 Port                        Dir   Width   Clock       Function
 ==========================  ====  ======  ==========  ===========================
-clk_core                    in    1                   core clock, 1.0 GHz
+clk_core                    in    1                   core clock, 1.0 or 1.2 GHz
 rst_core_n                  in    1       async       core reset, active low
-rx_clkN                     in    1                   lane N recovered clock
+rx_clkN                     in    1                   lane N recovered clock,
+                                                        rate of clk_core
 rx_rstN_n                   in    1       async       lane N receive reset
 phy_rxN_data                in    80      rx_clkN     PHY receive flit
 phy_rxN_valid               in    1       rx_clkN     PHY receive valid

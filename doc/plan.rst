@@ -758,11 +758,12 @@ The crossings keep a maximum delay of one period of the faster grade,
 --------------------
 
 Each partition budget is the top's budget plus the top's delay between its
-port and the partition pin, read on release 1.4 at 833 ps (run 107). The
-grade changes three of them.
+port and the partition pin, read on release 1.4 at 833 ps (run 107). The one
+set of constraints applies the same budgets in both grades of release 1.5,
+which changes three of release 1.4's.
 
 ===========================  ========  ========  ==========================================
-Partition ports              1.0       1.2       Derivation
+Partition ports              1.4       1.5       Derivation
 ===========================  ========  ========  ==========================================
 PHY inputs                   440 ps    440 ps    400 + strip buffer (33 ps read, without
                                                  the hold buffers that pad these paths)
@@ -770,10 +771,26 @@ PHY outputs                  490 ps    490 ps    450 + strip buffer (35 ps read)
 fabric ready and valid in    630 ps    600 ps    550 + 50 (49 ps read; ports above the pins)
 other fabric ports           630 ps    630 ps    550 + about 80 for 50 um through the band
 scan out of rx chain 3       50%       50% +     the top's wire from lane 3 to the west
-                                       100 ps    edge (100 ps read), since the top's mean
-                                                 rx_clk arrival lies at the partition pin
+                                       225 ps    edge (100 ps read), the top's clock to
+                                                 the pin (30 ps) and the lane's mean
+                                                 rx_clk arrival after its pin (95 ps)
 other ports, each way        50%       50%       flop to flop, half a cycle each side
 ===========================  ========  ========  ==========================================
+
+The budget of ``scan_out[3]`` counts from the lane's own mean arrival of
+``rx_clk``, while the top, which has no register on a receive clock, counts
+from the port's edge, so the lane's insertion and the top's clock to the pin
+are added to the top's wire. With 100 ps alone it did not bind: release 1.4's
+lane passed it by 109.3 ps while the top failed by 3.45 ps, and the grade's
+first layout failed at the top by 5.7 ps (run 108).
+
+Two other groups keep budgets that do not bind the top's path by
+themselves. On release 1.4 the top took 134.6 ps of the fabric data inputs
+and 108.2 ps of the outputs, not 80, so the lane's 173 ps and the top's
+share add to more than the 253 ps inside the block. Lane 3's core scan ports
+cross 190 to 196 ps of top wire and keep 50%. These paths are held by the
+top's sign-off, which reads the partition's timing view, and by the flat
+check, not by the partition's budget.
 
 The fabric ready and valid inputs end on clock-gate enables (the skid and
 output gates and the two transmit entry gates). A gate's clock pin arrives
@@ -785,18 +802,24 @@ buffer stays clock gated, as section 7 requires.
 ----------------
 
 The table gives the risk paths of section 9.3 at 833 ps on release 1.4
-(run 107, SS setup and FF hold, flat).
+(run 107, SS setup and FF hold, flat, each read on the named path).
 
 ===================================  ============  ==========  ===========================
 Path                                 Setup (SS)    Hold (FF)   Plan at the grade
 ===================================  ============  ==========  ===========================
-fabric ready into the skid gate      -51.0 ps      >150 ps     SLVT gate, budget 600 ps
-bank read data to the prefetch       >150 ps       111.1 ps    offset kept
+fabric ready into the skid gate      -51.0 ps      67.0 ps     SLVT gate, budget 600 ps
+fabric ready and valid, any end      -51.0 ps      17.7 ps     hold repair keeps it
+bank read data to the prefetch       452.1 ps      111.1 ps    offset kept
 bank inputs (address, write data)    81.3 ps       23.7 ps     offset kept
-counter to the halt compare          29.3 ps       6.5 ps      sizing
-48-bit counter                       -4.6 ps       6.5 ps      sizing
+counter to the halt compare          29.3 ps       54.3 ps     sizing
+48-bit counter                       -4.6 ps       34.4 ps     sizing
 capture buses to the banks           >150 ps       >100 ps     none
 ===================================  ============  ==========  ===========================
+
+The grade's fixes make the fabric inputs faster, and so lower their hold
+margin: on the trial layout of run 107 the fabric ready and valid held by
+7.1 ps flat at FF, and by 2.5 ps at the top's sign-off, which reads the
+partition's view.
 
 The bank read path has the macro's 218 ps access (240 ps with the 10%
 derate) and the 80 ps clock offset of section 5.2, so it keeps more than
@@ -807,6 +830,10 @@ still needs it. The macro inputs lose the offset on their setup side and keep
 inputs, at half a period each side of the partition pin; the sequencer's
 compare from the counter is its longest stage, at 29 ps. The four capture
 buses run straight up into their own banks and keep over 150 ps.
+
+Port registers must lie within 5% of the period of the mean arrival at
+every corner, which is 50 ps at 1.0 GHz and 41.65 ps at 833 ps, so closing
+at the faster grade also covers the slower one.
 
 13.5 Spares
 -----------
