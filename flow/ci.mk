@@ -144,11 +144,12 @@ ci-equivalence-lane:
 # Early sign-off of both levels
 # ----------------------------------------------------------------------------
 .PHONY: ci-early-lane ci-early-top
+# The layout is built at the 1.2 GHz grade, so its early run is the grade's.
 ci-early-lane:
-	$(call signoff_partial,signoff/snap_lane.toml,$(CI_DIR)/early_lane,--early $(LANE_EXPORT)/placed.def)
+	$(call signoff_partial,signoff/snap_lane-1200.toml,$(CI_DIR)/early_lane,--early $(LANE_EXPORT)/placed.def)
 
 ci-early-top:
-	$(call signoff_partial,signoff/snap_top.toml,$(CI_DIR)/early_top,--early $(TOP_NETLIST))
+	$(call signoff_partial,signoff/snap_top-1200.toml,$(CI_DIR)/early_top,--early $(TOP_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -49,7 +49,9 @@ handoff_sdc     = constraints/snap_drivers.sdc $(foreach part,func shift crossin
 # Layout, netlist, parasitics and constraints
 # ----------------------------------------------------------------------------
 # The netlist and parasitics are those of the level's last sign-off run, and
-# are taken only if that run read the same DEF and GDS.
+# are taken only if that run read the same DEF and GDS. The functional
+# constraints read the period from SNAP_PERIOD, so each grade gets a file
+# that sets it and reads them.
 .PRECIOUS: $(HANDOFF_WORK)/%/layout.md5
 $(HANDOFF_WORK)/%/layout.md5: FORCE
 	$(call content_stamp,$(HANDOFF_EXPORT_$*)/final.def $(HANDOFF_EXPORT_$*)/final.gds \
@@ -68,6 +70,11 @@ $(HANDOFF_WORK)/%/layout.done: $$(HANDOFF_EXPORT_$$*)/final.def $(HANDOFF_WORK)/
 		--supply-layers $(HANDOFF_SUPPLY_$*) --output $(HANDOFF_DIR)/$*/$*.lef, \
 		cp $(HANDOFF_EXPORT_$*)/$*.lef $(HANDOFF_DIR)/$*/$*.lef)
 	@cp $(call handoff_sdc,$*) $(HANDOFF_DIR)/$*/
+	@for period in 1000 833; do \
+		{ echo "# $*_func_$$period.sdc  functional mode at $$period ps, written by the hand-off"; \
+		  echo "set ::env(SNAP_PERIOD) $$period"; \
+		  echo "source [file join [file dirname [info script]] $*_func.sdc]"; } > $(HANDOFF_DIR)/$*/$*_func_$$period.sdc; \
+	done
 	@touch $@
 
 # ----------------------------------------------------------------------------
