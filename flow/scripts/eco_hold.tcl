@@ -4,6 +4,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# Routing keep-outs over the spare clusters are lifted first
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[$obstruction isExceptPGNetsObstruction]} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)

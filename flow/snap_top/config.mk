@@ -210,8 +210,10 @@ export CLOCK_REPORT_ROUTED     = $(TOP_BUILD)/snap_top/clock_tree_routed.rpt
 # ----------------------------------------------------------------------------
 
 # Fill goes in before detailed routing, because decap cells placed over
-# finished wires can break M1 spacing.
+# finished wires can break M1 spacing. M4 is kept out over the spare
+# clusters during detailed routing alone.
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_SCRIPTS)/top_route.tcl
+export SPARE_KEEPOUT_LAYERS    = M4
 
 # ----------------------------------------------------------------------------
 # Repair after routing
