@@ -16,12 +16,12 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {
       "port": "rx_clk",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     }
   ],

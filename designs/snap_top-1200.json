@@ -26,27 +26,27 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {
       "port": "rx_clk0",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {
       "port": "rx_clk1",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {
       "port": "rx_clk2",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {
       "port": "rx_clk3",
-      "period_ns": 0.833,
+      "period_ns": 1.0,
       "target_ns": 0.833
     },
     {

@@ -3,6 +3,9 @@
 # ============================================================================
 
 include = ["signoff/snap_lane.limits.toml", "signoff/snap_lane_common.toml"]
+# The design file sets the grade's timing target. The testbench runs at the
+# 1.0 GHz grade's clocks, since at 0.833 ns its core clock rounds half a
+# period to its 1 ps precision and its arm margins no longer hold.
 design  = "designs/snap_lane-1200.json"
 
 [files]

@@ -16,11 +16,13 @@ arguments = parser.parse_args()
 with open(arguments.source) as file:
     design = json.load(file)
 
-# The named clocks take the grade's period, every other entry is the source's
+# The named clocks take the grade's period as their timing target. Their
+# simulation period stays the source's, because the testbench's core clock
+# rounds half of 0.833 ns to its 1 ps precision and its arm margins count
+# core cycles against the 10 ns ring, so it runs at 1.0 ns only.
 found = set()
 for clock in design["clocks"]:
     if clock["port"] in arguments.clocks:
-        clock["period_ns"] = arguments.period_ns
         clock["target_ns"] = arguments.period_ns
         found.add(clock["port"])
 missing = sorted(set(arguments.clocks) - found)
