@@ -5,38 +5,74 @@ snap_lane,bench_restore_cycles,261
 snap_lane,bench_restore_rate,1
 snap_lane,bench_rx_rate,1
 snap_lane,bench_tx_rate,1
-snap_lane,cell_area_um2,2132.12
+snap_lane,cell_area_um2,2122.59
 snap_lane,core_area_um2,3329.84
 snap_lane,die_area_um2,3585.98
 snap_lane,excepted_endpoints,8062
 snap_lane,exceptions,12
-snap_lane,hold_slack_ns,0.009137
-snap_lane,max_delays_ns,1
+snap_lane,hold_slack_ns,0.008396
+snap_lane,max_delays_ns,0.833
 snap_lane,period_ns,1
-snap_lane,power_mw,1.49208
-snap_lane,setup_slack_ns,0.097323
-snap_lane,synth_cells,7483
+snap_lane,power_mw,1.45654
+snap_lane,setup_slack_ns,0.156609
+snap_lane,synth_cells,7509
 snap_lane,timed_endpoints,16785
-snap_lane,wire_length_um,73659.9
+snap_lane,wire_length_um,69900.7
+snap_lane-1200,bench_capture_rate,1
+snap_lane-1200,bench_cycles,10360
+snap_lane-1200,bench_restore_cycles,261
+snap_lane-1200,bench_restore_rate,1
+snap_lane-1200,bench_rx_rate,1
+snap_lane-1200,bench_tx_rate,1
+snap_lane-1200,cell_area_um2,2122.59
+snap_lane-1200,core_area_um2,3329.84
+snap_lane-1200,die_area_um2,3585.98
+snap_lane-1200,excepted_endpoints,8062
+snap_lane-1200,exceptions,12
+snap_lane-1200,hold_slack_ns,0.008396
+snap_lane-1200,max_delays_ns,0.833
+snap_lane-1200,period_ns,0.833
+snap_lane-1200,setup_slack_ns,0.01807
+snap_lane-1200,synth_cells,7509
+snap_lane-1200,timed_endpoints,16785
+snap_lane-1200,wire_length_um,69900.7
 snap_top,bench_capture_rate,1
 snap_top,bench_cycles,10360
 snap_top,bench_restore_cycles,261
 snap_top,bench_restore_rate,1
 snap_top,bench_rx_rate,1
 snap_top,bench_tx_rate,1
-snap_top,cell_area_um2,3479.31
+snap_top,cell_area_um2,3501.15
 snap_top,core_area_um2,28354.7
 snap_top,die_area_um2,29132.2
 snap_top,excepted_endpoints,656
 snap_top,exceptions,16
-snap_top,hold_slack_ns,0.005616
-snap_top,max_delays_ns,1
+snap_top,hold_slack_ns,0.006111
+snap_top,max_delays_ns,0.833
 snap_top,period_ns,1
-snap_top,power_mw,60.2746
-snap_top,setup_slack_ns,0.080101
-snap_top,synth_cells,13040
-snap_top,timed_endpoints,23552
-snap_top,wire_length_um,238112
+snap_top,power_mw,59.731
+snap_top,setup_slack_ns,0.143665
+snap_top,synth_cells,13026
+snap_top,timed_endpoints,23556
+snap_top,wire_length_um,234795
+snap_top-1200,bench_capture_rate,1
+snap_top-1200,bench_cycles,10360
+snap_top-1200,bench_restore_cycles,261
+snap_top-1200,bench_restore_rate,1
+snap_top-1200,bench_rx_rate,1
+snap_top-1200,bench_tx_rate,1
+snap_top-1200,cell_area_um2,3501.15
+snap_top-1200,core_area_um2,28354.7
+snap_top-1200,die_area_um2,29132.2
+snap_top-1200,excepted_endpoints,656
+snap_top-1200,exceptions,16
+snap_top-1200,hold_slack_ns,0.006111
+snap_top-1200,max_delays_ns,0.833
+snap_top-1200,period_ns,0.833
+snap_top-1200,setup_slack_ns,0.035408
+snap_top-1200,synth_cells,13026
+snap_top-1200,timed_endpoints,23556
+snap_top-1200,wire_length_um,234795
 snap_top-repeat_halt,bench_capture_rate,1
 snap_top-repeat_halt,bench_cycles,10360
 snap_top-repeat_halt,bench_restore_cycles,261
