@@ -778,3 +778,73 @@ path.
   changed top's views, as listed in section 8, are built by ``make
   handoff-eco`` into build/handoff-repeat_halt/snap_top/, with the mask list
   of the layers that differ from release 1.3's GDS (run 105).
+
+12 The 1.2 GHz grade
+====================
+
+From release 1.5 one layout serves two grades of the same die. A part of
+the 1.0 GHz grade runs ``clk_core`` and ``rx_clk0`` to ``rx_clk3`` at 1.0 ns;
+a part of the 1.2 GHz grade runs them at 0.833 ns. ``ring_clk`` stays at
+10 ns and scan shift at 10 ns in both. The receive clocks run at the core's
+rate within the PHY's tolerance in either grade.
+
+12.1 Clocks
+-----------
+
+The table gives the register clock arrivals of release 1.5, read flat from
+sign-off's extraction with 5% OCV, midway between early and late (run 110,
+``make port-report``). They do not depend on the grade.
+
+============  =========  ====================  ====================
+Clock port    Registers  SS: min, mean, max    FF: min, mean, max
+============  =========  ====================  ====================
+``clk_core``  4,558 top  235.8, 249.7, 265.3   138.5, 150.6, 162.2
+``clk_core``  13,200     254.8, 261.0, 268.1   153.5, 158.3, 164.4
+              partition
+``rx_clkN``   743 each   97.7, 99.9, 102.8     56.7, 58.9, 60.7
+``ring_clk``  217        132.7, 137.1, 141.0   75.9, 80.9, 85.1
+============  =========  ====================  ====================
+
+The port registers lie within 5% of the period of the mean arrival at every
+corner, which is 41.65 ps at 1.2 GHz; sign-off measured 7.0 ps at the top
+and 4.2 ps in the partition.
+
+12.2 Port budgets
+-----------------
+
+The external delays are the same in both grades, in ns, because the
+neighbours' launch and the wires to them do not change with this block's
+clock. The table gives them with the setup and hold slack that the block
+leaves, read flat on release 1.5 at SS for setup and FF for hold (run 110,
+``make port-report`` at each grade). Hold does not depend on the grade.
+
+================  ========  =======  ============  ============  =======
+Interface         Clock     Budget   Setup, 1.0    Setup, 1.2    Hold
+================  ========  =======  ============  ============  =======
+PHY receive       rx_clkN   400 ps   308.6 ps      141.6 ps      63.4 ps
+PHY transmit      clk_core  450 ps   273.6 ps      106.6 ps      34.3 ps
+fabric in         clk_core  550 ps   192.7 ps      25.7 ps       17.5 ps
+fabric out        clk_core  550 ps   208.0 ps      41.0 ps       38.6 ps
+cycle sync        clk_core  500 ps   275.3 ps      108.3 ps      24.1 ps
+ring in           ring_clk  5 ns     4800.6 ps     4800.6 ps     21.7 ps
+ring out          ring_clk  5 ns     4645.6 ps     4645.6 ps     80.2 ps
+================  ========  =======  ============  ============  =======
+
+At 1.2 GHz the fabric leaves 253 ps inside the block, of which the worst
+input, a ready into a lane's skid clock gate, uses all but 25.7 ps. The reset
+inputs are bounded as crossings at 833 ps from the port to their
+synchronizers in both grades.
+
+12.3 Grade limits
+-----------------
+
+The testbench of the specification runs at 1.0 ns only, so the ring's
+answer time at the 1.2 GHz ratio of core to ``ring_clk`` (interface
+specification, section 7) was not simulated, and the function there rests
+on the RTL's cycle counting and the synchronized ring handshake. The grade's power is about 1.2 times the
+1.0 GHz figure's switching share, an estimate (README, section 2.1).
+
+From release 1.5, HALT_CYCLE.REPEAT is part of the RTL and the layout is new,
+so section 11.2, which describes release 1.4's metal-only change, holds for
+release 1.4 alone. Scan chain 17 of release 1.5 is 1,519 flops long, as
+stitched from the RTL (run 110).

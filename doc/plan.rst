@@ -858,7 +858,10 @@ grade only. The grade's layout lists its own count.
 SLVT is planned at under 10% of cells at each level, against the limit of
 35%. Release 1.4 used 0.87% in the lane and 3.32% at the top. The grade's
 repair adds SLVT only on the paths it closes, and its leakage counts in the
-power figure of each grade's sign-off.
+power figure of each grade's sign-off. The grade's layout came to 5.28% in
+the lane and 10.10% at the top (run 110), just over the plan at the top and
+well within the limit. Its leakage is 1.12 mW of the top's 59.73 mW at TT
+(run 109).
 
 Sign-off's IR analysis uses the requirements' macro power of 4.0 and 2.5 mW,
 at either grade. Release 1.4 dropped 1.20% at the top and 0.17% in the lane.

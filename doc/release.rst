@@ -1,23 +1,141 @@
 ..
    ===========================================================================
-   release.rst  Tojil-SNAP releases 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst  Tojil-SNAP releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
    ===========================================================================
 
 ========================
-Tojil-SNAP release 1.4
+Tojil-SNAP release 1.5
 ========================
 
-Release 1.4 is the fifth hand-off of Tojil-SNAP, the four-lane link snapshot
+Release 1.5 is the sixth hand-off of Tojil-SNAP, the four-lane link snapshot
+and restore engine, as a routed ASAP7 block. It is a new layout of both
+levels that serves two grades of the same die, 1.0 GHz and 1.2 GHz, with
+HALT_CYCLE.REPEAT in the RTL. It is declared on the release run of section 3
+(run 113), made from a clean checkout of commit c110ee5. The outline,
+pins, ports, macro placement, power grid and every limit are release 1.3's.
+
+1 Contents
+==========
+
+The release holds the items below. The views are built by ``make handoff``
+and listed, with their checksums, in the manifest that it writes.
+
+=========================  ====================================================
+Item                       Where
+=========================  ====================================================
+RTL                        rtl/ at commit a3012ec: release 1.3's with REPEAT
+testbench                  tb/, as the specification's lock holds it
+constraints                constraints/, one set for both grades, with the
+                           functional period in ``SNAP_PERIOD``
+grade plan                 implementation specification, section 13, and the
+                           survey of release 1.4 (runs/107_grade_survey.rst)
+sign-off configurations    signoff/snap_lane.toml and snap_top.toml (1.0 GHz),
+                           signoff/snap_lane-1200.toml and snap_top-1200.toml
+                           (1.2 GHz), signoff/pending
+hand-off views             build/handoff/, with a functional constraint file
+                           for each grade and the spare lists
+run records                runs/, runs 107 to 113 for this release
+=========================  ====================================================
+
+2 Changes from release 1.4
+==========================
+
+The clocks ``clk_core`` and ``rx_clk0`` to ``rx_clk3`` run at 1.0 ns in the
+first grade and 0.833 ns in the second; ``ring_clk`` and scan shift keep
+10 ns. Port delays keep their values in ns, so the fabric leaves 253 ps
+inside the block at the faster grade. The changes and their reasons are
+listed below.
+
+==========================================  ===========================================
+Change                                      Reason
+==========================================  ===========================================
+REPEAT in the RTL, its cases in the         release 1.4's patch, proven equal to
+design file's runs, its proofs and bad      release 1.3 with REPEAT at zero in both
+copies in the project's own targets         directions
+functional period as ``SNAP_PERIOD``;       one set of constraints for both grades
+crossings bounded at 833 ps in both
+the flow times the free ``scan_en`` and     at 833 ps a core edge falls 4 ps before
+``test_mode`` into the ring node from       a ring_clk edge, and repair chased a
+``ring_clk``                                -651 ps path (run 107)
+partition budgets: fabric ready and         the top's share read on release 1.4 at
+valid 600 ps, ``scan_out[3]`` half a        the grade, and the lane's mean rx_clk
+period + 225 ps                             arrival (runs 107 and 108)
+the four clock gates behind fabric          their LVT enable setup of about 85 ps
+inputs in SLVT; lane setup margin 25 ps     left the fabric ready short (run 107)
+a register's own spare cluster searched     the grade's repair filled the band
+within 6 um
+M4 kept out of detailed routing over the    two clusters kept 8 and 9 free tracks
+top's spare clusters                        against 10 (run 108)
+the grade's bench runs at 1.0 GHz clocks    the locked testbench does not run at
+                                            0.833 ns (section 4)
+==========================================  ===========================================
+
+No other RTL change was made: every path that failed the survey closed in
+the layout.
+
+3 Results
+=========
+
+The release run (run 113) rebuilt both levels from a clean checkout of
+commit c110ee5, with build/ a fresh link and the specification's lock
+beside it, in RELEASE_MINUTES minutes on 15 cores. Its layouts equal those of
+runs 108 and 109 (lane DEF 47861e1b, top DEF 22d4a317), and it ran the four
+sign-off configurations, the 1.0 GHz ones under the release bars, the
+floorplan, spare and own checks at both grades, and the hand-off views with
+their check. The table gives the main figures (runs 109 and 110).
+
+===============================  =================  ==================  ========================
+Figure                           Limit              1.0 GHz             1.2 GHz
+===============================  =================  ==================  ========================
+sign-off, lane                   PASS               PASS                OPEN: power, ir
+sign-off, top                    PASS               PASS                OPEN: power, ir, levels
+setup slack, SS, lane / top      0 ps               +156.6 / +143.7     +18.1 / +35.4
+setup slack, SS, flat            0 ps               +142.5 ps           +25.7 ps
+hold slack, FF, lane / top       0 ps               +8.4 / +6.1         +8.4 / +6.1
+port registers from the mean     5% of the period   7.0 ps              7.0 ps
+hold buffers, lane / top         8%                 2.91% / 3.65%       as 1.0 GHz
+SLVT, lane / top                 35%                5.28% / 10.10%      as 1.0 GHz
+utilization, lane / top flat     62% / 56%          62.1% / 56.1%       as 1.0 GHz
+static IR drop, top              2.5%               1.19%               1.43% (est.)
+power, TT, top                   none               59.73 mW            71.5 mW (est.)
+===============================  =================  ==================  ========================
+
+The 1.2 GHz estimates scale the 1.0 GHz switching power by 1.2 and keep its
+leakage. Release 1.4 was rebuilt from 9126dc9 with layouts equal to run
+105's (run 107); its sign-off stands on run 105, since the lock has moved.
+
+4 Open items
+============
+
+The grade's workload power and IR drop are not signed off: sign-off needs a
+passing workload at the signed-off period, and the locked testbench passes
+at neither 0.833 ns nor 0.832 ns (README, section 4). Both grade
+configurations end SIGNOFF OPEN on ``power`` and ``ir`` alone, and their
+figures in the README are estimates. The other open items and limits are
+those of the README's section 4.
+
+A reading of release 1.4 found two faults in its records, which stay as
+they were written: the change plan (eco/repeat_halt/change_plan.rst at
+9126dc9) says that it was written before the change was first laid out, but
+its FF hold figures for REPEAT's data path (43.8 ps) and the flop's own loop
+(37.7 ps) came from an extraction of the changed layout; and the mask list
+of section 5.1 is written after the hand-off manifest, so the manifest does
+not list it.
+
+5 Release 1.4
+=============
+
+Release 1.4 was the fifth hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds
 HALT_CYCLE.REPEAT to the routed top of release 1.3 as a metal-only change
-with the top's spare cells. It is declared on the release run of section 3
+with the top's spare cells. It was declared on the release run of section 5.3
 (run 105), made from a clean checkout of commit 7495257. The lane
 partition and its views, the outline, the pins, the ports, the clocks, the
 constraints, the placement of every cell, the clock tree but for one sink,
 the power grid and every limit are those of release 1.3.
 
-1 Contents
-==========
+5.1 Contents
+------------
 
 The release holds the items below. The changed top's views are rebuilt by
 ``make handoff-eco`` and listed, with their checksums, in the manifest that
@@ -42,8 +160,8 @@ sign-off configuration     signoff/snap_top-repeat_halt.toml
 run records                runs/, runs 100 to 106 for this release
 =========================  ====================================================
 
-2 Changes from release 1.3
-==========================
+5.2 Changes from release 1.3
+----------------------------
 
 REPEAT, bit 48 of HALT_CYCLE, keeps the arm set through a halt, so that one
 CTRL.arm serves a debug loop that halts the emulation at the same cycle H
@@ -83,8 +201,8 @@ scan chain 17                    1,518, as input     1,519, inverted
 spare clusters full, top         55 of 55            54 of 55
 ===============================  ==================  ==================
 
-3 Results
-=========
+5.3 Results
+-----------
 
 ``make release`` was run from a clean checkout of commit 7495257 (run 105),
 with an empty build folder and the specification's lock beside it. It built
@@ -120,8 +238,8 @@ masks kept: M1, V7 to M9         unchanged          unchanged
 masks changed                    ..                 M2 to M7, V1 to V6
 ===============================  =================  ==================
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 No sign-off item is open. The items below carry a limit that the chip must
 know, or a check that was not made.
@@ -137,22 +255,22 @@ know, or a check that was not made.
   checked 118 of the 325 windows, all eleven that the changed nets cross
   among them, with no marker (runs 101 and 104). The other windows hold
   release 1.3's shapes, of which 220 were checked (run 097).
-- The items of release 1.3 (section 5.4) stand, but for the one on
+- The items of release 1.3 (section 6.4) stand, but for the one on
   metal-only changes, which this release made.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 was the fourth hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It takes release
 1.2's restore mask into the RTL and is a new base layout of both levels with
 spare cells, so that a later change of the logic needs new metal masks only.
-It was declared on the release run of section 5.3 (run 098), made from a clean
+It was declared on the release run of section 6.3 (run 098), made from a clean
 checkout of commit 65e900e. The outline, the partitions, the pins, the
 ports, the clocks, the constraints, the floorplan, the power grid, the clock
 plan and every limit are those of release 1.1.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -178,7 +296,7 @@ sign-off configuration     signoff/snap_lane.toml, signoff/snap_top.toml
 run records                runs/, run 087 for this release
 =========================  ====================================================
 
-5.2 Changes from release 1.2
+6.2 Changes from release 1.2
 ----------------------------
 
 Release 1.2 added RESTORE_MASK to the routed top of release 1.1 as an ECO
@@ -225,7 +343,7 @@ spare clusters, lane / top       none                32 / 55
 Releases 1.1 and 1.2 are rebuilt from commit 96dcf8a, the last that builds
 them, and release 1.0 from commit 3e0d23e. Their records stay in runs/.
 
-5.3 Results
+6.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 65e900e (run 098),
@@ -253,7 +371,7 @@ free M3 and M4 tracks, fewest    10                 12, 11
 view check, lane and top         3 ps               -1.99 ps, -1.74 ps
 ===============================  =================  ==================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -280,19 +398,19 @@ know, or a check that was not made.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 was the third hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
 a register that leaves chosen lanes out of a restore, to the routed top of
 release 1.1 as a functional ECO. It was declared on the release run of section
-6.3 (run 085), made from a clean checkout of commit 1468059. The lane
+7.3 (run 085), made from a clean checkout of commit 1468059. The lane
 partition, the outline, the pins, the ports, the clocks, the constraints and
 every limit are those of release 1.1, and so is the placement of every cell
 of release 1.1's top that the change kept.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release held the items below, all at commit 96dcf8a, from which release
@@ -317,7 +435,7 @@ sign-off configuration     signoff/snap_top-restore_mask.toml
 run records                runs/, run 080 for this release
 =========================  ====================================================
 
-6.2 Changes from release 1.1
+7.2 Changes from release 1.1
 ----------------------------
 
 The chip needs to restore only some of a block's lanes, for example when the
@@ -361,7 +479,7 @@ of its files changed, and was declared on run 077 at commit 1dfa83e. Its
 records, and those of release 1.0, which is rebuilt from commit 3e0d23e, stay
 in runs/.
 
-6.3 Results
+7.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1468059 (run 085),
@@ -393,7 +511,7 @@ flat timing, SS setup, FF hold   0 ps               +117.7 ps, +5.6 ps
 view check, lane and top         3 ps               -1.99 ps, -1.75 ps
 ===============================  =================  ==================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -419,18 +537,18 @@ know. The integration notes, section 7, give them in full.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz: the lane partition
 ``snap_lane``, placed four times, and the top ``snap_top`` with its eight
-bank macros. It was declared on the release run of section 7.3 (run 077), made
+bank macros. It was declared on the release run of section 8.3 (run 077), made
 from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -450,7 +568,7 @@ sign-off configuration     signoff/
 run records                runs/
 =========================  ====================================================
 
-7.2 Changes from release 1.0
+8.2 Changes from release 1.0
 ----------------------------
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
@@ -467,7 +585,7 @@ to the registers across two pairs. Release 1.1 changes:
   067).
 - Ring read data reaches the registers through the bank pairs, one pair a
   cycle, from each end of the band. A bank access is answered one or two core
-  cycles later (interface specification, section 7.1).
+  cycles later (interface specification, section 8.1).
 - The pairs stand at the core's ends and 8 um apart, which leaves 40.4 um
   between the pairs of lanes 1 and 2 for the ring node, the register block,
   the counter, the sequencer and the replay's cross-lane order, and the strip
@@ -494,7 +612,7 @@ wire length                  264,112 um    234,350 um
 Release 1.0 is rebuilt from commit 3e0d23e with ``make release``, and its
 records (runs 048 to 064) stay in runs/.
 
-7.3 Results
+8.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1dfa83e (run
@@ -523,7 +641,7 @@ flat timing, SS setup, FF hold   0 ps               +117.3 ps, +5.8 ps
 view check, lane and top         3 ps               pass, pass
 ===============================  =================  ==================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must

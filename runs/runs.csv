@@ -104,3 +104,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 105,all,make release,80.1,0,5.6,45,0,,clean checkout at 7495257: layouts equal to runs 094 095 100; lane and both tops SIGNOFF PASS under the release bars; floorplan spare and own checks and the view check pass; 36.1 minutes; release 1.4
 106,both,ci,,,,,,,fresh clone at 7495257 with the lock beside it and an empty environment: 19 passed; make ci 958 s
 107,both,release 1.4 rebuilt and timed at 833 ps,-51.0,,5.6,,,,clean clone of 9126dc9: layouts equal to run 105 (8eff88ad 5160f326 0dc24bd0); flat at 833 ps: 80 failing setup ends in three classes (fabric ready into clock gates -51.0; deskew age compare -19.9; counter -4.6); top alone -3.5 on scan_out[15]; no hold miss
+108,both,layouts at the 1.2 GHz grade,30.6,0,6.4,48,0,3411.7,RTL a3012ec at SNAP_PERIOD 833: a top -5.7 ps on scan_out[15]; b rx chain scan budget half+225 top +29.6 but spare tracks 8; c spare routing cut 0.6 tracks 7; d M4 kept out over the top's clusters: 55 tracks; lane DEF 47861e1b top DEF 22d4a317
+109,all,signoff --record of four configurations,35.4,0,6.1,48,0,3501.2,snap_lane and snap_top SIGNOFF PASS (setup +156.6 +143.7 hold +8.4 +6.1; top IR 1.19% 59.73 mW); snap_lane-1200 and snap_top-1200 SIGNOFF OPEN on power and ir (setup +18.1 +35.4); the locked bench fails at 0.833 and 0.832 ns and runs at 1.0 ns for the grade
+110,both,own checks at both grades,25.7,0,6.1,,,,every own check passes at 1.0 and 1.2 GHz; flat setup +142.5 and +25.7 ps; hold buffers 2.91% 3.65%; SLVT 5.28% 10.10%; grade survey of the new layouts: no failing endpoint; fabric share of the top 62.2 in 68.0 out
+111,both,mutant draws 1 and 2,,,,,,,lane 93.3/100 (15 30) and 96.7/95 (3 96); top 96.7/90 (9 101 107) and 100/95 (99); no survivor in REPEAT logic
