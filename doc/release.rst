@@ -78,7 +78,7 @@ the layout.
 
 The release run (run 113) rebuilt both levels from a clean checkout of
 commit c110ee5, with build/ a fresh link and the specification's lock
-beside it, in RELEASE_MINUTES minutes on 15 cores. Its layouts equal those of
+beside it, in 42.8 minutes on 15 cores. Its layouts equal those of
 runs 108 and 109 (lane DEF 47861e1b, top DEF 22d4a317), and it ran the four
 sign-off configurations, the 1.0 GHz ones under the release bars, the
 floorplan, spare and own checks at both grades, and the hand-off views with

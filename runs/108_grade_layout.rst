@@ -177,3 +177,36 @@ No survivor lies in the REPEAT logic; each lies in logic of earlier
 releases, and the testbench is locked in this release, so none gets a new
 test here. Coverage is 100% of lines and branches in the lane, and 100% of
 lines and 99.3% of branches at the top.
+
+5 DRC draws (run 112)
+=====================
+
+Sign-off's DRC runs the kit's deck on a sample of the die's 10 um windows.
+Beside the default draw of each whole run, seeds 1 to 5 of the top and seed
+1 of the lane ran with ``--only drc`` (``make drc-draws-LEVEL``). No draw
+found a marker. The top's draws checked 151 of its 325 windows and the
+lane's all 42 (runs/drc_windows_snap_top.txt and
+runs/drc_windows_snap_lane.txt). The seeds were taken in order, not chosen
+for coverage as in release 1.3, and the other windows of the top were not
+checked on this layout.
+
+6 Release (run 113) and CI (run 114)
+====================================
+
+``make release THREADS=8 RELEASE_RUN=113`` ran from a clean clone of commit
+c110ee5, with build/ a fresh link to an empty folder and the specification's
+lock beside it, in 42.8 minutes on 15 cores, while the DRC draws of run 112
+shared the machine. Its layouts equal runs 108 and 109 (lane DEF 47861e1b
+and GDS 35a49582, top DEF 22d4a317 and GDS f97383b6). ``snap_lane`` and
+``snap_top`` gave SIGNOFF PASS under the release bars, ``snap_lane-1200``
+and ``snap_top-1200`` SIGNOFF OPEN on power and ir (and levels at the top),
+the floorplan, reset-stage and spare checks passed, all 22 own checks
+passed at each grade, and the hand-off views of both levels passed the view
+check (worst -1.99 ps against routed timing, within 3 ps), with
+``LEVEL_func_1000.sdc`` and ``LEVEL_func_833.sdc`` beside the constraints
+and a manifest of 43 files naming run 113 and commit c110ee5.
+
+``.ci/run`` ran on another fresh clone of c110ee5 with the lock beside it and
+an environment holding only PATH: 16 steps passed, among them the early
+sign-off of both levels at 1.2 GHz and the lane placed at 833 ps, and
+``make ci`` took 500 s.

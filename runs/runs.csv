@@ -108,3 +108,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 109,all,signoff --record of four configurations,35.4,0,6.1,48,0,3501.2,snap_lane and snap_top SIGNOFF PASS (setup +156.6 +143.7 hold +8.4 +6.1; top IR 1.19% 59.73 mW); snap_lane-1200 and snap_top-1200 SIGNOFF OPEN on power and ir (setup +18.1 +35.4); the locked bench fails at 0.833 and 0.832 ns and runs at 1.0 ns for the grade
 110,both,own checks at both grades,25.7,0,6.1,,,,every own check passes at 1.0 and 1.2 GHz; flat setup +142.5 and +25.7 ps; hold buffers 2.91% 3.65%; SLVT 5.28% 10.10%; grade survey of the new layouts: no failing endpoint; fabric share of the top 62.2 in 68.0 out
 111,both,mutant draws 1 and 2,,,,,,,lane 93.3/100 (15 30) and 96.7/95 (3 96); top 96.7/90 (9 101 107) and 100/95 (99); no survivor in REPEAT logic
+112,both,drc draws,,,,,0,,top default and seeds 1 to 5: 151 of 325 windows; lane default and seed 1: 42 of 42; no marker
+113,all,make release,143.7,0,6.1,48,0,,clean clone of c110ee5: layouts equal to runs 108 and 109; snap_lane and snap_top SIGNOFF PASS under the release bars; snap_lane-1200 and snap_top-1200 SIGNOFF OPEN on power and ir; floorplan spare and own checks at both grades and the view check pass; 42.8 minutes; release 1.5
+114,both,ci,,,,,,,fresh clone of c110ee5 with the lock beside it and only PATH set: 16 passed; make ci 500 s
