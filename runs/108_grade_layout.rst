@@ -152,7 +152,16 @@ Against release 1.4, every target moved as below. Setup at 1.0 GHz grew
 closed at the faster grade. Hold at FF is +6.1 ps at the top against +5.6 ps,
 and +8.4 ps in the lane against +9.1 ps, 0.7 ps thinner. No figure of the
 1.0 GHz grade is more than 5 ps thinner than release 1.4's. Hold buffers
-fell (lane 2.97% to 2.91%, top 4.84% to 3.65%). SLVT rose from 0.87% and
+fell (lane 2.97% to 2.91%, top 4.84% to 3.65%).
+
+At 1.2 GHz every setup figure is thinner than release 1.4's at 1.0 GHz, by
+the 167 ps of the period less what the layout gained. The worst paths, read
+from the grade's survey, are the fabric ready into a lane's skid gate
+(+18.3 ps in the lane alone, +25.7 ps flat), a lane's fabric receive data
+out to the top's port (+29.4 ps at the top alone, ``u_lane2/fab_rx_data[8]``
+to ``fab_rx2_data[8]``) and the lane's receive-side control into the deskew
+age compare (+50.1 ps flat). Sign-off's own worst figures are +18.1 ps in
+the lane and +35.4 ps at the top. SLVT rose from 0.87% and
 3.32% to 5.28% and 10.10%, from the repair at 833 ps. The top's IR drop at
 1.0 GHz is 1.19% against 1.20%.
 
