@@ -159,7 +159,7 @@ the 167 ps of the period less what the layout gained. The worst paths, read
 from the grade's survey, are the fabric ready into a lane's skid gate
 (+18.3 ps in the lane alone, +25.7 ps flat), a lane's fabric receive data
 out to the top's port (+29.4 ps at the top alone, ``u_lane2/fab_rx_data[8]``
-to ``fab_rx2_data[8]``) and the lane's receive-side control into the deskew
+to ``fab_rx2_data[8]``) and the lane control's cycle view into the deskew
 age compare (+50.1 ps flat). Sign-off's own worst figures are +18.1 ps in
 the lane and +35.4 ps at the top. SLVT rose from 0.87% and
 3.32% to 5.28% and 10.10%, from the repair at 833 ps. The top's IR drop at
