@@ -21,6 +21,7 @@ module lane_ctrl (
     output logic        halt_mode,
     output logic [15:0] view,
     output logic        advance,
+    output logic        advance_ahead,
     output logic [15:0] latency_less,
     output logic        latency_zero,
 
@@ -37,6 +38,8 @@ module lane_ctrl (
     output logic        drained
 );
 
+    logic        run_next;
+    logic        load_next;
     logic        run_hold;
     logic        load_hold;
     logic [15:0] latency;
@@ -50,8 +53,10 @@ module lane_ctrl (
         halt_hold    <= halt;
         restore_hold <= restore;
         view         <= cycle;
-        run_hold     <= cycle_run;
-        load_hold    <= cycle_load;
+        run_next     <= cycle_run;
+        load_next    <= cycle_load;
+        run_hold     <= run_next;
+        load_hold    <= load_next;
         latency      <= cfg_latency;
     end
 
@@ -61,8 +66,11 @@ module lane_ctrl (
         latency_zero <= latency == 16'd0;
     end
 
-    // View advances at the coming edge
-    assign advance = run_hold && !load_hold;
+    // cycle_run and cycle_load are sync_run and sync_load as registered at
+    // the top's port, one band slice later. The view advances at the coming
+    // edge (advance), and advance_ahead tells the same two edges earlier.
+    assign advance       = run_hold && !load_hold;
+    assign advance_ahead = cycle_run && !cycle_load;
 
     // ------------------------------------------------------------------------
     // Halt state and status

@@ -10,6 +10,7 @@ module lane_tx_pipe (
     // lane state
     input  logic [15:0] view,
     input  logic        advance,
+    input  logic        advance_ahead,
     input  logic        halt_hold,
     input  logic        restore_hold,
 
@@ -31,20 +32,20 @@ module lane_tx_pipe (
     logic [1:0]  count;
     logic [1:0]  count_kept;
     logic [1:0]  count_pushed;
-    logic        room_kept;
-    logic        room_pushed;
     logic        push;
     logic        pop;
     logic        phy_clk;
     logic [1:0]  entry_clk;
 
-    // The fabric valid input only selects between prepared next states.
+    // fab_tx_ready is high before an edge only if the view advances at the
+    // edge after it, so every flit taken leaves at the next edge, and none is
+    // taken that a paused view would hold back (advance_ahead is known at the
+    // ready flop two edges before that advance). The buffer therefore holds
+    // at most the flit taken at the last edge.
     assign push         = fab_tx_valid && fab_tx_ready;
     assign pop          = advance && count != 2'd0;
     assign count_kept   = count - {1'b0, pop};
     assign count_pushed = count_kept + 2'd1;
-    assign room_kept    = advance && !halt_hold && !restore_hold && count_kept != 2'd2;
-    assign room_pushed  = advance && !halt_hold && !restore_hold && count_pushed != 2'd2;
     assign idle         = count == 2'd0 && !fab_tx_ready;
 
     // ------------------------------------------------------------------------
@@ -58,7 +59,7 @@ module lane_tx_pipe (
             fab_tx_ready <= 1'b0;
         end else begin
             count        <= push ? count_pushed : count_kept;
-            fab_tx_ready <= push ? room_pushed : room_kept;
+            fab_tx_ready <= advance_ahead && !halt_hold && !restore_hold;
             if (push) begin
                 write_index <= !write_index;
             end

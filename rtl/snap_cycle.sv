@@ -14,10 +14,10 @@ module snap_cycle (
     input  logic [47:0] preload,
     input  logic [47:0] halt_cycle,
 
-    // counter and broadcast
+    // counter, and the port registers for the lanes
     output logic [47:0] count,
-    output logic        advanced,
-    output logic        loaded,
+    output logic        run_sampled,
+    output logic        load_sampled,
 
     // next value equals the halt cycle
     output logic        halt_match
@@ -61,15 +61,17 @@ module snap_cycle (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            count    <= '0;
-            advanced <= 1'b0;
-            loaded   <= 1'b0;
+            count <= '0;
         end else begin
-            count    <= count_next;
-            advanced <= run_q && !load_q;
-            loaded   <= load_q;
+            count <= count_next;
         end
     end
+
+    // The lanes take sync_run and sync_load as registered here, one edge
+    // ahead of the count, so that each lane knows two edges before its
+    // transmit ready flop whether its view will advance after a transfer.
+    assign run_sampled  = run_q;
+    assign load_sampled = load_q;
 
     // ------------------------------------------------------------------------
     // Next-value compare

@@ -63,6 +63,7 @@ module snap_lane #(
     logic        halt_mode;
     logic [15:0] view;
     logic        advance;
+    logic        advance_ahead;
     logic [15:0] latency_less;
     logic        latency_zero;
 
@@ -107,6 +108,7 @@ module snap_lane #(
         .halt_mode           (halt_mode),
         .view                (view),
         .advance             (advance),
+        .advance_ahead       (advance_ahead),
         .latency_less        (latency_less),
         .latency_zero        (latency_zero),
         .lost                (lost),
@@ -206,6 +208,7 @@ module snap_lane #(
         .scan_en        (scan_en),
         .view           (view),
         .advance        (advance),
+        .advance_ahead  (advance_ahead),
         .halt_hold      (halt_hold),
         .restore_hold   (restore_hold),
         .fab_tx_payload (fab_tx_data[63:0]),

@@ -230,8 +230,6 @@ module snap_ring_node (
         end
     end
 
-    // Status of the access. OVERRUN replaces OK when byte 0 of the response
-    // leaves, and a frame dropped from then on counts for the next response.
     always_ff @(posedge clk) begin
         if (node_state == NODE_ACCESS && !operation_read && !operation_write) begin
             access_status <= STATUS_NO_OPERATION;
@@ -239,18 +237,28 @@ module snap_ring_node (
             access_status <= STATUS_REFUSED_RESET;
         end else if (node_state == NODE_WAIT && handshake_idle) begin
             access_status <= ack_status;
-        end else if (node_state == NODE_SEND && byte_index == 4'd0 && overrun && access_status == STATUS_OK) begin
-            access_status <= STATUS_OVERRUN;
         end
     end
+
+    // OVERRUN replaces OK at the edge that drives the response's command
+    // byte. It counts every frame dropped before that edge: those already in
+    // the overrun flop and the one whose drop is decided in that cycle. A
+    // frame dropped from then on counts for the next response.
+    logic command_leaves;
+    logic overrun_now;
+    logic [2:0] response_status;
+
+    assign command_leaves  = node_state == NODE_SEND && byte_index == 4'd1;
+    assign overrun_now     = overrun || frame_dropped;
+    assign response_status = (overrun_now && access_status == STATUS_OK) ? STATUS_OVERRUN : access_status;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             overrun <= 1'b0;
+        end else if (command_leaves) begin
+            overrun <= 1'b0;
         end else if (frame_dropped) begin
             overrun <= 1'b1;
-        end else if (node_state == NODE_SEND && byte_index == 4'd0) begin
-            overrun <= 1'b0;
         end
     end
 
@@ -290,7 +298,7 @@ module snap_ring_node (
     always_comb begin
         case (byte_index)
             4'd0:    response_byte = 8'd0;
-            4'd1:    response_byte = {1'b1, access_status, 1'b0, frame_command[2:0]};
+            4'd1:    response_byte = {1'b1, response_status, 1'b0, frame_command[2:0]};
             4'd2:    response_byte = frame_address[15:8];
             4'd3:    response_byte = frame_address[7:0];
             default: response_byte = frame_data[63:56];

@@ -142,8 +142,8 @@ module snap_top (
 
     // counter
     logic [47:0]            cycle_count;
-    logic                   cycle_advanced;
-    logic                   cycle_loaded;
+    logic                   cycle_run_sampled;
+    logic                   cycle_load_sampled;
     logic                   halt_match;
 
     // sequencer
@@ -455,8 +455,8 @@ module snap_top (
                 slice_halt[n]       <= seq_halt;
                 slice_restore[n]    <= seq_restore;
                 slice_cycle[n]      <= cycle_count[15:0];
-                slice_cycle_run[n]  <= cycle_advanced;
-                slice_cycle_load[n] <= cycle_loaded;
+                slice_cycle_run[n]  <= cycle_run_sampled;
+                slice_cycle_load[n] <= cycle_load_sampled;
                 slice_latency[n]    <= cfg_latency;
                 slice_rei_valid[n]  <= replay_valid[n];
                 slice_cap_valid[n]  <= lane_cap_valid[n];
@@ -481,8 +481,8 @@ module snap_top (
         .preload    (cfg_preload),
         .halt_cycle (cfg_halt_cycle),
         .count      (cycle_count),
-        .advanced   (cycle_advanced),
-        .loaded     (cycle_loaded),
+        .run_sampled  (cycle_run_sampled),
+        .load_sampled (cycle_load_sampled),
         .halt_match (halt_match)
     );
 
