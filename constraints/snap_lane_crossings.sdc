@@ -23,13 +23,12 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # rx_clk to clk_core
 # ----------------------------------------------------------------------------
 
-# The FIFO write pointer (Gray code) and the receive reset state enter
-# two-flop synchronizers.
-set_max_delay $bound -ignore_clock_latency -from [get_clocks rx_clk] \
-    -to [get_cells {u_rx_fifo.u_write_pointer_sync.meta* u_rx_fifo.u_rx_reset_sync.meta*}]
+# The FIFO write pointer (Gray code), the receive reset state and the core
+# reset acknowledge enter two-flop synchronizers.
+set write_sync [get_cells {u_rx_fifo.u_write_pointer_sync.meta* u_rx_fifo.u_rx_reset_sync.meta* u_rx_fifo.u_ack_sync.meta*}]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks rx_clk] -to $write_sync
 # Synchronizer inputs have no hold relation to their clock.
-set_false_path -hold -from [get_clocks rx_clk] \
-    -to [get_cells {u_rx_fifo.u_write_pointer_sync.meta* u_rx_fifo.u_rx_reset_sync.meta*}]
+set_false_path -hold -from [get_clocks rx_clk] -to $write_sync
 
 # FIFO entries are read only once the synchronized write pointer shows them
 # written, and do not change until the read pointer has passed them.
@@ -41,10 +40,9 @@ set_false_path -hold -from [get_cells u_rx_fifo.g_entry*.stored*] -to [get_clock
 # clk_core to rx_clk
 # ----------------------------------------------------------------------------
 
-# The FIFO read pointer (Gray code) and the core reset state enter two-flop
+# The FIFO read pointer (Gray code) and the core reset request enter two-flop
 # synchronizers.
-set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] \
-    -to [get_cells {u_rx_fifo.u_read_pointer_sync.meta* u_rx_fifo.u_core_reset_sync.meta*}]
+set read_sync [get_cells {u_rx_fifo.u_read_pointer_sync.meta* u_rx_fifo.u_request_sync.meta*}]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to $read_sync
 # Synchronizer inputs have no hold relation to their clock.
-set_false_path -hold -from [get_clocks clk_core] \
-    -to [get_cells {u_rx_fifo.u_read_pointer_sync.meta* u_rx_fifo.u_core_reset_sync.meta*}]
+set_false_path -hold -from [get_clocks clk_core] -to $read_sync

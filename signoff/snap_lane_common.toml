@@ -85,8 +85,13 @@ reason = "receive FIFO pointers in Gray code, each into a two-flop synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_port.rx_rst", "u_ctrl.rst"]
-reason = "reset state of each side, into a two-flop synchronizer of the other side"
+from   = ["u_rx_port.rx_rst"]
+reason = "receive reset state, into a two-flop synchronizer of the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.reset_request", "u_rx_fifo.reset_ack"]
+reason = "request and acknowledge of the FIFO's core reset handshake, each a level held until the other side answers, into a two-flop synchronizer of the other side"
 
 [[crossing]]
 scheme = "qualified"
