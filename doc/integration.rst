@@ -247,11 +247,17 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through a synchronizer in its domain, so the chip may drive each reset at any
 phase. At power-up all six resets must be asserted together for at least eight
 ``ring_clk`` periods (80 ns). A shorter joint reset can leave the ring
-handshake unknown (run 023). After that, each reset may be used alone. The
-table gives what a reset of one domain alone does and the first edge of its
-clock at which the ports behind it accept a transfer, counting the first edge
-after release as edge 1. Interface specification, section 3 gives the full
-behaviour.
+handshake unknown (run 023). Every clock, each ``rx_clkN`` included, must run
+throughout the joint reset, because each receive FIFO's write pointer, the
+registers that return it to zero and the receive reset stages settle only on
+``rx_clkN`` edges. A recovered clock is often absent until its link trains. A
+lane whose ``rx_clkN`` starts after the joint reset can come up with unknown
+pointers, and it then delivers flits that the PHY never sent or drops real
+ones, so the chip must assert ``rst_core_n`` once more while that clock runs.
+After that, each reset may be used alone. The table gives what a reset of one
+domain alone does and the first edge of its clock at which the ports behind it
+accept a transfer, counting the first edge after release as edge 1. Interface
+specification, section 3 gives the full behaviour.
 
 ===============  =========================================  ====================
 Reset alone      Effect                                     First accepting
@@ -264,13 +270,17 @@ Reset alone      Effect                                     First accepting
                  ``fab_rxN_valid`` and ``phy_txN_valid``
                  are low and the ring refuses core and
                  bank accesses. Bank contents are kept.
+                 Each receive FIFO is emptied without a
+                 count, and drops PHY flits until a few
+                 cycles after the reset ends.
 ``ring_rst_n``   The ring node drops frames and drives      5 of ``ring_clk``
                  idle on ``ring_out``. Core registers keep
                  their values.
 ===============  =========================================  ====================
 
-``fab_txN_ready`` rises only while the lane view of the cycle counter is
-advancing, so a fabric flit offered just after reset waits for ``sync_run``.
+``fab_txN_ready`` is high after an edge only if ``sync_run`` was sampled high
+two edges before, so a fabric flit offered just after reset waits for
+``sync_run`` and is accepted at the eighth edge at the earliest.
 
 4 Modes and test
 ================

@@ -117,6 +117,12 @@ at the registers that use it. In the ``clk_core`` domain the synchronized reset
 reaches the top's logic and the four partitions over a registered pipeline of
 equal depth, so that all core logic leaves reset at the same edge.
 
+``fab_txN_ready``, ``fab_rxN_valid`` and ``phy_txN_valid`` go low at the third
+``clk_core`` edge after ``rst_core_n`` falls, so a transfer can still happen at
+the first three edges. A PHY flit sampled at the first ``rx_clkN`` edge after
+``rx_rstN_n`` falls can still enter the receive FIFO, and is then delivered or
+counted as lost.
+
 The table below gives the first edge of the domain's clock at which a port
 accepts a transfer after its reset input rises, counting the first edge after
 the release as edge 1.
@@ -132,13 +138,19 @@ ring_rst_n       ring_in_data, ring_in_frame                 5 (ring_clk)
 At power-up all six resets must be asserted together for at least eight
 ``ring_clk`` periods (80 ns), so that the handshake toggles between the ring
 node and the core registers clear while both domains are in reset. A shorter
-joint reset can leave them unknown.
+joint reset can leave them unknown. Every clock, each ``rx_clkN`` included,
+must run throughout the joint reset, because the receive FIFO's write pointer,
+the ``rx_clkN`` registers of its reset handshake (section 3.2) and the receive
+reset stages have no reset and settle only on ``rx_clkN`` edges. A lane whose
+recovered clock starts after the joint reset can come up with unknown
+pointers. It then delivers flits that the PHY never sent, or drops real ones,
+until ``rst_core_n`` is asserted while that lane's ``rx_clkN`` runs.
 
 Input presented at an earlier edge is ignored and not counted. Before its
 first accepting edge ``fab_txN_ready`` is low, and ``fab_rxN_valid`` and
-``phy_txN_valid`` are low. ``fab_txN_ready`` rises only when the lane view is
-advancing (section 4.2), so a fabric flit offered in the first cycle after
-reset waits for ``sync_run``.
+``phy_txN_valid`` are low. ``fab_txN_ready`` follows the rule of section 4.2,
+so with ``sync_run`` high from edge 5 it is first high after edge 7, and the
+first fabric flit is accepted at edge 8.
 
 3.2 Reset of one domain alone
 -----------------------------
@@ -160,17 +172,27 @@ rst_core_n      All core logic resets, with configuration, status, counters
                 way ends, and the sequencer leaves reset in RUN.
                 ``fab_txN_ready``,
                 ``fab_rxN_valid`` and ``phy_txN_valid`` are low. Each receive
-                FIFO's write side drops PHY flits, uncounted, until the read
-                side is out of reset, and the read side steps its pointer to
-                the write pointer one code per cycle. The ring node refuses
+                FIFO is emptied as described below. The ring node refuses
                 register and bank accesses with status REFUSED_RESET.
 ring_rst_n      The ring node drops frames and drives idle on ``ring_out``.
                 Every core register keeps its value. A transfer that the ring
                 node had started is finished once, or not at all.
 ==============  ===============================================================
 
-A FIFO pointer moves by at most one Gray code per clock, in reset too. Both
-pointers of a FIFO return to zero only while both of its domains are in reset.
+A FIFO pointer changes at most one bit per clock, in reset too. Every core
+reset returns both pointers of each receive FIFO to zero through a request and
+acknowledge between the FIFO's two sides, so that neither side uses the
+other's pointer while it moves toward zero. The entries that the FIFO holds
+are discarded and not counted. The read side delivers and counts nothing from
+the core reset until the handshake has ended. The write side drops, uncounted,
+the PHY flits sampled from about the fourth ``rx_clkN`` edge after
+``rst_core_n`` falls until the handshake ends, a few cycles after the core
+reset ends. After a core reset of four cycles or more, the first flit that
+enters the FIFO again is sampled at about the sixth or seventh ``rx_clkN``
+edge after ``rst_core_n`` rises. Where the lane's receive reset is asserted
+at that time, the handshake ends only after the receive reset, and the first
+flit is sampled about ten ``rx_clkN`` edges after ``rx_rstN_n`` rises. A
+receive reset alone leaves the write pointer where it is, as the table gives.
 
 The ring node's request toggle and its write data hold their values while the
 ring domain alone is in reset. The core side's last-seen flop follows the
@@ -203,12 +225,15 @@ run. Flits may be in flight only while ``sync_run`` is high.
 -----------------
 
 A fabric flit is accepted into a two-entry skid buffer. ``fab_txN_ready`` is
-driven by a flop and is high while the buffer has room, the lane is not halted
-and the lane view advanced in the previous cycle. A flit leaves on
-``phy_txN_data`` only at an edge e at which the lane view advances, and then
-carries the stamp V(e). So no two transmitted flits of a lane carry one stamp.
-Flits leave in acceptance order. In a paused cycle ``phy_txN_valid`` is low.
-Outside a core reset ``phy_txN_data`` changes only at an edge after which
+driven by a flop, and it is high after edge e exactly when three conditions
+hold: ``sync_run`` was sampled high and ``sync_load`` low at edge e−2 (so the
+lane view advances at edge e+2), the lane is not halted (sections 5.1 and 6),
+and no restore is under way. A flit accepted at edge e+1 therefore leaves on
+``phy_txN_data`` at edge e+2 with the stamp V(e+2), and the buffer never holds
+more than one flit. A flit leaves only at an edge at which the lane view
+advances, so no two transmitted flits of a lane carry one stamp. Flits leave
+in acceptance order. In a paused cycle ``phy_txN_valid`` is low. Outside a
+core reset ``phy_txN_data`` changes only at an edge after which
 ``phy_txN_valid`` is high, so it holds the last flit sent while
 ``phy_txN_valid`` is low.
 
@@ -246,8 +271,9 @@ deskew FIFO full when a flit arrives        flit dropped; LANE_COUNTS.dropped + 
 receive FIFO full (rx side)                 occurs only with ``rx_clkN`` faster
                                             than ``clk_core`` (section 4.5),
                                             because the read side takes one flit
-                                            per cycle; in a core reset the write
-                                            side drops flits
+                                            per cycle; from a core reset until
+                                            the FIFO's reset handshake ends the
+                                            write side drops flits (section 3.2)
 ==========================================  =====================================
 
 With one flit per cycle, a lane whose flits reach the deskew input DESKEW_DEPTH
@@ -295,10 +321,13 @@ value is compared with H, so a pause or a load can neither skip nor anticipate
 the match. Let E_H be the edge at which the counter takes the value H while
 armed and the sequencer is in RUN. At E_H the sequencer enters HALT, the arm is
 cleared unless HALT_CYCLE.REPEAT is set, and HALT_STAMP takes H[15:0]. All four
-lanes act on halt at edge E_H+3: at that edge ``fab_txN_ready`` and
-``fab_rxN_valid`` go low in every lane. ``fab_txN_ready`` stays low until
+lanes act on halt at edge E_H+3, and after that edge ``fab_txN_ready`` and
+``fab_rxN_valid`` are low in every lane. ``fab_txN_ready`` stays low until
 release, and ``fab_rxN_valid`` until restore or release. The last fabric
-transfers in either direction happen at edge E_H+3 at the latest.
+transfers in either direction happen at edge E_H+3 at the latest. When the
+emulation stops at the halt (``sync_run`` sampled low from E_H on),
+``fab_txN_ready`` is low after edge E_H+2 (section 4.2), and the last fabric
+transmit transfer happens at E_H+2 at the latest.
 
 A match while the sequencer is not in RUN is ignored and sets
 STATUS.halt_missed. It clears the arm unless REPEAT is set.
@@ -332,10 +361,11 @@ the receive skid buffer's flits, then the release stage's flit, then the deskew
 FIFO's flits one per cycle, then every flit still arriving from the PHY. A flit
 arriving from the PHY always finds room, so no flit is lost at halt. The tap
 register loads its first flit at edge E_H+4, after the last fabric transfer, so
-no flit is both delivered and captured. The transmit pipeline drains the flits it holds to
-the PHY, each with its stamp, in advancing cycles. Each captured flit is written
-into the lane's payload and stamp banks at the next free index, with one parity
-bit per payload byte and one for the stamp. Up to four flits, one per lane, are
+no flit is both delivered and captured. The flit that the transmit pipeline
+takes at the last fabric transfer leaves on ``phy_txN_data`` at the next edge
+with its stamp (section 4.2). Each captured flit is written into the lane's
+payload and stamp banks at the next free index, with one parity bit per
+payload byte and one for the stamp. Up to four flits, one per lane, are
 written in one cycle.
 
 Capture closes, and the sequencer enters HALTED, at the first edge at which at
@@ -343,10 +373,12 @@ least DRAIN_TIME cycles have passed since E_H+3, every lane reports its
 receive and transmit paths empty, and no captured flit remains between the tap
 and the banks. DRAIN_TIME must cover the cycles from E_H+3 to the arrival at the
 deskew input of the last flit that a remote instance sends after its own halt,
-plus two for the drained report. A flit that would be the 257th of a lane is
-dropped and sets STATUS.overflow[N]. Flits that reach the tap after capture has
-closed are dropped and counted in LANE_COUNTS.dropped. CAPTURE_COUNT gives the
-number of flits saved per lane.
+plus two for the drained report. Every instance joined by the lanes must halt
+at the same H, because capture stays open while a far end keeps sending. A
+flit that would be the 257th of a lane is dropped and sets STATUS.overflow[N],
+and it is not counted in LANE_COUNTS.dropped. Flits that reach the tap after
+capture has closed are dropped and counted in LANE_COUNTS.dropped.
+CAPTURE_COUNT gives the number of flits saved per lane.
 
 5.3 Bank word format
 --------------------
@@ -362,8 +394,10 @@ stamp          [23:16]    bit 16+i is the XOR of payload byte i
 stamp          [24]       XOR of the stamp
 stamp          [25]       1 for a word written by capture, 0 after a ring write
                           of zero
-stamp          [31:26]    zero
+stamp          [31:26]    zero in a word written by capture
 =============  =========  =====================================================
+
+A ring write to a stamp word stores all 32 bits, and a ring read returns them.
 
 6 Restore
 =========
@@ -439,10 +473,11 @@ tap at edges E_R+4 and E_R+5. The flit in the release stage at E_R+3 and every
 later flit are released by the rule of section 4.3, so no flit reaches the
 fabric before its release edge. A flit that is due while a dropped flit still
 holds the skid buffer waits, and it is counted late if it then reaches the
-fabric. A halt that matches within a few edges of E_R does not save these
-dropped flits either, because the banks save only the flits that the tap
-register loads from edge E_H+4 on, as in any halt (section 5.2). A flit that
-the tap loads earlier is dropped and counted, so a restore never delivers a
+fabric. A halt that matches within a few edges of E_R saves only those of
+these flits that the tap register loads from edge E_H+4 on, as in any halt
+(section 5.2). With E_H = E_R+1 the flit that the tap loads at E_R+5
+(= E_H+4) is saved, and with a later E_H neither is. A flit that the tap
+loads before E_H+4 is dropped and counted, so a restore never delivers a
 flit behind a younger one that reached the fabric before the halt.
 
 7 Register ring
@@ -467,29 +502,42 @@ Byte    Content
 ======  =======================================================================
 
 A frame with the response bit set, or with a hop count other than zero, is
-forwarded two ``ring_clk`` cycles later, with the hop count decremented if the
-response bit is clear and the rest unchanged. A frame with the response bit
-clear and a hop count of zero is for this node: the node takes it in whole,
-forwards nothing of it, performs the access, and sends a response frame with
-hop count zero, the response bit set, the status, the same address, and the
-read data (a read) or the write data (a write). The response starts when the
+forwarded with the hop count decremented if the response bit is clear and the
+rest unchanged. Each forwarded byte is driven at the second ``ring_clk`` edge
+after the edge that samples it. A frame with the response bit clear and a hop
+count of zero is for this node: the node takes it in whole, forwards nothing
+of it, performs the access, and sends a response frame with hop count zero,
+the response bit set, the status, the same address, and the read data (a
+read) or the write data (a write). The response starts when the
 access has finished and no forwarded frame is leaving the node.
 
 Only one frame may be on the ring at a time, so the controller waits for each
 response before it sends the next frame. Any frame that reaches the node
 while it holds an access, or while it is sending a response, is dropped, a
-frame in transit included, and the next response carries status OVERRUN. A
-frame for the node that ends before its twelfth byte is dropped without a
-response, bytes after the twelfth are ignored, and a frame already under way
+frame in transit included, and the next response carries status OVERRUN.
+That status is decided at the edge that drives the response's command byte
+(byte 1). A dropped frame whose first byte is sampled up to the edge before
+the one that drives the response's byte 0 counts for that response, and one
+sampled at that edge or later counts for the next. A frame for the node that
+ends before its twelfth byte is dropped without a response and sets no
+OVERRUN, bytes after the twelfth are ignored, and a frame already under way
 when the ring reset ends is ignored whole.
 
 The response's command byte copies the request's space and operation bits with
 bit 3 clear. A refused or bad read returns zero data, and a write or a no
 operation echoes the request's data. When several statuses apply, the first of
 NO_OPERATION, REFUSED_RESET, BAD_ADDRESS and REFUSED_STATE is given, and OVERRUN
-replaces only OK. A write to a read-only register returns OK and changes
-nothing. A register access is answered 19 ``ring_clk`` cycles after its first
-byte is sampled, and a bank access later by one cycle for each 10 ns that the
+replaces only OK. When the response that a dropped frame counts for carries
+another status, the drop is not reported in a later response. A write to a
+read-only register returns OK and changes nothing.
+
+The node drives the response's byte 0 at the 19th ``ring_clk`` edge after the
+edge that samples the request's byte 0 for a register access. A no operation,
+and a register or bank access whose frame began while the core domain was
+already in reset, are answered at the 15th edge, because the node then skips
+the handshake with the core. A core reset that begins during a frame gives
+REFUSED_RESET at the 15th or 19th edge, or OK at the 19th. A bank access is
+answered later than a register access by one cycle for each 10 ns that the
 core takes. Read data of the banks of lanes 0 and 3 takes one core cycle more
 than that of lanes 1 and 2 to reach the registers, so their answer can come
 one ``ring_clk`` cycle later.
@@ -540,7 +588,8 @@ Address  Name            Type  Fields
 0x0007   DRAIN_TIME      RW    [15:0] least capture time in cycles
 0x0008   HALT_STAMP      RO    [15:0] H[15:0] at the last halt
 0x0009   CAPTURE_COUNT   RO    [16N+8:16N] flits saved by lane N
-0x000A   RESTORE_TIME    RO    [15:0] cycles of the last restore
+0x000A   RESTORE_TIME    RO    [15:0] cycles of the last restore,
+                               saturating at 65,535
 0x000B   RESTORE_MASK    RW    [N] leaves lane N out of a restore,
                                N = 0 to 3
 0x0010   LANE_COUNTS0    RO    [15:0] lost, [31:16] dropped, [47:32] late,
@@ -590,7 +639,10 @@ halt match outside RUN                         ignored; STATUS.halt_missed
                                                is set (section 5.1)
 CTRL write with both restore and release       restore acts
 CTRL write with both arm and disarm            disarm acts
-arm in the cycle of a match                    the match acts; the arm stays
+arm in the cycle of a match                    the match acts only if the
+                                               block was armed before that
+                                               edge, and the arm is set after
+                                               it
 HALT_CYCLE write in the cycle of a match       the write lands at the edge at
                                                which the core serves it; a
                                                match at that edge acts on H
@@ -633,12 +685,10 @@ core reset with REPEAT set                     REPEAT and the arm are cleared
 ``sync_run`` and ``sync_load`` in one cycle    load wins
 ``sync_run`` or ``sync_load`` at any time      counter follows section 4.1;
 during capture or restore                      capture and restore do not
-                                               depend on the counter, except
-                                               that a transmit flit leaves
-                                               only at an advancing edge, so
-                                               capture stays open while the
-                                               view is paused with a flit in
-                                               a transmit pipeline
+                                               depend on the counter, since
+                                               every flit taken from the
+                                               fabric leaves at the next edge
+                                               (section 4.2)
 ``fab_rxN_ready`` low during restore           the lane's re-inject FIFO holds
                                                its flits; credits stop; no
                                                flit is lost
@@ -691,15 +741,28 @@ driven or captured by a flop on each side of the partition edge.
 Port            Dir   Width  Function
 ==============  ====  =====  ==================================================
 core_rst        in    1      synchronous core reset, active high
-halt            in    1      high from HALT to release
+halt            in    1      high from HALT to release; the lane acts at the
+                             edge after the one that first samples it high
 restore         in    1      follows RESTORE two edges late, and stays high
                              until the lane reports drained
-cycle           in    16     counter's low bits, two registers from the counter
-cycle_run       in    1      counter advanced by run, same depth
-cycle_load      in    1      counter loaded, same depth
+cycle           in    16     counter's low bits, two registers from the counter;
+                             a flit sent at edge e carries the value sampled
+                             at edge e−1
+cycle_run       in    1      ``sync_run`` as registered at the top's port, one
+                             band slice register later (high after edge e+1
+                             when ``sync_run`` was sampled high at edge e),
+                             one edge ahead of ``cycle``; the lane adds one
+                             register of its own so that its view keeps the
+                             depth of section 1.3, and sets its
+                             ``fab_tx_ready`` flop from it (section 4.2)
+cycle_load      in    1      ``sync_load``, as ``cycle_run``
 cfg_latency     in    16     LATENCY
 cap_data        out   80     captured flit
-cap_valid       out   1      captured flit valid
+cap_valid       out   1      high after each edge at which the tap loads a
+                             flit, first one edge after the lane acts on halt
+                             when its receive skid buffer holds a flit, later
+                             otherwise, then one flit per cycle while flits
+                             remain
 rei_data        in    80     re-injected flit
 rei_valid       in    1      re-injected flit valid
 rei_credit      out   1      one pulse per flit leaving the re-inject FIFO
@@ -708,8 +771,9 @@ status          out   8      [0] lost, [1] dropped, [2] late (one-cycle
                              pulses), [3] rx domain in reset, [4] receive path
                              empty (deskew FIFO, release stage, skid
                              buffer and tap register), [5] transmit
-                             path empty, [6] re-inject path empty, [7]
-                             halt acted
+                             skid buffer holds no flit and ``fab_tx_ready``
+                             is low, [6] re-inject path empty, [7] halt
+                             acted
 drained         out   1      capture: [4] and [5]; restore: [6]
 scan_in         in    4      chains 0 to 2 on clk_core, 3 on rx_clk
 scan_out        out   4      as scan_in
@@ -718,25 +782,6 @@ scan_out        out   4      as scan_in
 10 Status
 =========
 
-The RTL that this specification describes is frozen at commit ac29e4d. It
-moved from the first freeze (commit 2cee48c) because the directed cases
-``release_edge`` and ``release_halt_again`` failed: flits that arrived through
-a release reached the fabric before their release edge, and a halt just after
-a release saved a flit out of order (section 6, and rows T1 to T4 of the
-design review). It moved again from commit 3dda5b3 because
-``release_halt_again`` still counted a late flit that a halt had saved, where
-section 4.3 counts only flits that reach the fabric (row T4). Release 1.0 was
-built from commit 156a5c3. The RTL moved from it for the count of the band's
-routing supply and demand in run 065, which found the top's global route
-over capacity where the replay's cross-lane match and the four ring read
-buses drew wires across the bank pairs of lanes 1 and 2. The replay is now
-sliced by lane with no change of function, proven equal from reset to that
-of 156a5c3 (run 067), and ring read data reaches the registers through the
-bank pairs (section 7.1). Release 1.1 was built from commit 1dfa83e. RESTORE_MASK
-(sections 6 and 7.3) was added for release 1.2 as a functional change on the
-routed top of release 1.1, with the RTL change kept as a patch, and release
-1.3 took that change into the RTL, which is frozen at commit 178eee4.
-HALT_CYCLE.REPEAT (sections 5.1 and 7.3) is added for release 1.4 in the same
-way, as a change on the routed top of release 1.3 with the RTL change kept as
-a patch. The die is 241.380 x 120.690 um, an area of 29,132.15 um2. A later
-change to the RTL needs a reason from a report, a review or a failing test.
+The RTL that this specification describes is frozen at commit 5c0db64. The
+die is 241.380 x 120.690 um, an area of 29,132.15 um2. A later change to the
+RTL needs a reason from a report, a review or a failing test.
