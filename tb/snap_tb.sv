@@ -521,9 +521,9 @@ module snap_tb;
     // ------------------------------------------------------------------------
 
     // At E_H+2 each lane's ports must show what the lane would show without a
-    // halt, and a port that would be high at E_H+3 must be low there. An
-    // advancing edge always leaves the transmit skid buffer room, so without
-    // a halt fab_tx_ready is high exactly when the view advanced at that edge.
+    // halt, and a port that would be high at E_H+3 must be low there. Without
+    // a halt fab_tx_ready is high after edge e exactly when the view advances
+    // at edge e+2.
     // A lane with a paused view and no received flit held or due shows no
     // halt edge, which the bench notes.
     function automatic bit rx_valid_unhalted(int lane, int e);
@@ -556,20 +556,22 @@ module snap_tb;
 
         // no lane acts before E_H+3
         if (e == halt_edge + 2) begin
-            tx_unhalted = counter.view_advanced(e);
+            tx_unhalted = counter.view_advanced(e + 2);
             for (int lane = 0; lane < LANES; lane++) begin
                 rx_unhalted = rx_valid_unhalted(lane, e);
                 if (tx_unhalted && fab_tx_ready[lane] !== 1'b1)
                     fail($sformatf("halt: lane %0d fab_tx_ready low at E_H+2 (E_H %0d), acted before E_H+3",
                                    lane, halt_edge));
                 if (!tx_unhalted && fab_tx_ready[lane] !== 1'b0)
-                    fail($sformatf("halt: lane %0d fab_tx_ready high at E_H+2 (E_H %0d) after a paused view",
+                    fail($sformatf("halt: lane %0d fab_tx_ready high at E_H+2 (E_H %0d) with the view paused at E_H+4",
                                    lane, halt_edge));
                 if (rx_unhalted && fab_rx_valid[lane] !== 1'b1)
                     fail($sformatf("halt: lane %0d fab_rx_valid low at E_H+2 (E_H %0d) with a flit held or due, acted before E_H+3",
                                    lane, halt_edge));
-                if (halt_strict && !tx_unhalted)
-                    fail($sformatf("bench: lane %0d view paused at E_H+2 in a halt that must show both ports", lane));
+                // An emulation that stops at the halt holds fab_tx_ready low
+                // from E_H+2 without a halt, so only fab_rx_valid shows it
+                if (halt_strict && !tx_unhalted && run_at_edge[halt_edge])
+                    fail($sformatf("bench: lane %0d view paused at E_H+4 in a halt that must show both ports", lane));
                 if (halt_strict && !rx_unhalted)
                     fail($sformatf("bench: lane %0d has no received flit held or due at E_H+2 in a halt that must show both ports",
                                    lane));
@@ -579,7 +581,7 @@ module snap_tb;
 
         // every lane acts at E_H+3
         if (e == halt_edge + 3) begin
-            tx_unhalted = counter.view_advanced(e);
+            tx_unhalted = counter.view_advanced(e + 2);
             for (int lane = 0; lane < LANES; lane++)
                 halt_late_shown[lane] = tx_unhalted || rx_valid_unhalted(lane, e);
             ports_halted = 1;
@@ -804,9 +806,9 @@ module snap_tb;
             fab_tx_valid[lane] = tx_holding[lane];
             if (!tx_holding[lane])
                 fab_tx_data[lane] = {$urandom, $urandom, 16'($urandom)};
-            if (fab_tx_ready[lane] === 1'b1 && !counter.view_advanced(e - 1) && !counter.view_advanced(e) &&
-                !counter.view_advanced(e + 1) && outputs_judged(e))
-                fail($sformatf("lane %0d: fab_tx_ready high while the lane view is paused", lane));
+            if (fab_tx_ready[lane] === 1'b1 && !counter.view_advanced(e + 2) && outputs_judged(e))
+                fail($sformatf("lane %0d: fab_tx_ready high after edge %0d, the view does not advance at edge %0d",
+                               lane, e, e + 2));
             if (tx_holding[lane] && fab_tx_ready[lane] === 1'b1) begin
                 tx_expected[lane].push_back(fab_tx_data[lane][63:0]);
                 tx_sent_total[lane]++;
@@ -2780,10 +2782,12 @@ module snap_tb;
         ring_write(REG_DRAIN_TIME, 64'd2);
         find_timed_margin();
 
-        // A fabric flit accepted at E_H+3, the last edge that takes one,
-        // cannot leave while the view is paused from E_H+4, so capture stays
-        // open until it has left. One lane at a time sends that one flit, and
-        // every path is empty before it.
+        // With sync_run sampled low from E_H on, the view advances for the
+        // last time at E_H+3. The last fabric transfer is then at E_H+2 and
+        // its flit leaves at E_H+3, a flit offered for E_H+3 waits for the
+        // release, and capture closes with every transmit pipeline empty. One
+        // lane at a time offers those two flits, and every path is empty
+        // before them.
         for (int lane = 0; lane < LANES; lane++) begin
             int sent_before;
             sent_before = tx_sent_total[lane];
@@ -2793,21 +2797,23 @@ module snap_tb;
             pause_length = 400;
             wait_count(halt_cycle - 40, 2000, halt_predicted);
             halt_predicted += 40;
-            while (edge_count < halt_predicted + 1)
+            while (edge_count < halt_predicted)
                 @(negedge clk_core);
             #(0.1 * period_ns);
             tx_percent[lane] = 100;
-            @(negedge clk_core);
+            repeat (2) @(negedge clk_core);
             #(0.1 * period_ns);
             tx_percent[lane] = 0;
             wait_halt(200);
-            if (halt_edge != halt_predicted || counter.view_advanced(halt_edge + 4) ||
-                tx_sent_total[lane] != sent_before + 1)
+            if (halt_edge != halt_predicted || counter.view_advanced(halt_edge + 4))
                 fail($sformatf("bench: halt at edge %0d, predicted %0d", halt_edge, halt_predicted));
+            if (tx_sent_total[lane] != sent_before + 1 || !tx_holding[lane] || tx_expected[lane].size() != 0)
+                fail($sformatf("lane %0d: %0d of the fabric flits offered for E_H+2 and E_H+3 taken, %0d not sent by E_H+3, expected the first taken and sent",
+                               lane, tx_sent_total[lane] - sent_before, tx_expected[lane].size()));
             wait_edges(60);
             read_status(status);
-            if (status[2:0] != 3'(STATE_CAPTURE))
-                fail($sformatf("lane %0d transmit flit held by a paused view at halt: STATUS %h, expected CAPTURE",
+            if (status[2:0] != 3'(STATE_HALTED))
+                fail($sformatf("lane %0d fabric flit offered for E_H+3 with the view stopped: STATUS %h, expected HALTED",
                                lane, status));
             for (int i = 0; i < 1000 && pause_left > 0; i++)
                 @(negedge clk_core);
@@ -3073,7 +3079,7 @@ module snap_tb;
                 @(negedge clk_core);
             end
             release_seen = edge_count - 3;
-            if (fab_tx_ready[0] !== 1'b1 || !counter.view_advanced(edge_count))
+            if (fab_tx_ready[0] !== 1'b1 || !counter.view_advanced(edge_count + 2))
                 fail($sformatf("bench: release not placed at fab_tx_ready (edge %0d)", edge_count));
             seq_model = STATE_RUN;
             if (release_offset < 0) begin
@@ -3094,12 +3100,12 @@ module snap_tb;
             end
         end
 
-        // every lane leaves halt at E_R+3, seen where the view advances
+        // every lane leaves halt at E_R+3, seen where the view advances at E_R+5
         for (int lane = 0; lane < LANES; lane++)
             ready[lane] = fab_tx_ready[lane] === 1'b1;
         if (ready_before != 4'b0000)
             fail($sformatf("release: fab_tx_ready %b at E_R+2 (E_R %0d)", ready_before, release_seen));
-        if (counter.view_advanced(release_seen + 3)) begin
+        if (counter.view_advanced(release_seen + 5)) begin
             if (ready == 4'b0000)
                 release_acted = 0;
             else if (ready != 4'b1111)
@@ -4569,8 +4575,8 @@ module snap_tb;
                     ready[lane] = fab_tx_ready[lane] === 1'b1;
             end
         join
-        if (!counter.view_advanced(release_edge + 3))
-            fail($sformatf("bench: view paused at E_R+3 (E_R %0d)", release_edge));
+        if (!counter.view_advanced(release_edge + 5))
+            fail($sformatf("bench: view paused at E_R+5 (E_R %0d)", release_edge));
         if (ready_before != 4'b0000)
             fail($sformatf("release: fab_tx_ready %b at E_R+2 (E_R %0d)", ready_before, release_edge));
         if (ready != 4'b0000 && ready != 4'b1111)
@@ -4709,10 +4715,9 @@ module snap_tb;
 
     // The counter runs from where it stands to H with every lane at full
     // rate, and the emulation stops there, so the counter holds H through
-    // capture and restore. Transmit traffic ends 40 cycles ahead, because a
-    // fabric flit taken near the halt would wait for the view in the
-    // transmit pipeline and hold capture open. Every lane must show that it
-    // acts at E_H+3 and not before.
+    // capture and restore. Transmit traffic ends 40 cycles ahead. Every lane
+    // must show that it acts at E_H+3 and not before, which with the
+    // emulation stopped at H only its fabric receive port can show.
     task automatic repeat_halt(longint unsigned halt_cycle);
         pause_at_count = longint'(halt_cycle) - 1;
         pause_length = 1 << 30;
@@ -4982,8 +4987,8 @@ module snap_tb;
             @(negedge clk_core);
             for (int lane = 0; lane < LANES; lane++)
                 ready[lane] = fab_tx_ready[lane] === 1'b1;
-            if (!counter.view_advanced(edge_count))
-                fail($sformatf("bench: view paused at edge %0d in a trial", edge_count));
+            if (!counter.view_advanced(edge_count + 2))
+                fail($sformatf("bench: view paused at edge %0d in a trial", edge_count + 2));
             else if (ready == 4'b0000)
                 halted_at = edge_count - 3;
             else if (ready != 4'b1111)
@@ -5472,6 +5477,348 @@ module snap_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Halt with the emulation stopped at H while the fabric sends
+    // ------------------------------------------------------------------------
+
+    // sync_run is sampled low from E_H on, so the counter holds H and the
+    // view advances for the last time at E_H+3, while every lane's fabric
+    // offers a new flit after each transfer. Every flit taken must leave on
+    // phy_tx_data by E_H+3 with a stamp of its own, none is taken after E_H+3,
+    // and capture closes once DRAIN_TIME has passed. The flit still offered
+    // is taken after the release. The second pass sets REPEAT and ends the
+    // loop with a load-back and CTRL.disarm.
+    task automatic case_halt_stopped_sending();
+        case_start(16);
+        ring_write(REG_DRAIN_TIME, 64'd20);
+        for (int pass = 0; pass < 2; pass++) begin
+            longint unsigned halt_cycle;
+            int              taken[LANES];
+            int              last_taken[LANES];
+            int              stamp_edge[int];
+            logic [63:0]     status;
+            halt_cycle = count_seen() + 1000;
+            if (pass == 0)
+                arm_halt(halt_cycle);
+            else
+                repeat_arm(halt_cycle);
+            pause_at_count = longint'(halt_cycle) - 1;
+            pause_length = 1 << 30;
+            pause_left = 0;
+            stamp_edge.delete();
+            for (int lane = 0; lane < LANES; lane++) begin
+                tx_percent[lane] = 100;
+                taken[lane] = tx_sent_total[lane];
+                last_taken[lane] = -1;
+            end
+
+            // transfers and stamps up to E_H+8
+            for (int i = 0; i < 3000 && (halt_edge < 0 || edge_count < halt_edge + 8); i++) begin
+                @(negedge clk_core);
+                #(0.1 * period_ns);
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (tx_sent_total[lane] != taken[lane]) begin
+                        taken[lane] = tx_sent_total[lane];
+                        last_taken[lane] = edge_count + 1;
+                    end
+                    if (phy_tx_valid[lane] === 1'b1) begin
+                        int key;
+                        key = (lane << 16) | int'(phy_tx_data[lane][79:64]);
+                        if (stamp_edge.exists(key))
+                            fail($sformatf("lane %0d: stamp %h sent at edges %0d and %0d", lane,
+                                           phy_tx_data[lane][79:64], stamp_edge[key], edge_count));
+                        stamp_edge[key] = edge_count;
+                    end
+                end
+                if (halt_edge >= 0 && edge_count == halt_edge + 4)
+                    for (int lane = 0; lane < LANES; lane++)
+                        if (tx_expected[lane].size() != 0)
+                            fail($sformatf("lane %0d: %0d fabric flits taken by E_H+3 (E_H %0d) not sent when the view stopped",
+                                           lane, tx_expected[lane].size(), halt_edge));
+            end
+            if (halt_edge < 0)
+                fail($sformatf("bench: no halt at H %0d", halt_cycle));
+            for (int lane = 0; lane < LANES; lane++) begin
+                tx_percent[lane] = 0;
+                if (last_taken[lane] < 0 || last_taken[lane] > halt_edge + 3)
+                    fail($sformatf("lane %0d: last fabric transfer at edge %0d, E_H %0d", lane, last_taken[lane],
+                                   halt_edge));
+            end
+            note($sformatf("stop at H %0d (E_H %0d): last fabric transfers at E_H+%0d %0d %0d %0d", halt_cycle,
+                           halt_edge, last_taken[0] - halt_edge, last_taken[1] - halt_edge,
+                           last_taken[2] - halt_edge, last_taken[3] - halt_edge));
+
+            // HALTED with the counter holding H
+            while (edge_count < halt_edge + 3 + 20 + 10)
+                @(negedge clk_core);
+            read_status(status);
+            if (status[2:0] != 3'(STATE_HALTED))
+                fail($sformatf("STATUS %h with the counter holding H, DRAIN_TIME 20 passed since E_H+3, expected HALTED",
+                               status));
+            seq_model = STATE_HALTED;
+            check_capture(4'b0000);
+            if (count_seen() != halt_cycle)
+                fail($sformatf("bench: counter at %0d in HALTED, planned to hold H %0d", count_seen(), halt_cycle));
+
+            // back to RUN, and the flit still offered leaves
+            if (pass == 1) begin
+                repeat_step(STEP_LOAD, halt_cycle - 600);
+                ring_write(REG_CTRL, CTRL_DISARM);
+                armed_model = 0;
+            end
+            release_halt();
+            pause_at_count = -1;
+            pause_left = 0;
+            drain(400);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Receive and core resets that overlap briefly
+    // ------------------------------------------------------------------------
+
+    // Each round sends ten flits on every lane at latency 0 and waits until
+    // the fabric has taken them, so every receive FIFO is empty with its
+    // pointers away from zero. A core reset then overlaps a receive reset of
+    // each lane, with an offset of its own. In rounds 0 and 1 the core reset
+    // is 40 cycles long and each receive reset starts 1 to 5 cycles before
+    // its end. In rounds 2 to 5 a core reset of 0.3 to 7 cycles lies inside
+    // the receive resets. Every receive reset ends 1 to 40 cycles after the
+    // core reset. No old flit may reach the fabric again and nothing may be
+    // counted lost, and the next round's flits, or the last ten, arrive.
+    task automatic case_reset_overlap_fifo();
+        real rx_lead[2][LANES];
+        real core_low[6];
+        int  rx_after[6][LANES];
+        rx_lead  = '{'{1.0, 2.0, 3.5, 5.0}, '{5.0, 1.5, 2.0, 1.0}};
+        core_low = '{40.0, 40.0, 3.5, 0.3, 7.0, 1.5};
+        rx_after = '{'{1, 10, 25, 40}, '{40, 1, 25, 10}, '{10, 1, 40, 25}, '{1, 10, 25, 40},
+                     '{25, 40, 1, 10}, '{40, 25, 10, 1}};
+        case_start(0);
+        for (int round = 0; round <= 6; round++) begin
+            realtime core_fall;
+            realtime core_rise;
+            realtime rx_rise[LANES];
+            bit      done[LANES];
+
+            // ten flits per lane, all taken by the fabric
+            for (int lane = 0; lane < LANES; lane++) begin
+                phy_margin[lane] = 0;
+                phy_budget[lane] = 10;
+                phy_percent[lane] = 100;
+            end
+            wait_budgets(40);
+            drain(200);
+            for (int lane = 0; lane < LANES; lane++)
+                check_counts(lane, 0, 0, late_low[lane], late_high[lane], 0);
+            if (round == 6)
+                break;
+            wait_edges(10);
+
+            // receive resets first in rounds 2 to 5
+            @(negedge clk_core);
+            #(0.35 * period_ns);
+            if (round >= 2) begin
+                for (int lane = 0; lane < LANES; lane++)
+                    rx_rst_n[lane] = 1'b0;
+                #(20.0 * period_ns);
+            end
+            core_fall = $realtime;
+            core_rise = core_fall + core_low[round] * period_ns;
+            rst_core_n = 1'b0;
+            registers.reset();
+            armed_model = 0;
+            halt_missed_model = 0;
+            seq_model = STATE_RUN;
+            for (int lane = 0; lane < LANES; lane++) begin
+                late_low[lane] = 0;
+                late_high[lane] = 0;
+                rx_lanes[lane].missing.delete();
+            end
+
+            // receive resets from shortly before the end of a long core reset
+            if (round < 2)
+                for (int step = 0; step < LANES; step++) begin
+                    int      lane;
+                    realtime lead;
+                    lane = -1;
+                    lead = 0.0;
+                    for (int n = 0; n < LANES; n++)
+                        if (rx_rst_n[n] && rx_lead[round][n] > lead) begin
+                            lane = n;
+                            lead = rx_lead[round][n];
+                        end
+                    #(core_rise - lead * period_ns - $realtime);
+                    rx_rst_n[lane] = 1'b0;
+                end
+            #(core_rise - $realtime);
+            rst_core_n = 1'b1;
+            core_release_edge = edge_count + 1;
+
+            // Receive resets end a whole number of cycles after the core
+            // edge before the core reset's end, a quarter cycle after the
+            // core's falling edge, clear of every clock edge
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_rise[lane] = core_fall - 0.35 * period_ns +
+                                period_ns * ($floor((core_rise - core_fall) / period_ns + 0.35) +
+                                             real'(rx_after[round][lane]) + 0.25);
+                done[lane] = 0;
+            end
+            for (int step = 0; step < LANES; step++) begin
+                int lane;
+                lane = -1;
+                for (int n = 0; n < LANES; n++)
+                    if (!done[n] && (lane < 0 || rx_rise[n] < rx_rise[lane]))
+                        lane = n;
+                #(rx_rise[lane] - $realtime);
+                rx_rst_n[lane] = 1'b1;
+                done[lane] = 1;
+            end
+            note($sformatf("reset round %0d: core reset %0.1f cycles, receive resets end %0d %0d %0d %0d cycles after it",
+                           round, core_low[round], rx_after[round][0], rx_after[round][1], rx_after[round][2],
+                           rx_after[round][3]));
+
+            // room for old flits to show before the next round
+            wait_edges(60);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame dropped just before a response
+    // ------------------------------------------------------------------------
+
+    // A register read of ID, then after 4 to 7 idle ring cycles a second
+    // frame for this node, for a node downstream, or a response in transit.
+    // Its first byte is sampled 3 to 0 cycles before the read's response
+    // starts. Up to 6 idle cycles it reaches the node while it holds the
+    // access, so it is dropped and the read's response carries OVERRUN, and
+    // the next access's response OK. After 7 it meets the edge that drives
+    // the response's first byte and counts for one of the two responses.
+    task automatic case_overrun_late_frame();
+        logic [95:0] second[3];
+        string       kinds[3];
+        second[0] = make_frame(8'h00, 1'b0, 3'h0, 1'b0, 2'(OP_WRITE), REG_LATENCY, 64'h5);
+        second[1] = make_frame(8'h01, 1'b0, 3'h0, 1'b0, 2'(OP_WRITE), REG_LATENCY, 64'h5);
+        second[2] = make_frame(8'h00, 1'b1, 3'h0, 1'b0, 2'(OP_READ), REG_ID, 64'h0123_4567_89AB_CDEF);
+        kinds = '{"for the node", "for a node downstream", "a response in transit"};
+        for (int kind = 0; kind < 3; kind++)
+            for (int idle = 4; idle <= 7; idle++) begin
+                int          read_edge;
+                int          second_edge;
+                int          first_status;
+                int          next_status;
+                logic [63:0] data;
+                logic [95:0] seen;
+                bit          got;
+                ring_frames.delete();
+                ring_frame_edge.delete();
+                ring_frame_core_edge.delete();
+                ring_put_frame(make_frame(8'h00, 1'b0, 3'h0, 1'b0, 2'(OP_READ), REG_ID, '0));
+                read_edge = ring_first_sent_edge;
+                repeat (idle - 1) @(negedge ring_clk);
+                ring_put_frame(second[kind]);
+                second_edge = ring_first_sent_edge;
+                if (second_edge != read_edge + 12 + idle)
+                    fail($sformatf("bench: second frame sampled from ring edge %0d, planned %0d", second_edge,
+                                   read_edge + 12 + idle));
+
+                // the read's response, and nothing else
+                ring_wait_frame(60, got, seen);
+                first_status = -1;
+                if (!got) begin
+                    fail($sformatf("ring: no response to a read followed by a frame %s", kinds[kind]));
+                end else begin
+                    first_status = int'(frame_command(seen)[6:4]);
+                    if (frame_hop(seen) != 8'h00 || {frame_command(seen)[7], frame_command(seen)[3:0]} != 5'h11 ||
+                        frame_address(seen) != REG_ID || frame_data(seen) != ID_VALUE)
+                        fail($sformatf("ring: response %h to a read of ID", seen));
+                    if (ring_response_edge != read_edge + 19)
+                        fail($sformatf("ring: read answered %0d ring cycles after its first byte, specified 19",
+                                       ring_response_edge - read_edge));
+                end
+                ring_wait_frame(40, got, seen);
+                if (got)
+                    fail($sformatf("ring: frame %h on ring_out after a frame %s that the node had to drop", seen,
+                                   kinds[kind]));
+
+                // the next access
+                ring_access(1'b0, OP_READ, REG_LATENCY, '0, next_status, data);
+                if (data != 64'(registers.latency))
+                    fail($sformatf("ring: LATENCY reads %h after a dropped write, expected %h", data,
+                                   registers.latency));
+                note($sformatf("frame %s sampled %0d ring cycles before the read's response: statuses %0d then %0d",
+                               kinds[kind], read_edge + 19 - second_edge, first_status, next_status));
+                if (idle < 7 && (first_status != RING_OVERRUN || next_status != RING_OK))
+                    fail($sformatf("ring: frame %s dropped %0d ring cycles before the read's response: statuses %0d then %0d, expected OVERRUN (%0d) then OK",
+                                   kinds[kind], read_edge + 19 - second_edge, first_status, next_status,
+                                   RING_OVERRUN));
+                if (idle == 7 && !(first_status == RING_OVERRUN && next_status == RING_OK) &&
+                    !(first_status == RING_OK && next_status == RING_OVERRUN))
+                    fail($sformatf("ring: frame %s dropped at the edge of the read's response: statuses %0d then %0d, expected OVERRUN in exactly one",
+                                   kinds[kind], first_status, next_status));
+            end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ring and core resets that overlap briefly
+    // ------------------------------------------------------------------------
+
+    // A ring write, then a ring reset and a core reset that overlap for 1 to
+    // 16.5 ns, the ring reset first in even passes and the core reset first in
+    // odd ones. Passes 2, 3, 6 and 7 make one access more before the resets,
+    // so that the request toggle stands each way. After both resets
+    // DRAIN_TIME reads zero, so the earlier write is not made again, and a
+    // new write is answered OK and reads back, also after a write to
+    // another register.
+    task automatic case_reset_overlap_ring();
+        real overlap[4];
+        overlap = '{1.0, 3.5, 8.5, 16.5};
+        for (int pass = 0; pass < 8; pass++) begin
+            ring_write(REG_DRAIN_TIME, 64'(100 + pass));
+            if (pass % 4 >= 2)
+                ring_expect_stable(REG_DRAIN_TIME);
+            @(negedge ring_clk);
+            #1.3;
+            if (pass % 2 == 0) begin
+                ring_rst_n = 1'b0;
+                ring_checks = 0;
+                #30.0;
+                rst_core_n = 1'b0;
+                #(overlap[pass / 2]);
+                ring_rst_n = 1'b1;
+                ring_release_edge = ring_edges;
+                #40.0;
+                rst_core_n = 1'b1;
+                core_release_edge = edge_count + 1;
+            end else begin
+                rst_core_n = 1'b0;
+                #30.0;
+                ring_rst_n = 1'b0;
+                ring_checks = 0;
+                #(overlap[pass / 2]);
+                rst_core_n = 1'b1;
+                core_release_edge = edge_count + 1;
+                #40.0;
+                ring_rst_n = 1'b1;
+                ring_release_edge = ring_edges;
+            end
+            registers.reset();
+            armed_model = 0;
+            halt_missed_model = 0;
+            seq_model = STATE_RUN;
+            note($sformatf("ring and core resets overlap %0.1f ns, %s reset first", overlap[pass / 2],
+                           pass % 2 == 0 ? "ring" : "core"));
+            repeat (4) @(negedge ring_clk);
+            ring_checks = 1;
+
+            ring_expect_stable(REG_DRAIN_TIME);
+            ring_write(REG_DRAIN_TIME, 64'(200 + pass));
+            ring_write(REG_PRELOAD, 64'(300 + pass));
+            ring_expect_stable(REG_DRAIN_TIME);
+            ring_expect_stable(REG_PRELOAD);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Case list
     // ------------------------------------------------------------------------
 
@@ -5490,7 +5837,8 @@ module snap_tb;
                name == "mask_restore_end" || name == "repeat_loop" || name == "repeat_cleared" ||
                name == "repeat_disarm" || name == "repeat_missed" || name == "repeat_write_match" ||
                name == "repeat_load_h" || name == "repeat_core_reset" || name == "repeat_mask" ||
-               name == "repeat_register";
+               name == "repeat_register" || name == "halt_stopped_sending" || name == "reset_overlap_fifo" ||
+               name == "overrun_late_frame" || name == "reset_overlap_ring";
     endfunction
 
     task automatic run_case(string name);
@@ -5539,6 +5887,10 @@ module snap_tb;
             "repeat_core_reset":  case_repeat_core_reset();
             "repeat_mask":        case_repeat_mask();
             "repeat_register":    case_repeat_register();
+            "halt_stopped_sending": case_halt_stopped_sending();
+            "reset_overlap_fifo": case_reset_overlap_fifo();
+            "overrun_late_frame": case_overrun_late_frame();
+            "reset_overlap_ring": case_reset_overlap_ring();
             default:              fail($sformatf("unknown case %s", name));
         endcase
     endtask
