@@ -63,9 +63,9 @@
     "plusargs": [
       "+test=workload",
       "+test=resets +seed=1 +cases=release_core_reset",
-      "+test=resets +seed=4 +cases=reset_edges",
+      "+test=resets +seed=4 +cases=reset_edges,reset_overlap_fifo",
       "+test=halt_sync +seed=2 +cases=release_halt_again",
-      "+test=halt_sync +seed=8 +cases=release_restored,restore_release",
+      "+test=halt_sync +seed=8 +cases=release_restored,restore_release,halt_stopped_sending",
       "+test=deskew +seed=3 +cases=overflow",
       "+test=deskew +seed=9 +cases=rx_fast",
       "+test=backpressure +seed=5 +cases=halt_edges",

@@ -97,15 +97,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1 +cases=release_core_reset,mask_core_reset,repeat_core_reset",
-      "+test=resets +seed=4 +cases=reset_edges,repeat_disarm",
+      "+test=resets +seed=1 +cases=release_core_reset,mask_core_reset,repeat_core_reset,reset_overlap_ring",
+      "+test=resets +seed=4 +cases=reset_edges,repeat_disarm,reset_overlap_fifo",
       "+test=halt_sync +seed=2 +cases=release_halt_again,mask_halt_again,repeat_loop,repeat_load_h",
-      "+test=halt_sync +seed=8 +cases=release_restored,restore_release,mask_write_restore,mask_restore_end,repeat_missed",
+      "+test=halt_sync +seed=8 +cases=release_restored,restore_release,mask_write_restore,mask_restore_end,repeat_missed,halt_stopped_sending",
       "+test=deskew +seed=3 +cases=overflow,overflow_restore,mask_oldest,mask_younger,repeat_register",
       "+test=deskew +seed=9 +cases=rx_fast,mask_all,mask_empty,repeat_mask",
       "+test=backpressure +seed=5 +cases=halt_edges,restore_uneven,restore_parity,restore_single,restore_behind,mask_parity",
       "+test=backpressure +seed=6 +cases=release_traffic,mask_then_full,repeat_write_match",
-      "+test=ring +seed=7 +cases=bank_words,ring_banks,ring_refused,mask_register,mask_ring_banks",
+      "+test=ring +seed=7 +cases=bank_words,ring_banks,ring_refused,mask_register,mask_ring_banks,overrun_late_frame",
       "+test=release +seed=11 +cases=release_edge,release_paused,release_stalled",
       "+test=release +seed=12 +cases=stamp_ahead,latency_zero,repeat_cleared"
     ]

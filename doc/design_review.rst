@@ -61,12 +61,13 @@ report the counterexample, and the run with every fix on, which must pass.
        see a false count and pop stale entries. The same holds for the read
        pointer under a core reset.
      - serious
-     - A pointer moves at most one Gray code per clock, in reset too. A reset
-       of one side stops writes, and the read side steps to the synchronized
-       write pointer, discarding and counting. Both pointers return to zero
-       only while both domains are in reset.
+     - A pointer changes at most one bit per clock, in reset too. A receive
+       reset stops writes, and the read side steps to the synchronized write
+       pointer, discarding and counting. A core reset returns both pointers
+       to zero through a request and acknowledge between the two sides, so
+       that neither side reads a pointer while it moves toward zero.
      - bench: rx reset alone mid-traffic, FIFO not empty; bench: core reset
-       alone mid-traffic
+       alone mid-traffic; directed case reset_overlap_fifo
    * - R2
      - Lanes act on halt at E_H+3 and remote transmit pipelines still send
        stamps H+1 to H+5. Ordered by age (H − stamp) mod 2^16, a flit stamped
@@ -125,8 +126,10 @@ report the counterexample, and the run with every fix on, which must pass.
      - serious
      - Flits are in flight only while sync_run is high. Otherwise
        fab_tx_ready is low, nothing is released, and dropped flits are
-       counted.
-     - bench: sync_run low with traffic, outcome checked
+       counted. The ready is set only when the view advances at the edge
+       after the transfer, so no flit waits for a view that has stopped.
+     - bench: sync_run low with traffic, outcome checked; directed case
+       halt_stopped_sending
    * - R8
      - Counted as the top's own cells over the area left by partitions and
        macros, top utilization is about 20% and no 2:1 outline of this
