@@ -1,21 +1,101 @@
 ..
    ===========================================================================
-   release.rst  Tojil-SNAP releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst  Tojil-SNAP releases 1.6 down to 1.0
    ===========================================================================
 
 ========================
-Tojil-SNAP release 1.5
+Tojil-SNAP release 1.6
 ========================
+
+Release 1.6 is the seventh hand-off of Tojil-SNAP as a routed ASAP7 block. It
+mends three faults of release 1.5's RTL that were seen at the block's ports,
+and is a new layout of both levels from the mended RTL, serving the 1.0 GHz
+and 1.2 GHz grades on one GDS. It is declared on the sign-off runs of run 117
+and the clean rebuild of run 119. The outline, pins, ports, macro placement,
+power grid, constraints and every limit are release 1.5's.
+
+1 Contents
+==========
+
+The release holds the items below.
+
+=========================  ====================================================
+Item                       Where
+=========================  ====================================================
+RTL                        rtl/ at commit 5c0db64
+testbench                  tb/ at commit a7a8d8c, with a directed case for
+                           each repair
+constraints                constraints/, with the receive FIFO's handshake
+                           synchronizers bounded (commit a6e4796)
+sign-off configurations    signoff/snap_lane.toml and snap_top.toml (1.0 GHz),
+                           signoff/snap_lane-1200.toml and snap_top-1200.toml
+                           (1.2 GHz), signoff/pending
+hand-off views             build/handoff/, built by ``make handoff``
+run records                runs/115_release_1_6.rst, runs 115 to 120
+=========================  ====================================================
+
+2 Changes from release 1.5
+==========================
+
+The table lists the RTL changes, each with the behaviour that the interface
+specification now states.
+
+==========================================  ===========================================
+Change                                      Behaviour
+==========================================  ===========================================
+the lanes take ``sync_run`` and             a flit is taken only when the view
+``sync_load`` as registered at the port,    advances at the next edge, so a halt at
+and ``fab_txN_ready`` is set two edges      which the emulation stops reaches HALTED
+ahead of the view's advance                 while the fabric sends (section 4.2)
+a request and acknowledge between the       both pointers come to rest at zero for
+receive FIFO's sides in every core reset    every overlap of the core and receive
+                                            resets; no flit is delivered twice and
+                                            none is counted lost (section 3.2)
+OVERRUN decided when the command byte       a frame dropped up to the edge before
+leaves                                      the response starts counts for that
+                                            response (section 7.1)
+==========================================  ===========================================
+
+3 Results
+=========
+
+The table gives the main figures (runs 117 and 118).
+
+===============================  =================  ==================  ========================
+Figure                           Limit              1.0 GHz             1.2 GHz
+===============================  =================  ==================  ========================
+sign-off, lane                   PASS               PASS                OPEN: power, ir
+sign-off, top                    PASS               PASS                OPEN: power, ir, levels
+setup slack, SS, lane / top      0 ps               +138.3 / +135.6     +14.1 / +20.4
+setup slack, SS, flat            0 ps               +144.6 ps           +15.9 ps
+hold slack, FF, lane / top       0 ps               +6.9 / +4.6         +6.9 / +4.6
+hold buffers, lane / top         8%                 3.18% / 3.80%       as 1.0 GHz
+SLVT, lane / top                 35%                6.13% / 8.21%       as 1.0 GHz
+utilization, lane / top flat     62% / 56%          63.2% / 56.1%       as 1.0 GHz
+static IR drop, top              2.5%               1.19%               1.43% (est.)
+power, TT, top                   none               59.85 mW            71.6 mW (est.)
+===============================  =================  ==================  ========================
+
+4 Open items
+============
+
+The grade's workload power and IR drop stay open as in release 1.5. Three
+mutants of the repaired logic survive the lane's draw 0, and the sign-off DRC
+covered its default windows only (README, section 4).
+
+5 Release 1.5
+=============
+
 
 Release 1.5 is the sixth hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block. It is a new layout of both
 levels that serves two grades of the same die, 1.0 GHz and 1.2 GHz, with
-HALT_CYCLE.REPEAT in the RTL. It is declared on the release run of section 3
+HALT_CYCLE.REPEAT in the RTL. It is declared on the release run of section 5.3
 (run 113), made from a clean checkout of commit c110ee5. The outline,
 pins, ports, macro placement, power grid and every limit are release 1.3's.
 
-1 Contents
-==========
+5.1 Contents
+------------
 
 The release holds the items below. The views are built by ``make handoff``
 and listed, with their checksums, in the manifest that it writes.
@@ -37,8 +117,8 @@ hand-off views             build/handoff/, with a functional constraint file
 run records                runs/, runs 107 to 113 for this release
 =========================  ====================================================
 
-2 Changes from release 1.4
-==========================
+5.2 Changes from release 1.4
+----------------------------
 
 The clocks ``clk_core`` and ``rx_clk0`` to ``rx_clk3`` run at 1.0 ns in the
 first grade and 0.833 ns in the second; ``ring_clk`` and scan shift keep
@@ -67,14 +147,14 @@ within 6 um
 M4 kept out of detailed routing over the    two clusters kept 8 and 9 free tracks
 top's spare clusters                        against 10 (run 108)
 the grade's bench runs at 1.0 GHz clocks    the locked testbench does not run at
-                                            0.833 ns (section 4)
+                                            0.833 ns (section 5.4)
 ==========================================  ===========================================
 
 No other RTL change was made: every path that failed the survey closed in
 the layout.
 
-3 Results
-=========
+5.3 Results
+-----------
 
 The release run (run 113) rebuilt both levels from a clean checkout of
 commit c110ee5, with build/ a fresh link and the specification's lock
@@ -104,8 +184,8 @@ The 1.2 GHz estimates scale the 1.0 GHz switching power by 1.2 and keep its
 leakage. Release 1.4 was rebuilt from 9126dc9 with layouts equal to run
 105's (run 107); its sign-off stands on run 105, since the lock has moved.
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 The grade's workload power and IR drop are not signed off: sign-off needs a
 passing workload at the signed-off period, and the locked testbench passes
@@ -119,10 +199,10 @@ they were written: the change plan (eco/repeat_halt/change_plan.rst at
 9126dc9) says that it was written before the change was first laid out, but
 its FF hold figures for REPEAT's data path (43.8 ps) and the flop's own loop
 (37.7 ps) came from an extraction of the changed layout; and the mask list
-of section 5.1 is written after the hand-off manifest, so the manifest does
+of section 6.1 is written after the hand-off manifest, so the manifest does
 not list it.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 was the fifth hand-off of Tojil-SNAP, the four-lane link snapshot
@@ -134,7 +214,7 @@ partition and its views, the outline, the pins, the ports, the clocks, the
 constraints, the placement of every cell, the clock tree but for one sink,
 the power grid and every limit are those of release 1.3.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the items below. The changed top's views are rebuilt by
@@ -160,7 +240,7 @@ sign-off configuration     signoff/snap_top-repeat_halt.toml
 run records                runs/, runs 100 to 106 for this release
 =========================  ====================================================
 
-5.2 Changes from release 1.3
+6.2 Changes from release 1.3
 ----------------------------
 
 REPEAT, bit 48 of HALT_CYCLE, keeps the arm set through a halt, so that one
@@ -201,7 +281,7 @@ scan chain 17                    1,518, as input     1,519, inverted
 spare clusters full, top         55 of 55            54 of 55
 ===============================  ==================  ==================
 
-5.3 Results
+6.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 7495257 (run 105),
@@ -238,7 +318,7 @@ masks kept: M1, V7 to M9         unchanged          unchanged
 masks changed                    ..                 M2 to M7, V1 to V6
 ===============================  =================  ==================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -258,7 +338,7 @@ know, or a check that was not made.
 - The items of release 1.3 (section 6.4) stand, but for the one on
   metal-only changes, which this release made.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 was the fourth hand-off of Tojil-SNAP, the four-lane link snapshot
@@ -270,7 +350,7 @@ checkout of commit 65e900e. The outline, the partitions, the pins, the
 ports, the clocks, the constraints, the floorplan, the power grid, the clock
 plan and every limit are those of release 1.1.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -296,7 +376,7 @@ sign-off configuration     signoff/snap_lane.toml, signoff/snap_top.toml
 run records                runs/, run 087 for this release
 =========================  ====================================================
 
-6.2 Changes from release 1.2
+7.2 Changes from release 1.2
 ----------------------------
 
 Release 1.2 added RESTORE_MASK to the routed top of release 1.1 as an ECO
@@ -343,7 +423,7 @@ spare clusters, lane / top       none                32 / 55
 Releases 1.1 and 1.2 are rebuilt from commit 96dcf8a, the last that builds
 them, and release 1.0 from commit 3e0d23e. Their records stay in runs/.
 
-6.3 Results
+7.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 65e900e (run 098),
@@ -371,7 +451,7 @@ free M3 and M4 tracks, fewest    10                 12, 11
 view check, lane and top         3 ps               -1.99 ps, -1.74 ps
 ===============================  =================  ==================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -398,19 +478,19 @@ know, or a check that was not made.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 was the third hand-off of Tojil-SNAP, the four-lane link snapshot
 and restore engine, as a routed ASAP7 block at 1.0 GHz. It adds RESTORE_MASK,
 a register that leaves chosen lanes out of a restore, to the routed top of
 release 1.1 as a functional ECO. It was declared on the release run of section
-7.3 (run 085), made from a clean checkout of commit 1468059. The lane
+8.3 (run 085), made from a clean checkout of commit 1468059. The lane
 partition, the outline, the pins, the ports, the clocks, the constraints and
 every limit are those of release 1.1, and so is the placement of every cell
 of release 1.1's top that the change kept.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release held the items below, all at commit 96dcf8a, from which release
@@ -435,7 +515,7 @@ sign-off configuration     signoff/snap_top-restore_mask.toml
 run records                runs/, run 080 for this release
 =========================  ====================================================
 
-7.2 Changes from release 1.1
+8.2 Changes from release 1.1
 ----------------------------
 
 The chip needs to restore only some of a block's lanes, for example when the
@@ -479,7 +559,7 @@ of its files changed, and was declared on run 077 at commit 1dfa83e. Its
 records, and those of release 1.0, which is rebuilt from commit 3e0d23e, stay
 in runs/.
 
-7.3 Results
+8.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1468059 (run 085),
@@ -511,7 +591,7 @@ flat timing, SS setup, FF hold   0 ps               +117.7 ps, +5.6 ps
 view check, lane and top         3 ps               -1.99 ps, -1.75 ps
 ===============================  =================  ==================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must
@@ -537,7 +617,7 @@ know. The integration notes, section 7, give them in full.
 - Power-up needs all resets asserted together for at least eight ring_clk
   periods.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is the second hand-off of Tojil-SNAP, the four-lane link snapshot
@@ -548,7 +628,7 @@ from a clean checkout of commit 1dfa83e. Its outline, partitions, pins,
 interfaces, register map and timing limits are those of release 1.0, and
 every pin stands where it stood in 1.0.
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The release holds the items below. The views are rebuilt by ``make handoff``
@@ -568,7 +648,7 @@ sign-off configuration     signoff/
 run records                runs/
 =========================  ====================================================
 
-8.2 Changes from release 1.0
+9.2 Changes from release 1.0
 ----------------------------
 
 Release 1.0 routed the top from a global route with 3,754 tracks over
@@ -612,7 +692,7 @@ wire length                  264,112 um    234,350 um
 Release 1.0 is rebuilt from commit 3e0d23e with ``make release``, and its
 records (runs 048 to 064) stay in runs/.
 
-8.3 Results
+9.3 Results
 -----------
 
 ``make release`` was run from a clean checkout of commit 1dfa83e (run
@@ -641,7 +721,7 @@ flat timing, SS setup, FF hold   0 ps               +117.3 ps, +5.8 ps
 view check, lane and top         3 ps               pass, pass
 ===============================  =================  ==================
 
-8.4 Open items
+9.4 Open items
 --------------
 
 No sign-off item is open. The items below carry a limit that the chip must

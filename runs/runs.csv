@@ -111,3 +111,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 112,both,drc draws,,,,,0,,top default and seeds 1 to 5: 151 of 325 windows; lane default and seed 1: 42 of 42; no marker
 113,all,make release,143.7,0,6.1,48,0,,clean clone of c110ee5: layouts equal to runs 108 and 109; snap_lane and snap_top SIGNOFF PASS under the release bars; snap_lane-1200 and snap_top-1200 SIGNOFF OPEN on power and ir; floorplan spare and own checks at both grades and the view check pass; 42.8 minutes; release 1.5
 114,both,ci,,,,,,,fresh clone of c110ee5 with the lock beside it and only PATH set: 16 passed; make ci 500 s
+115,both,directed cases on a3012ec and 5c0db64,,,,,,,halt_stopped_sending reset_overlap_fifo overrun_late_frame fail on a3012ec and pass on 5c0db64; reset_overlap_ring passes on both; workload still fails at 0.833 and 0.832 ns
+116,both,layouts of release 1.6,19.9,0,6.1,98,0,3382.8,RTL 5c0db64 at SNAP_PERIOD 833; lane DEF 1337ffbf top DEF c126372b; router clean
+117,all,signoff --record of four configurations,20.4,0,4.6,98,0,3382.8,snap_lane and snap_top SIGNOFF PASS (setup +138.3 +135.6 hold +6.9 +4.6; top IR 1.19% 59.85 mW); snap_lane-1200 and snap_top-1200 SIGNOFF OPEN on power and ir (setup +14.1 +20.4); lane survivors 3 4 6 in repaired logic
+118,both,own checks at both grades,15.9,0,7.1,,,,every own check passes at 1.0 and 1.2 GHz; flat setup +144.6 and +15.9 ps; hold buffers 3.18% 3.80%; SLVT 6.13% 8.21%
+119,both,clean rebuild and hand-off,,,,,,,clean clone of c2b3fc2: both layouts equal to run 116 in 8.2 minutes; make handoff and its view check pass
+120,both,ci,,,,,,,fresh clone of c2b3fc2 with the lock beside it and only PATH set: 16 passed; 1150 s beside a sign-off run
