@@ -254,25 +254,33 @@ registers that return it to zero and the receive reset stages settle only on
 lane whose ``rx_clkN`` starts after the joint reset can come up with unknown
 pointers, and it then delivers flits that the PHY never sent or drops real
 ones, so the chip must assert ``rst_core_n`` once more while that clock runs.
-After that, each reset may be used alone. The table gives what a reset of one
-domain alone does and the first edge of its clock at which the ports behind it
-accept a transfer, counting the first edge after release as edge 1. Interface
-specification, section 3 gives the full behaviour.
+A lane whose ``rx_rstN_n`` rises after ``rst_core_n``, as when its link trains
+after the joint reset, takes PHY flits from edge 11 of its ``rx_clkN`` after
+``rx_rstN_n`` rises, where ``rst_core_n`` fell at least eight ``clk_core``
+periods before that, and not from the 5 of the table below: the receive FIFO's
+reset handshake can end only once the receive reset is off (interface
+specification, section 3.2; run 121). After that, each reset may be used
+alone. The table gives what a reset of one domain alone does and the first
+edge of its clock at which the ports behind it accept a transfer, counting the
+first edge after release as edge 1. Interface specification, section 3 gives
+the full behaviour.
 
 ===============  =========================================  ====================
 Reset alone      Effect                                     First accepting
                                                             edge
 ===============  =========================================  ====================
-``rx_rstN_n``    Lane N ignores ``phy_rxN_valid`` and        5 of ``rx_clkN``
-                 drops what its receive FIFO holds,
-                 counting it as lost. Other lanes run on.
+``rx_rstN_n``    Lane N ignores ``phy_rxN_valid`` and        5 of ``rx_clkN``;
+                 drops what its receive FIFO holds,          11 where a core
+                 counting it as lost. Other lanes run on.    reset ended while
+                                                             it was low
 ``rst_core_n``   All core logic resets. ``fab_txN_ready``,   5 of ``clk_core``
-                 ``fab_rxN_valid`` and ``phy_txN_valid``
-                 are low and the ring refuses core and
-                 bank accesses. Bank contents are kept.
-                 Each receive FIFO is emptied without a
-                 count, and drops PHY flits until a few
-                 cycles after the reset ends.
+                 ``fab_rxN_valid`` and ``phy_txN_valid``     (8 for
+                 are low and the ring refuses core and       ``fab_txN``, see
+                 bank accesses. Bank contents are kept.      below); PHY flits
+                 Each receive FIFO is emptied without a      from 8 of
+                 count, and drops PHY flits until its        ``rx_clkN`` after
+                 reset handshake ends.                       nine cycles or
+                                                             more
 ``ring_rst_n``   The ring node drops frames and drives      5 of ``ring_clk``
                  idle on ``ring_out``. Core registers keep
                  their values.

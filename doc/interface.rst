@@ -130,8 +130,24 @@ the release as edge 1.
 ===============  ==========================================  ==================
 Reset            Ports behind it                             First accepting edge
 ===============  ==========================================  ==================
-rx_rstN_n        phy_rxN_data, phy_rxN_valid                 5 (rx_clkN)
-rst_core_n       fab_txN, fab_rxN, phy_txN, sync_run/load    5 (clk_core)
+rx_rstN_n        phy_rxN_data, phy_rxN_valid                 5 (rx_clkN), or 11
+                                                             where a core reset
+                                                             ended while
+                                                             rx_rstN_n was low
+                                                             (section 3.2)
+rst_core_n       fab_txN, fab_rxN, phy_txN, sync_run/load    5 (clk_core);
+                                                             ``fab_txN`` takes
+                                                             its first flit at
+                                                             8 at the earliest,
+                                                             as
+                                                             ``fab_txN_ready``
+                                                             waits for
+                                                             ``sync_run``
+                                                             (section 4.2)
+rst_core_n       phy_rxN_data, phy_rxN_valid                 8 (rx_clkN) after a
+                                                             core reset of nine
+                                                             cycles or more
+                                                             (section 3.2)
 ring_rst_n       ring_in_data, ring_in_frame                 5 (ring_clk)
 ===============  ==========================================  ==================
 
@@ -184,15 +200,36 @@ reset returns both pointers of each receive FIFO to zero through a request and
 acknowledge between the FIFO's two sides, so that neither side uses the
 other's pointer while it moves toward zero. The entries that the FIFO holds
 are discarded and not counted. The read side delivers and counts nothing from
-the core reset until the handshake has ended. The write side drops, uncounted,
-the PHY flits sampled from about the fourth ``rx_clkN`` edge after
-``rst_core_n`` falls until the handshake ends, a few cycles after the core
-reset ends. After a core reset of four cycles or more, the first flit that
-enters the FIFO again is sampled at about the sixth or seventh ``rx_clkN``
-edge after ``rst_core_n`` rises. Where the lane's receive reset is asserted
-at that time, the handshake ends only after the receive reset, and the first
-flit is sampled about ten ``rx_clkN`` edges after ``rx_rstN_n`` rises. A
-receive reset alone leaves the write pointer where it is, as the table gives.
+the core reset until the handshake has ended. No PHY flit sampled after
+``rst_core_n`` falls is delivered: the write side drops them, uncounted, from
+edge 4, 5 or 6 of ``rx_clkN`` after the fall until the handshake ends, and
+those it still writes are discarded with the other entries.
+
+The edges below count ``rx_clkN`` edges after the named reset input changes,
+counting the first edge after the change as edge 1, and hold at both clock
+grades. Where a range is given, the phase of ``rx_clkN`` against ``clk_core``
+and of the reset input against both clocks decides the edge within it.
+
+- After a core reset of nine ``clk_core`` cycles or more, with the lane's
+  receive reset off, the first PHY flit that enters the FIFO again is sampled
+  at edge 6, 7 or 8 after ``rst_core_n`` rises, and every flit from edge 8
+  on enters. A shorter core reset can end before the write pointer is back at
+  zero, which delays the first flit by up to one edge for each cycle that it
+  falls short of nine.
+- Where a core reset ends while ``rx_rstN_n`` is low, the receive reset holds
+  the FIFO's acknowledge low, so the handshake ends only after ``rx_rstN_n``
+  rises, with one crossing to ``clk_core`` and one back. If ``rst_core_n``
+  fell at least eight ``clk_core`` periods before ``rx_rstN_n`` rises, the
+  first PHY flit that enters the FIFO is sampled at edge 10 or 11 after
+  ``rx_rstN_n`` rises, and every flit from edge 11 on enters; the flits
+  sampled at earlier edges are dropped and not counted. After the joint
+  power-up reset this is the case of every lane whose ``rx_rstN_n`` rises
+  after ``rst_core_n``. A core reset that falls less than eight periods
+  before ``rx_rstN_n`` rises can delay the first flit further, while the
+  write pointer returns to zero, to edge 17 at the latest.
+
+A receive reset alone leaves the write pointer where it is, as the table
+gives.
 
 The ring node's request toggle and its write data hold their values while the
 ring domain alone is in reset. The core side's last-seen flop follows the
