@@ -384,8 +384,10 @@ after the counter has left H. The counter must leave H before CTRL.release, or
 the block halts again at the first edge after the release. The loop ends with
 CTRL.disarm or a core reset.
 
-With REPEAT at zero the block behaves as in release 1.3, except that bit 48 of
-HALT_CYCLE is stored and read back, where a 1 written to it was ignored.
+With REPEAT at zero the halt sequencer and the registers behave as in
+release 1.3, except that bit 48 of HALT_CYCLE is stored and read back, where a
+1 written to it was ignored. The transmit ready, the receive FIFO's reset and
+the ring node's OVERRUN follow the rules of sections 4.2, 3.2 and 7.1.
 
 5.2 Capture
 -----------
