@@ -162,11 +162,14 @@ recovered clock starts after the joint reset can come up with unknown
 pointers. It then delivers flits that the PHY never sent, or drops real ones,
 until ``rst_core_n`` is asserted while that lane's ``rx_clkN`` runs.
 
-Input presented at an earlier edge is ignored and not counted. Before its
-first accepting edge ``fab_txN_ready`` is low, and ``fab_rxN_valid`` and
-``phy_txN_valid`` are low. ``fab_txN_ready`` follows the rule of section 4.2,
-so with ``sync_run`` high from edge 5 it is first high after edge 7, and the
-first fabric flit is accepted at edge 8.
+Input presented at an earlier edge is ignored and not counted. The PHY rows
+that follow a core reset give the edge from which every flit is taken at any
+phase of ``rx_clkN``; section 3.2 gives the range of edges within which the
+first flit is taken, and a flit sampled in that range before it is dropped
+uncounted. Before its first accepting edge ``fab_txN_ready`` is low, and
+``fab_rxN_valid`` and ``phy_txN_valid`` are low. ``fab_txN_ready`` follows
+the rule of section 4.2, so with ``sync_run`` high from edge 5 it is first
+high after edge 7, and the first fabric flit is accepted at edge 8.
 
 3.2 Reset of one domain alone
 -----------------------------
