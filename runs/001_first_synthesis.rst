@@ -3,9 +3,9 @@
    001_first_synthesis.rst  first synthesis and the deskew depth
    ===========================================================================
 
-=====================================
+=======================================
 Run 001: first synthesis of both levels
-=====================================
+=======================================
 
 Both levels were synthesized at the slow corner (SS, LVT with SLVT allowed)
 from the first complete RTL at commit bccd2d7, with registers kept one to one.
@@ -16,14 +16,14 @@ synthesis command only, to find the depth that comes nearest the planned
 The counts below are from the synthesis reports (``make synth``, ``make
 synth-depths``) and from the placed lane at each depth.
 
-=============  ===========  ==========  =========  ==============================
+=============  ============  ==========  =========  ==============================
 Level          DESKEW_DEPTH  Cells       Area um2   Placed cells (without taps)
-=============  ===========  ==========  =========  ==============================
+=============  ============  ==========  =========  ==============================
 snap_lane      16            6,474       1,316.9    7,820 (7,247)
 snap_lane      20            6,903       1,431.6    8,312 (7,714)
 snap_lane      24            7,344       1,542.3    8,836 (8,215)
 snap_top       (lanes out)   12,367      2,066.5    17,973 without taps
-=============  ===========  ==========  =========  ==============================
+=============  ============  ==========  =========  ==============================
 
 Each deskew entry adds about 109 synthesized cells, 127 placed cells and
 28 um2. The partition is far below the estimate at every accepted depth:

@@ -3,9 +3,9 @@
    020_top_layout.rst  top placement, clock tree and routing
    ===========================================================================
 
-===========================================
+=============================================
 Runs 020 and 021: the top to GDS and sign-off
-===========================================
+=============================================
 
 1 Placement
 ===========

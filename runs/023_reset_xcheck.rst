@@ -3,9 +3,9 @@
    023_reset_xcheck.rst  unknown outputs after a short power-up reset
    ===========================================================================
 
-===================================================
+====================================================
 Run 023: four-state check of the outputs after reset
-===================================================
+====================================================
 
 The own four-state check (``make own-xcheck``) starts ``snap_top`` from
 unknown register values, holds every reset low together, releases them and

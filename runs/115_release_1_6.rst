@@ -3,9 +3,9 @@
    115_release_1_6.rst  three RTL repairs, new layouts and sign-off
    ===========================================================================
 
-=====================================================================
+======================================================================
 Runs 115 to 120: release 1.6, its directed cases, layouts and sign-off
-=====================================================================
+======================================================================
 
 Three faults of the RTL of commit a3012ec were seen at the block's ports: a
 halt at which the emulation stops never reached HALTED while the fabric sent,
