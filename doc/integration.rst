@@ -272,7 +272,19 @@ Reset alone      Effect                                     First accepting
 ``rx_rstN_n``    Lane N ignores ``phy_rxN_valid`` and        5 of ``rx_clkN``;
                  drops what its receive FIFO holds,          11 where a core
                  counting it as lost. Other lanes run on.    reset ended while
-                                                             it was low
+                                                             ``rx_rstN_n`` was
+                                                             low and
+                                                             ``rst_core_n``
+                                                             fell eight
+                                                             ``clk_core``
+                                                             periods or more
+                                                             before
+                                                             ``rx_rstN_n``
+                                                             rose; 17 where it
+                                                             fell later
+                                                             (interface
+                                                             specification,
+                                                             section 3.2)
 ``rst_core_n``   All core logic resets. ``fab_txN_ready``,   5 of ``clk_core``
                  ``fab_rxN_valid`` and ``phy_txN_valid``     (8 for
                  are low and the ring refuses core and       ``fab_txN``, see

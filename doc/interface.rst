@@ -130,11 +130,18 @@ the release as edge 1.
 ===============  ==========================================  ==================
 Reset            Ports behind it                             First accepting edge
 ===============  ==========================================  ==================
-rx_rstN_n        phy_rxN_data, phy_rxN_valid                 5 (rx_clkN), or 11
+rx_rstN_n        phy_rxN_data, phy_rxN_valid                 5 (rx_clkN); 11
                                                              where a core reset
                                                              ended while
                                                              rx_rstN_n was low
-                                                             (section 3.2)
+                                                             and rst_core_n
+                                                             fell eight
+                                                             clk_core periods
+                                                             or more before
+                                                             rx_rstN_n rose; 17
+                                                             where it fell
+                                                             later (section
+                                                             3.2)
 rst_core_n       fab_txN, fab_rxN, phy_txN, sync_run/load    5 (clk_core);
                                                              ``fab_txN`` takes
                                                              its first flit at
