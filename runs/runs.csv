@@ -119,3 +119,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 120,both,ci,,,,,,,fresh clone of c2b3fc2 with the lock beside it and only PATH set: 16 passed; 1150 s beside a sign-off run
 121,snap_top,first PHY flit after a core reset,,,,,,,analysis bench on the RTL of 5c0db64 (322 runs): first flit after a receive reset outlasting a core reset at edge 10 (11 at coincident edges); crossing delays of the routed lane 107.3 and 205.4 ps with setup at SS; edges bounded by analysis for interface specification 3.1 and 3.2
 122,both,ci,,,,,,,fresh clone of 0fa90b9 with the lock beside it and only PATH set: 16 passed; make ci 975 s; later commits change documents only
+123,both,ci,,,,,,,fresh clone of 7ad9073 with the lock beside it and only PATH set: 16 passed; make ci 383 s from an empty build folder
